@@ -86,3 +86,7 @@ max = 256
 
 [[goal]]
 figure = "bench_slice_cycles"
+
+[[goal]]
+figure = "die_area_um2"
+max = 5490000
