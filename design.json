@@ -72,11 +72,11 @@
       "+test=registers",
       "+test=scoring",
       "+test=vectors +cases=score_ties,score_lists,full_slice,extremes,empty_slice,lost_marker,overflow",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=reset_core +start=core +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=reset_apb +start=apb +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=reset_both +start=both +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=random +seed=2 +rounds=8",
+      "+test=reset_sweep +start=both +seed=4 +verilator+rand+reset+2 +verilator+seed+24"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,6 +10,7 @@ module spf_former_tb;
   localparam int MAX_ERRORS = 20;
   localparam int FULL_WINDOW_LO = 5600;
   localparam int FULL_WINDOW_HI = 5790;
+  localparam int FULL_SLICE_CYCLES = 64 * ((16 + LANES - 1) / LANES);
 
   logic clk;
   logic pclk;
@@ -77,6 +78,7 @@ module spf_former_tb;
   // run state
   event start_test;
   string test_name;
+  string start_mode;
   int seed;
   real period_ns;
   int errors;
@@ -502,6 +504,12 @@ module spf_former_tb;
         if (reset_checks)
           check_core_outputs_low("rst_n assertion");
       end
+      forever begin
+        @(posedge pclk or negedge presetn);
+        #(0.1);
+        if (reset_checks && !presetn && pready !== 1'b0)
+          mismatch($sformatf("PREADY %b while presetn is low", pready));
+      end
     join_none
   endtask
 
@@ -849,6 +857,44 @@ module spf_former_tb;
     send_flush_markers(15);
   endtask
 
+  // both resets stay high from time 0, so that the first resets meet the state that the simulator drew
+  // (+verilator+rand+reset+2). each is held for exactly the minimum length.
+  task automatic start_from_random();
+    logic [31:0] value;
+    logic error;
+    bit aborted;
+    wait_clk(rng.range(3, 20));
+    #(real'(rng.range(0, 95)) / 10.0);
+    case (start_mode)
+      "both": pulse_both(reset_length(), 0.0, 0);
+      "core": begin
+        pulse_core_reset(reset_length());
+        wait_clk(rng.range(4, 20));
+        pulse_preset(reset_length());
+      end
+      "apb": begin
+        pulse_preset(reset_length());
+        wait_clk(rng.range(4, 20));
+        pulse_core_reset(reset_length());
+      end
+      default: begin
+        mismatch($sformatf("unknown start %s", start_mode));
+        finish_run();
+      end
+    endcase
+
+    // the APB slave was cleared before or with the clk domain, so the first access has a defined answer
+    apb_access(0, ADDR_CTRL, 0, 1, value, error, aborted);
+    if (aborted || value !== 0 || (start_mode == "core" && error !== 1'b0))
+      mismatch($sformatf("first read after the %s start: PSLVERR %b data %h", start_mode, error, value));
+    wait_clk(4);
+    output_checks = 1;
+    repeat (8) @(posedge pclk);
+    check_reset_values({"after the ", start_mode, " start"});
+    load_geometric_tables(8);
+    send_flush_markers(15);
+  endtask
+
   // slice mixes
   function automatic slice_plan mixed_slice(int tag, int full_percent, int empty_percent);
     int pick;
@@ -921,8 +967,8 @@ module spf_former_tb;
     reg_read(ADDR_PAIR_CYCLES, value);
     $display("FIGURE pair_cycles %0d", value[15:0]);
     $display("FIGURE slice_cycles %0d", slice_cycles);
-    if (value[15:0] > 256)
-      mismatch($sformatf("PAIR_CYCLES %0d exceeds the 256 cycles of a full slice", value[15:0]));
+    if (value[15:0] > FULL_SLICE_CYCLES)
+      mismatch($sformatf("PAIR_CYCLES %0d exceeds the %0d cycles of a full slice", value[15:0], FULL_SLICE_CYCLES));
   endtask
 
   task automatic test_backpressure();
@@ -1165,6 +1211,8 @@ module spf_former_tb;
                  16'h33FC, 16'h3400, 16'h4000, 16'h8000, 16'hFFFC, 16'h0001, 16'h0002, 16'h0003, 16'h0009,
                  16'h0022, 16'h1001, 16'h1002, 16'h2003, 16'h2401, 16'h2C02, 16'h1003};
     foreach (unmapped[n]) begin
+      if (unmapped[n] >= ADDR_TABLE_COPY && unmapped[n] < ADDR_TABLE_COPY + 16'(LANES * 16'h400) && unmapped[n][1:0] == 0)
+        continue;
       reg_expect(unmapped[n], 0, $sformatf("unmapped %h", unmapped[n]), 1);
       reg_write(unmapped[n], 32'hFFFF_FFFF, 1);
     end
@@ -1187,8 +1235,8 @@ module spf_former_tb;
     write_table(-1, 7, 32'h0BAD_F00D);
     check_table_copies("TABLE_ALL after TABLE_2", 7, 7);
     write_table(-1, 9, 32'h0F0F_0F0F);
-    write_table(3, 9, 32'hF0F0_F0F0);
-    check_table_copies("TABLE_3 after TABLE_ALL", 9, 9);
+    write_table(LANES - 1, 9, 32'hF0F0_F0F0);
+    check_table_copies("last copy after TABLE_ALL", 9, 9);
     load_geometric_tables(8);
 
     // guarded accesses refused while enabled
@@ -1812,11 +1860,153 @@ module spf_former_tb;
     check_quiescent("after both resets");
   endtask
 
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_APB = 1;
+  localparam int SWEEP_BOTH = 2;
+
+  task automatic pulse_kind(int kind);
+    case (kind)
+      SWEEP_CORE: pulse_core_reset(reset_length());
+      SWEEP_APB: pulse_preset(reset_length());
+      default: pulse_both(reset_length(), 0.0, 0);
+    endcase
+  endtask
+
+  // one reset of a kind in each clk cycle of a table write, and for rst_n also in each clk cycle before it
+  task automatic sweep_kind(int kind, ref int entry, ref int tag);
+    string name;
+    int length;
+    int first;
+    int last;
+    name = kind == SWEEP_CORE ? "rst_n" : (kind == SWEEP_APB ? "presetn" : "both resets");
+    write_table(-1, entry, table_shadow[0][entry]);
+    length = apb_last_length;
+    first = kind == SWEEP_CORE ? -int'($floor(reset_length() / period_ns)) : 0;
+    last = int'($ceil(real'(length + 3) * PCLK_PERIOD / period_ns));
+
+    for (int step = first; step <= last; step++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      logic [31:0] first_value;
+      logic [31:0] copies[LANES];
+      logic write_error;
+      logic first_error;
+      bit write_aborted;
+      bit first_aborted;
+      bit written;
+      realtime start_time;
+      realtime assert_time;
+      realtime write_done;
+      real offset;
+      int lead;
+      string where;
+
+      entry = (entry + 1) % 256;
+      old_value = table_shadow[0][entry];
+      new_value = {rng.next()} | 32'h1;
+      if (new_value == old_value)
+        new_value ^= 32'h2;
+      write_window(window_value(rng.range(0, 8000), rng.range(8000, 16383)));
+      send_plan(typical_slice(tag, 6, 6, 6));
+      tag = (tag + 1) % 16;
+      align_links();
+      #(real'(rng.range(0, 399)) / 10.0);
+
+      // the write starts just after a pclk edge and the reset falls step clk cycles from it
+      offset = real'(step) * period_ns + 0.4;
+      lead = offset < 0.0 ? int'($ceil(-offset / PCLK_PERIOD)) + 1 : 1;
+      where = $sformatf("%s %0d clk cycles from the start of a table write", name, step);
+      @(posedge pclk);
+      start_time = $realtime + lead * PCLK_PERIOD + DRIVE_DELAY;
+      assert_time = start_time + offset;
+      write_done = 0;
+      fork
+        begin
+          #(start_time - $realtime);
+          apb_access(1, table_address(-1, entry), new_value, 1, value, write_error, write_aborted);
+          write_done = apb_complete_time;
+        end
+        begin
+          #(assert_time - $realtime);
+          pulse_kind(kind);
+          wait (!apb_active);
+          apb_access(0, table_address(-1, entry), 0, 1, first_value, first_error, first_aborted);
+        end
+      join
+
+      // the cut write
+      written = !write_aborted && write_error === 1'b0;
+      if (kind == SWEEP_CORE) begin
+        if (write_aborted)
+          mismatch($sformatf("%s: the write was aborted", where));
+        else if (offset <= 0.0 && write_error !== 1'b1)
+          mismatch($sformatf("%s: a write started in rst_n ended at %0t without PSLVERR", where, write_done));
+        else if (write_error === 1'b0 && write_done > assert_time + 3.0 * PCLK_PERIOD)
+          mismatch($sformatf("%s: the write ended at %0t without PSLVERR, after rst_n fell at %0t", where, write_done,
+                             assert_time));
+      end else if (!write_aborted && (write_error !== 1'b0 || write_done > assert_time)) begin
+        mismatch($sformatf("%s: the write ended at %0t with PSLVERR %b, not cut by the reset at %0t", where, write_done,
+                           write_error, assert_time));
+      end
+
+      // the access in the first free cycle after the release
+      if (first_aborted)
+        mismatch($sformatf("%s: the first read after the release was aborted", where));
+      else if (first_error === 1'b1 && (kind == SWEEP_APB || first_value !== 0))
+        mismatch($sformatf("%s: the first read after the release gave PSLVERR with data %h", where, first_value));
+      else if (first_error === 1'b0 && first_value !== new_value && (written || first_value !== old_value))
+        mismatch($sformatf("%s: the first read after the release gave %h, old %h new %h", where, first_value,
+                           old_value, new_value));
+
+      // every copy holds the old or the new value, and the write is never done later
+      repeat (6) @(posedge pclk);
+      for (int n = 0; n < LANES; n++)
+        reg_read(table_address(n, entry), copies[n]);
+      foreach (copies[n])
+        if (copies[n] !== copies[0] || (copies[n] !== new_value && (written || copies[n] !== old_value))
+            || (first_error === 1'b0 && copies[n] !== first_value))
+          mismatch($sformatf("%s: TABLE_%0d entry %0d is %h, old %h new %h, first read %h", where, n, entry, copies[n],
+                             old_value, new_value, first_value));
+      for (int n = 0; n < LANES; n++)
+        table_shadow[n][entry] = copies[0];
+      model.table_entry[entry] = copies[0];
+      check_settings(where);
+    end
+
+    $display("%s at %0d points, clk cycles %0d to %0d of a table write of %0d pclk cycles", name, last - first + 1,
+             first, last, length + 1);
+
+    // slices that crossed the links during the sweep
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 8, 700));
+    set_enable(1);
+    drain();
+    check_quiescent({name, " sweep"});
+    set_enable(0);
+  endtask
+
+  task automatic test_reset_sweep();
+    int entry;
+    int tag;
+    entry = 0;
+    tag = 0;
+    foreach (link_gap_percent[v])
+      link_gap_percent[v] = 20;
+    sweep_kind(SWEEP_CORE, entry, tag);
+    sweep_kind(SWEEP_APB, entry, tag);
+    sweep_kind(SWEEP_BOTH, entry, tag);
+    check_settings("after the sweeps");
+    check_table_copies("after the sweeps");
+  endtask
+
   task automatic test_random();
     int tag;
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 4;
     tag = rng.range(0, 15);
     idle_percent = 5;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       set_enable(0);
       if (rng.chance(50)) begin
         load_random_tables(rng.range(50, 100));
@@ -1842,10 +2032,12 @@ module spf_former_tb;
   endtask
 
   initial begin
+    if (!$value$plusargs("start=%s", start_mode))
+      start_mode = "";
     clk = 0;
     pclk = 0;
-    rst_n = 0;
-    presetn = 0;
+    rst_n = start_mode != "";
+    presetn = start_mode != "";
     u_valid = 0;
     v_valid = 0;
     x_valid = 0;
@@ -1873,7 +2065,7 @@ module spf_former_tb;
     reset_checks = 0;
     core_resets = 0;
     preset_events = 0;
-    core_edges_after_release = 0;
+    core_edges_after_release = start_mode == "" ? 0 : 1000;
     preset_release_time = -1000.0;
     apb_active = 0;
     apb_requests = 0;
@@ -1940,10 +2132,13 @@ module spf_former_tb;
     wait_clk(2);
     reset_checks = 1;
 
-    start_up();
+    if (start_mode == "")
+      start_up();
+    else
+      start_from_random();
     -> start_test;
     if (!(test_name inside {"workload", "backpressure", "queue", "tags", "registers", "scoring", "vectors",
-                            "reset_core", "reset_apb", "reset_both", "random"})) begin
+                            "reset_core", "reset_apb", "reset_both", "reset_sweep", "random"})) begin
       mismatch($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2026,6 +2221,14 @@ module spf_former_tb;
     @(start_test);
     if (test_name == "reset_both") begin
       test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
       finish_run();
     end
   end
