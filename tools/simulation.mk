@@ -10,7 +10,8 @@ BENCH_TOP := $(call bench_field,top)
 BENCH_FILES := $(call bench_field,files)
 CLK_PERIOD_NS := $(shell python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' $(DESIGN_JSON) 2>/dev/null)
 
-# top-level testbench, every run of design.json
+# top-level testbench, every run of design.json. A run that asks Verilator for a random start
+# (+verilator+rand+reset+2) gets the simulator's two-state random start of the design, with the same seed.
 .PHONY: bench-sim
 bench-sim: $(DESIGN_JSON) $(SYNTH_RTL) $(BENCH_FILES)
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(CLK_PERIOD_NS)" || { echo "bench-sim: design.json lacks the bench or the clk period" >&2; exit 1; }
@@ -22,8 +23,11 @@ bench-sim: $(DESIGN_JSON) $(SYNTH_RTL) $(BENCH_FILES)
 	test -s $(SIM_DIR)/bench/runs.txt
 	failed=0; run=0; while read -r args; do \
 		run=$$((run + 1)); log=$(SIM_DIR)/bench/run$$run.log; \
+		start=; case " $$args " in *" +verilator+rand+reset+2 "*) \
+			draw=$$(printf '%s\n' $$args | sed -n 's/^+verilator+seed+//p' | tail -n 1); \
+			start="--two-state=random:$${draw:-1} --two-state-module $(SYNTH_TOP)";; esac; \
 		/usr/bin/time -f '%e' -o $(SIM_DIR)/bench/run$$run.time \
-			poppy sim -f $(SIM_DIR)/bench/files.f $(SIM_FLAGS) --top $(BENCH_TOP) $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
+			poppy sim -f $(SIM_DIR)/bench/files.f $(SIM_FLAGS) $$start --top $(BENCH_TOP) $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
 		status=$$?; seconds=$$(cat $(SIM_DIR)/bench/run$$run.time | tail -n 1); \
 		if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "pass  $$seconds s  $$args"; \
@@ -32,6 +36,27 @@ bench-sim: $(DESIGN_JSON) $(SYNTH_RTL) $(BENCH_FILES)
 		fi; \
 	done < $(SIM_DIR)/bench/runs.txt; \
 	echo "$$run runs, $$failed failed"; test $$run -gt 0 -a $$failed -eq 0
+
+# workload and register runs at another lane count, outside the signed-off runs (make bench-lanes3).
+# The bench is copied with the lane count changed, since the signed-off bench keeps the design's default.
+LANES_DIR = $(SIM_DIR)/lanes$*
+
+bench-lanes%: $(SYNTH_RTL) $(BENCH_FILES)
+	rm -rf $(LANES_DIR)
+	mkdir -p $(LANES_DIR)
+	sed 's/^  localparam int LANES = 4;$$/  localparam int LANES = $*;/' tb/spf_model_pkg.sv > $(LANES_DIR)/spf_model_pkg.sv
+	sed 's/^  spf_former dut ($$/  spf_former #(.LANES($*)) dut (/' tb/spf_former_tb.sv > $(LANES_DIR)/spf_former_tb.sv
+	! cmp -s tb/spf_model_pkg.sv $(LANES_DIR)/spf_model_pkg.sv
+	! cmp -s tb/spf_former_tb.sv $(LANES_DIR)/spf_former_tb.sv
+	printf '%s\n' $(SYNTH_RTL) $(SIM_MODELS) $(LANES_DIR)/spf_model_pkg.sv $(LANES_DIR)/spf_former_tb.sv > $(LANES_DIR)/files.f
+	for test in workload registers; do \
+		poppy sim -f $(LANES_DIR)/files.f $(SIM_FLAGS) --top $(BENCH_TOP) +test=$$test +period_ns=$(CLK_PERIOD_NS) \
+			> $(LANES_DIR)/$$test.log 2>&1 && grep -qx 'BENCH PASS' $(LANES_DIR)/$$test.log \
+			|| { grep -E -m 12 'ERROR|FAIL|error' $(LANES_DIR)/$$test.log >&2; exit 1; }; \
+		echo "pass  LANES=$*  +test=$$test"; \
+	done
+	seen=$$(sed -n 's/^FIGURE pair_cycles //p' $(LANES_DIR)/workload.log); expected=$$((64 * ((16 + $* - 1) / $*))); \
+		echo "LANES=$*: pair_cycles $$seen, a full slice takes $$expected"; test "$$seen" = "$$expected"
 
 # outputs known after reset, from an unknown start
 XCHECK_DIR := $(SIM_DIR)/reset_xcheck

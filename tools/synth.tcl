@@ -31,6 +31,9 @@ foreach folder $::env(SYNTH_INCLUDES) {
 foreach define $::env(SYNTH_DEFINES) {
     lappend options -define $define
 }
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend options -parameter $parameter
+}
 read_rtl -top $::env(SYNTH_TOP) {*}$options {*}$::env(SYNTH_RTL)
 
 # constraints

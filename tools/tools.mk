@@ -9,6 +9,8 @@ SYNTH_EFFORT ?= medium
 SYNTH_DIR ?= build/spf_former/synth
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
 SYNTH_SDC ?= constraints/spf_former_func.sdc
+# top parameters of a study build (LANES=3), which needs its own SYNTH_DIR since the rule does not see them
+SYNTH_PARAMETERS ?=
 CORNER_DIR ?= build/corner
 DESIGN_JSON ?= design.json
 
@@ -32,7 +34,7 @@ $(SYNTH_DIR)/synth.v: $(call src,$(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constr
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
 	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_STAGES='$(SYNTH_STAGES)' SYNTH_SDC='$(SYNTH_SDC)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_RTL='$(SYNTH_RTL)' \
-	SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' \
+	SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log >&2; exit 1; }
 	grep -E 'FLOW-04[012]|PROOF-001' $(SYNTH_DIR)/synth.log || true
