@@ -28,7 +28,7 @@ First review
    * - R3
      - With fixed alternation the order within a score depends on the count of entries, so a u cluster's second best can leave ahead of its best.
      - moderate
-     - each score starts on the list holding its newest entry, so entries leave strictly newest first, and each u cluster's four are written worst first
+     - each score starts on the list holding its newest entry, so entries leave strictly newest first, and each u cluster's extras and then its four are written, each group worst first
      - ``test=scoring`` and ``test=vectors`` (two to five entries in one score, compared with the reference model exactly)
    * - R4
      - Loading is not hidden, so full slices leave about 294 cycles apart (322 as built).
@@ -124,12 +124,27 @@ Second review
      - ``scripts/check_aged_setup.tcl`` times the final layout on the unscaled slow library with cell derates of 1.113 late and 0.95 early (1.219 and 0.85 on the SRAM views), and ``make signoff`` runs it
      - +0.185 ns on r15 with the sign-off parasitics of s3
    * - S5
-     - Keeping only four triplets per u cluster loses a true point whose clusters stay free, even when the store is almost empty.
-     - moderate
-     - not fixed. The requirement asks for the best four per u cluster as the plan has it, and storing evicted triplets changes the ranker's write rate. Listed as open.
-     - open
+     - Five u and five v clusters, where the fifth u cluster's own point scores 2 and its four ghosts, on v clusters that the other true points take, score 1. Keeping four triplets per u cluster loses the true point although its clusters stay free and at most 20 of the 256 entries are in use. Most slices are this sparse.
+     - serious
+     - the ranker also keeps each u cluster's fifth to eighth triplets as spares, and in slices of at most 32 u clusters writes them ahead of its kept four (see S7). The requirements allow up to 256 candidates per slice, and the best four per u cluster was only the plan's bound.
+     - the model's S5 tests in ``model/test_spf_model.py``, and the vector case ``s5`` in the bench's ``test=vectors`` run, compared with the case file and with the bench's own model of the rule
    * - S6
      - A space point with summed charge 0 reads as an end-of-slice word.
      - moderate
      - the space point's charge is at least 1, and the score uses the unclamped sum
      - ``test=scoring`` (three clusters of charge 0)
+   * - S7
+     - A u cluster can have 16 partners and no triplet. Under a budget of the entries still free, a full slice whose u clusters 0 to 31 have no triplets and 32 to 63 have eight or more writes eight entries for each of the last 32. With six credits and 13 cycles of lane latency its last group issues no earlier than cycle 357, so pairing takes at least 358 cycles against 256. A smaller form, u0 without triplets and u1 with eight, costs about 2 cycles. The specification and the interface also stated the full-slice case differently.
+     - serious
+     - extras only in slices of at most 32 u clusters, by the u slot's cluster count, with min(t − 4, 4) for each of their u clusters, and none in slices of 33 or more. There is no running count and no reserve. 32 u clusters of eight fill the store, so no slice exceeds 256 entries, and a slice of 33 to 64 u clusters keeps four per u cluster at the pace of a full slice.
+     - the model's tests of a full slice half without triplets, of 32 against 33 u clusters and of 32 u clusters storing eight each. The vector cases ``half_full_slice`` and ``extras_32`` in the bench's ``test=vectors`` run, which fails if ``PAIR_CYCLES`` exceeds 256 after ``half_full_slice`` (it reads 256).
+   * - S8
+     - The count of u clusters left in a set could be read one short (n − i − 1 instead of n − i), and that reading deadlocks the ranker on a full slice.
+     - minor
+     - the running count is gone with S7. The only count that travels is the slice's u cluster count n, and the rule is n ≤ 32.
+     - as S7
+   * - S9
+     - The size budget was not recomputed. The spare merge, the selection of the pushed-out places and the wider walk add logic besides about 2,000 flops, an estimated 5,000 cells and 0.09 mm².
+     - minor
+     - the size row of the budgets gives the count after synthesis
+     - synthesis of the RTL with the spares: 93,670 cells and 26,432 registers against 86,380 and 24,219, about 0.10 mm² more cells, and the clock met with 0.15 ns to spare by the synthesis estimate (0.18 ns without the spares)

@@ -269,7 +269,9 @@ The space-point word carries ``max(1, q)`` as its charge, so that no space point
 Ranking
 ^^^^^^^
 
-Of each u cluster's triplets, the best four are kept: order them by score, and among equal scores by partner index, lowest first, and keep the first four. They are written to the candidate store in the reverse of that order (worst first). Write order across u clusters is u index order. A slice holds at most 256 candidates.
+Each u cluster's triplets are ranked by score, and among equal scores by partner index, lowest first. The first four are kept. In a slice of at most 32 u clusters the fifth to the eighth are stored as well, as extras, so a u cluster with t triplets stores min(t, 8) of them. A slice of 33 to 64 u clusters stores only the kept four of each u cluster. The count of u clusters is the count of clusters in the slice's u slot, whether they have partners or not.
+
+A u cluster's stored triplets are written to the candidate store in the reverse of rank order (worst first), so its extras are written ahead of its kept four. Write order across u clusters is u index order. A slice holds at most 256 candidates (32 u clusters of eight, or 64 of four). Which triplets are stored, and in what order, does not depend on the timing of the store or the output link.
 
 Arbitration
 ^^^^^^^^^^^
@@ -279,7 +281,7 @@ The arbiter takes a slice's candidates by score, 0 first. Within one score it ta
 Throughput
 ^^^^^^^^^^
 
-The former issues up to ``LANES`` pairs a cycle, all of one u cluster, so a u cluster with p partners takes at least ⌈p / LANES⌉ pairing cycles and one with none takes at most one. The ranker writes at most one candidate a cycle and up to four per u cluster, and the pair generator waits for it through credits, so u clusters with few partners can take longer (about 3 cycles each with one partner). The pairing time of a slice runs from the cycle that issues its first pair to the cycle that issues its last, both included. For a full slice (64 u clusters with 16 partners each) it is 64·⌈16 / LANES⌉ cycles: 1,024, 512, 384, 256 and 256 for one to five lanes. The planned ``LANES`` is 4, so a full slice pairs in 256 cycles.
+The former issues up to ``LANES`` pairs a cycle, all of one u cluster, so a u cluster with p partners takes at least ⌈p / LANES⌉ pairing cycles and one with none takes at most one. The ranker writes at most one candidate a cycle and up to eight per u cluster, and the pair generator waits for it through credits, so u clusters with few partners or with extras can take longer (about 3 cycles each with one partner, and about 8 each with eight candidates stored). The pairing time of a slice runs from the cycle that issues its first pair to the cycle that issues its last, both included. For a full slice (64 u clusters with 16 partners each) it is 64·⌈16 / LANES⌉ cycles: 1,024, 512, 384, 256 and 256 for one to five lanes. The planned ``LANES`` is 4, so a full slice pairs in 256 cycles. A full slice stores no extras, so the figure holds whatever triplets its u clusters have.
 
 The next slice is loaded only after the last pair of the previous one has read the x arrays, and loading takes 32 cycles. Full slices therefore leave the output about 322 cycles apart while ``sp_ready`` is 1 (loading, the pipeline turnaround and 256 pairing cycles).
 
@@ -387,7 +389,9 @@ Requests that meet
    * - two triplets of one u cluster with equal scores
      - the lower partner index ranks first
    * - candidates of one slice with equal scores
-     - newest first, so of one u cluster the better-ranked is taken first
+     - newest first, so of one u cluster the better-ranked is taken first, kept or extra
+   * - a u cluster with more than four triplets
+     - up to four extras are stored, as given under Ranking
    * - two candidates share a cluster
      - the first in arbitration order is accepted, the other rejected
    * - two x clusters at the same residual

@@ -1,7 +1,7 @@
 Space-point former design specification
 =======================================
 
-The space-point former turns the clusters of one slice from the u, v and x strip planes of a tower into space points. Every u cluster is paired with the v clusters inside its window, each pair predicts an x position from an intersection table, and the nearest x cluster inside the road completes a triplet. Triplets are scored, the best four of each u cluster are stored, and a ghost arbiter accepts them best first while no cluster is used twice. The block is one flat level, ``spf_former``, on sky130hd with the kit's 1rw1r SRAMs, at 105 MHz and long-life grade. What is seen at the ports and registers is given in the interface specification, and this document covers the architecture, the floorplan, the clocks and the budgets.
+The space-point former turns the clusters of one slice from the u, v and x strip planes of a tower into space points. Every u cluster is paired with the v clusters inside its window, each pair predicts an x position from an intersection table, and the nearest x cluster inside the road completes a triplet. Triplets are scored, the best four of each u cluster are stored, with up to four more in slices of at most 32 u clusters, and a ghost arbiter accepts them best first while no cluster is used twice. The block is one flat level, ``spf_former``, on sky130hd with the kit's 1rw1r SRAMs, at 105 MHz and long-life grade. What is seen at the ports and registers is given in the interface specification, and this document covers the architecture, the floorplan, the clocks and the budgets.
 
 Units
 -----
@@ -35,7 +35,7 @@ Slices pass through four stages that overlap across slices. Ingress and the queu
      - reads its own intersection table, predicts x, forms 64 residuals against its own x array, keeps the smallest in-road one and scores the triplet. A lane never stalls.
    * - ranker
      - ``u_ranker``
-     - keeps the best four triplets of each u cluster, writes them to the candidate store worst first, allocates store entries from a free map and keeps a ring of four head sets
+     - keeps the best four triplets of each u cluster and the next four as spares, writes the four, and the spares in slices of at most 32 u clusters, to the candidate store worst first, allocates store entries from a free map and keeps a ring of four head sets
    * - candidate store
      - ``u_store``
      - two 256x32 SRAMs, written by the ranker on port 0 and read by the arbiter on port 1
@@ -55,20 +55,42 @@ Slices pass through four stages that overlap across slices. Ingress and the queu
 Pairing rate
 ^^^^^^^^^^^^
 
-A cycle carries pairs of one u cluster only, so the pairing time of a slice is the sum over its u clusters of ⌈partners / ``LANES``⌉. At the design load (64 u clusters of 16 partners) that is 1,024, 512, 384, 256 and 256 cycles for one to five lanes. The ranker writes one candidate a cycle and at most four per u cluster, so 256 cycles is also the floor that the store sets. Four lanes are built.
+A cycle carries pairs of one u cluster only, so the pairing time of a slice is the sum over its u clusters of ⌈partners / ``LANES``⌉. At the design load (64 u clusters of 16 partners) that is 1,024, 512, 384, 256 and 256 cycles for one to five lanes. The ranker writes one candidate a cycle and at most 256 per slice, four per u cluster in a full slice, so 256 cycles is also the floor that the store sets. Four lanes are built.
 
 The pair generator reads u words ahead and keeps the next u cluster's mask ready, so that a full slice issues a group every cycle. The mask clear of the ``LANES`` lowest set bits is a parallel prefix count of set bits, because four chained ``x & (x − 1)`` steps take about 8.4 ns at the aged corner.
 
-Credits bound the work in flight. The pair generator spends one credit for each u cluster that has a partner, and the ranker returns it once that cluster's set has been written to the store. Six credits cover the lane latency and the four write cycles of a set, so the credits never stop a full slice.
+Credits bound the work in flight. The pair generator spends one credit for each u cluster that has a partner, and the ranker returns it once that cluster's set has been written to the store. Six credits cover the lane latency and the four write cycles of a set, so the credits never stop a full slice. A set with extras takes up to eight write cycles, and the credits then hold the pair generator to the ranker's pace.
 
 Loading is not hidden. The next slice's arrays are written only after the last pair has read them, so full slices leave the output about 322 cycles apart (36 load cycles, 13 cycles to the first pair, 256 pairing cycles and the lanes' 13-cycle latency before the arrays are free). The workload run measures it (``FIGURE slice_cycles``). Double arrays (about 7,700 more flops) would hide the load, but the requirement fixes the pairing time and not the slice interval.
 
 Ranking and arbitration
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The score is 5 bits, so best-first order is exact. Each score has two linked lists of store entries, filled alternately, each newest first, and the last entry of a list carries the end bit. The arbiter starts each score on the list that holds its newest entry and alternates, so it visits a score's entries strictly newest first. Each next pointer comes from the read-data register at the SRAM pins, so one list is read every other cycle and the store still delivers one entry a cycle. Because each u cluster's four candidates are written worst first, the first of them that the arbiter meets within a score is that cluster's best.
+The score is 5 bits, so best-first order is exact. Each score has two linked lists of store entries, filled alternately, each newest first, and the last entry of a list carries the end bit. The arbiter starts each score on the list that holds its newest entry and alternates, so it visits a score's entries strictly newest first. Each next pointer comes from the read-data register at the SRAM pins, so one list is read every other cycle and the store still delivers one entry a cycle. Because each u cluster's candidates are written worst first, the first of them that the arbiter meets within a score is that cluster's best.
 
 Entries freed by the arbiter return to a 256-bit free map, from which the ranker allocates the lowest free entry. List heads live in a ring of four head sets, one per slice between ranker and arbiter, so a short slice waiting for the arbiter does not hold up the next full one. A slice with no candidates takes no head set and reaches the arbiter as its tag alone.
+
+Extra candidates
+^^^^^^^^^^^^^^^^
+
+The store is sized for a full slice, 64 u clusters of four candidates. Most slices are far from full, and in them a true point can rank fifth behind four ghosts whose v or x clusters belong to other true points. Such a point would be accepted if it were stored. The ranker therefore keeps, beside each u cluster's best four, the next four in rank order as spares, and writes them as extras in slices of at most 32 u clusters. The rule and the write order are given under Ranking in the interface specification, and the reasons follow.
+
+The limit rests on the slice's u cluster count alone, because 32 u clusters of eight entries fill the store exactly. No running count of the slice's entries and no reserve for later u clusters is kept, and a slice of 33 to 64 u clusters stores four per u cluster at the pace of a full slice. A rule that let a u cluster take extras while the store still had room would slow full slices down. A u cluster can have 16 partners and no triplet, so in a full slice whose u clusters 0 to 31 have no triplet and 32 to 63 have eight or more, the second half could write 256 entries. At one write a cycle behind six credits and 13 cycles of lane latency, pairing would take at least 358 cycles. The count is the u slot's cluster count, which the sequencer passes to the pair generator and the ranker when pairing starts.
+
+A u cluster's extras are written before its kept four, and both groups worst first. Every extra ranks below every kept triplet of its own u cluster, so within a score the arbiter still meets each u cluster's best triplet first, and among equal scores the lower partner index. Across u clusters the order stays u index order, and within a score newest first. The order depends only on the ranks and the slice's u cluster count, never on timing, so the reference model is exact.
+
+When the store has no free entry because the arbiter still holds the previous slice, the ranker waits, and no entry is dropped or reordered. A slice never holds more than the 256 entries that a full slice holds, so extras add no new case to the sharing of the store between the ranker's slice and the arbiter's slice.
+
+Extras are capped at four per u cluster because the merge can push out up to four triplets a cycle while the store takes one. Keeping every dropped triplet would need a buffer of about 60 entries or a stall of the lanes, and lanes never stall. The cap instead lets the spares follow their set through the set queue, whose depth the six credits already bound.
+
+A slice of at most 32 u clusters with eight candidates each pairs at about the ranker's pace of 8 cycles per u cluster. After the vector case ``extras_32`` (32 u clusters of 16 partners) an RTL simulation read 228 cycles in ``PAIR_CYCLES``, below the 256 of a full slice.
+
+Ranker structure
+^^^^^^^^^^^^^^^^
+
+The places after the fourth in the best-four merge are the triplets that it pushes out, so they are selected from the comparisons that the merge already makes and come out in key order. With five lanes the lane sort also ranks its fifth triplet, which can only land behind the fourth place. The pushed triplets are registered and merged into a spare set of four by a second merge of the same structure and depth, a one-cycle loop like the first. A u cluster's spares are therefore complete one cycle after its last merge, and its kept four are held for that cycle.
+
+The slice's u cluster count arrives with the start of pairing, and the ranker keeps the rule's outcome (n ≤ 32) in a queue of two entries until the slice's end marker has passed the lane sort. Two are enough because a slice starts only after the previous one has left the lanes. In a slice of at most 32 u clusters each set enters the set queue one cycle after its last merge with its spares, and the worst-first walk starts at its last filled entry, so it writes the extras and then the four in up to eight cycles. Its credit returns one cycle later than in a larger slice, which the eight write cycles hide. In a slice of 33 or more u clusters a set leaves the merge in the cycle of its last merge, with empty spare places, so full slices keep four write cycles per set and a credit loop of the same length. Back-to-back full slices pair in 256 cycles (``FIGURE pair_cycles`` of ``test=workload``). The set queue and the current set hold eight entries each. The spares add 2,213 flops to the ranker (4,788 against 2,575 registers after synthesis).
 
 Arrays
 ^^^^^^
@@ -224,8 +246,8 @@ Budgets
    * - IR drop
      - 2.5% of the supply on each rail, at the slow corner
    * - size
-     - about 90,000 placed cells, about 1.0 mm² of cells
+     - about 94,000 cells and 1.09 mm² of cells after synthesis (93,670 cells, 26,432 of them registers)
    * - throughput
-     - 256 pairing cycles for a full slice at four lanes, about 322 cycles between full slices at the output
+     - 256 pairing cycles for a full slice at four lanes, about 322 cycles between full slices at the output, at most 256 store writes for any slice
 
-Four loops are fixed at one cycle: the partner mask's clear of its ``LANES`` lowest set bits, the per-u best-four merge, the free map's allocation, and the arbiter's check and mark. Each is kept to flops and the logic between them.
+Five loops are fixed at one cycle: the partner mask's clear of its ``LANES`` lowest set bits, the per-u best-four merge, the spare merge, the free map's allocation, and the arbiter's check and mark. Each is kept to flops and the logic between them.

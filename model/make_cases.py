@@ -91,7 +91,7 @@ class Case:
 def score_ties():
     case = Case("score_ties", {0x00: table_entry(1000, 16, 0, 8)}, window=0 | 150 << 16, weights=16 | 64 << 8)
 
-    # six partners at one score, four kept, lowest partner taken
+    # six partners at one score, four kept and two extras, lowest partner taken
     case.slice(0, u=[(50, 0)], v=[(10 + 10 * j, 0) for j in range(6)], x=[(1050, 0)])
 
     # second best shares x0 with the best, u1 would take v0 as a ghost
@@ -202,7 +202,54 @@ def overflow():
     return case
 
 
-CASES = [score_ties, score_lists, full_slice, extremes, empty_slice, lost_marker, overflow]
+def s5():
+    case = Case("s5", {0x00: table_entry(1000, 16, 16, 2)})
+
+    # u4 has four ghosts at score 1 on used v clusters, and its own point at score 2 as its fifth
+    case.slice(
+        0,
+        u=[(100 * i, 1) for i in range(5)],
+        v=[(10 * i, 1) for i in range(5)],
+        x=[(centroid, 1) for centroid in (1000, 1110, 1220, 1330, 1401, 1411, 1421, 1431, 1442)],
+    )
+    return case
+
+
+def extras_32():
+    case = Case("extras_32", {0x00: table_entry(1000, 0, 16, 2)})
+
+    # every u pairs with v0 to v15 at score 0, so 32 u store eight each and 33 u four each
+    for tag, u_count in ((0, 32), (1, 33)):
+        case.slice(
+            tag,
+            u=[(100, 1)] * u_count,
+            v=[(10 * j, 1) for j in range(16)],
+            x=[(1000 + 10 * j, 1) for j in range(16)],
+        )
+    return case
+
+
+def half_full_slice():
+    tables = {
+        0x07: table_entry(1000, 0, 0, 8, valid=0),
+        0x16: table_entry(2000, 0, 0, 8, valid=0),
+        0x25: table_entry(3000, 0, 0, 8),
+        0x34: table_entry(4000, 0, 0, 8),
+    }
+    case = Case("half_full_slice", tables, window=3784 | 3784 << 16)
+
+    # 64 u of 16 partners, u0 to u31 without a triplet and u32 to u63 with sixteen, stored four each
+    for tag in range(2):
+        case.slice(
+            tag,
+            u=[(512 * (i // 16) + 100, 1) for i in range(64)],
+            v=[(512 * (7 - j // 16) + 100, 1) for j in range(64)],
+            x=[(3000, 1), (4000, 1)],
+        )
+    return case
+
+
+CASES = [score_ties, score_lists, full_slice, extremes, empty_slice, lost_marker, overflow, s5, extras_32, half_full_slice]
 
 
 def main():

@@ -15,6 +15,8 @@ LANES = 4
 VIEWS = ("u", "v", "x")
 SLOT_CLUSTERS = 64
 KEPT_PER_U = 4
+EXTRA_PER_U = 4
+EXTRA_SLICE_U = 32
 TABLE_ENTRIES = 256
 
 CTRL = 0x0000
@@ -410,8 +412,10 @@ class Former:
                 if triplet is not None:
                     triplets.append(triplet)
 
+            # best four, and up to four extras in slices of at most 32 u clusters
             ranked = sorted(triplets, key=lambda triplet: (triplet.score, triplet.v_index))
-            candidates.extend(reversed(ranked[:KEPT_PER_U]))
+            stored = KEPT_PER_U + EXTRA_PER_U if len(u_clusters) <= EXTRA_SLICE_U else KEPT_PER_U
+            candidates.extend(reversed(ranked[:stored]))
 
         # arbitration, best score first and newest first within a score
         order = sorted(range(len(candidates)), key=lambda position: (candidates[position].score, -position))

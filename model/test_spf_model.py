@@ -118,10 +118,10 @@ def test_equal_scores_rank_lower_partner_first():
     }
     former = run(streams, {0x00: entry(1000, 0, 0, 16)})
 
-    # six ties at score 0, four kept
+    # six ties at score 0, four kept and two extras, all written
     assert former.output == [
         point(1000, 26, 18, 0, 0, 0, 0, 0),
-        end_of_slice(0, 1, 4),
+        end_of_slice(0, 1, 6),
     ]
 
 
@@ -173,6 +173,130 @@ def test_second_best_sharing_x_leaves_no_ghost():
     assert former.output == [
         point(1002, -15, 600, 2, 0, 0, 0, 0),
         end_of_slice(0, 1, 3),
+    ]
+
+
+# extra candidates
+
+SUM_TABLE = {0x00: entry(1000, 16, 16, 2)}
+
+
+def test_true_point_beyond_four_ghosts_is_stored():
+    streams = {
+        "u": slice_words(0, [(0, 1), (100, 1), (200, 1), (300, 1), (400, 1)]),
+        "v": slice_words(0, [(0, 1), (10, 1), (20, 1), (30, 1), (40, 1)]),
+        "x": slice_words(0, [(centroid, 1) for centroid in (1000, 1110, 1220, 1330, 1401, 1411, 1421, 1431, 1442)]),
+    }
+    former = run(streams, SUM_TABLE)
+
+    # u4 meets v0 to v3 at score 1 through stray x hits, and its own v4 at score 2 as its fifth
+    assert former.output == [
+        point(1330, 78, 3, 0, 3, 3, 3, 0),
+        point(1220, 52, 3, 0, 2, 2, 2, 0),
+        point(1110, 26, 3, 0, 1, 1, 1, 0),
+        point(1000, 0, 3, 0, 0, 0, 0, 0),
+        point(1442, 104, 3, 2, 4, 4, 8, 0),
+        end_of_slice(0, 5, 9),
+    ]
+
+
+def fifth_behind_blocked_four(tag, fillers):
+    # u0 ranks v0 to v3 at score 1 and v4 at score 2, and every filler u has four at score 0
+    return {
+        "u": slice_words(tag, [(101, 1)] + [(100, 1)] * fillers),
+        "v": slice_words(tag, [(10, 1), (20, 1), (30, 1), (40, 1), (50, 1)]),
+        "x": slice_words(tag, [(1110, 1), (1120, 1), (1130, 1), (1140, 1), (1153, 1)]),
+    }
+
+
+def test_extras_only_up_to_32_u_clusters():
+    former = run(join(fifth_behind_blocked_four(0, 31), fifth_behind_blocked_four(1, 32)), SUM_TABLE)
+
+    # with 32 u clusters u0's fifth is stored and taken, with 33 it is not stored
+    assert former.output == [
+        point(1110, 26, 3, 0, 31, 0, 0, 0),
+        point(1120, 23, 3, 0, 30, 1, 1, 0),
+        point(1130, 20, 3, 0, 29, 2, 2, 0),
+        point(1140, 17, 3, 0, 28, 3, 3, 0),
+        point(1153, 14, 3, 2, 0, 4, 4, 0),
+        end_of_slice(0, 5, 129),
+        point(1110, 26, 3, 0, 32, 0, 0, 1),
+        point(1120, 23, 3, 0, 31, 1, 1, 1),
+        point(1130, 20, 3, 0, 30, 2, 2, 1),
+        point(1140, 17, 3, 0, 29, 3, 3, 1),
+        end_of_slice(1, 4, 132),
+    ]
+
+
+def shared_partners(tag, u_count):
+    # every u pairs with v0 to v15 at score 0, and v j meets x j exactly
+    return {
+        "u": slice_words(tag, [(100, 1)] * u_count),
+        "v": slice_words(tag, [(10 * j, 1) for j in range(16)]),
+        "x": slice_words(tag, [(1000 + 10 * j, 1) for j in range(16)]),
+    }
+
+
+def test_32_u_clusters_store_eight_each():
+    former = run(join(shared_partners(0, 32), shared_partners(1, 33)), {0x00: entry(1000, 0, 16, 2)})
+
+    # the newest u clusters take v0 to v7 in turn, v4 to v7 from their extras, and with 33 u only v0 to v3
+    y = [28, 26, 23, 20, 17, 14, 11, 8]
+    assert former.output == [
+        point(1000 + 10 * k, y[k], 3, 0, 31 - k, k, k, 0) for k in range(8)
+    ] + [end_of_slice(0, 8, 256)] + [
+        point(1000 + 10 * k, y[k], 3, 0, 32 - k, k, k, 1) for k in range(4)
+    ] + [end_of_slice(1, 4, 132)]
+
+
+def test_full_slice_half_without_triplets_keeps_four_per_u():
+    u = [(512 * (i // 16) + 100, 1) for i in range(64)]
+    v = [(512 * (7 - j // 16) + 100, 1) for j in range(64)]
+    x = [(3000, 1), (4000, 1)]
+    streams = {"u": slice_words(0, u), "v": slice_words(0, v), "x": slice_words(0, x)}
+    tables = {
+        0x07: entry(1000, 0, 0, 8, valid=0),
+        0x16: entry(2000, 0, 0, 8, valid=0),
+        0x25: entry(3000, 0, 0, 8),
+        0x34: entry(4000, 0, 0, 8),
+    }
+    former = run(streams, tables, window(3784, 3784))
+
+    # u0 to u31 have 16 partners and no triplet, u32 to u63 sixteen triplets, of which four are stored
+    assert former.output == [
+        point(4000, -148, 3, 0, 63, 48, 1, 0),
+        point(3000, -444, 3, 0, 47, 32, 0, 0),
+        end_of_slice(0, 2, 128),
+    ]
+    assert read(former, PAIR_CYCLES) == 256
+
+
+def test_extras_tie_with_kept_entries():
+    v = [(0, 1), (20, 1), (40, 1), (60, 1), (80, 1)]
+    alone = {
+        "u": slice_words(0, [(0, 1)]),
+        "v": slice_words(0, v),
+        "x": slice_words(0, [(1001, 1), (1021, 1), (1041, 1), (1061, 1), (1081, 1)]),
+    }
+    x = [1001, 1021, 1041, 1061, 1081, 1101, 1223, 1345, 1467, 1581]
+    crossed = {
+        "u": slice_words(1, [(500, 1), (0, 1), (101, 1), (203, 1), (305, 1), (407, 1)]),
+        "v": slice_words(1, v),
+        "x": slice_words(1, [(centroid, 1) for centroid in x]),
+    }
+    former = run(join(alone, crossed), {0x00: entry(1000, 16, 16, 1)})
+
+    # u0's extra is written ahead of its kept four, so its best is still met first at score 1,
+    # and in slice 1 the extra of u1 on v4 is newer than the only triplet of u0 on v4
+    assert former.output == [
+        point(1001, 0, 3, 1, 0, 0, 0, 0),
+        end_of_slice(0, 1, 5),
+        point(1467, 100, 3, 0, 5, 3, 8, 1),
+        point(1345, 76, 3, 0, 4, 2, 7, 1),
+        point(1223, 52, 3, 0, 3, 1, 6, 1),
+        point(1101, 29, 3, 0, 2, 0, 5, 1),
+        point(1081, -24, 3, 1, 1, 4, 4, 1),
+        end_of_slice(1, 5, 10),
     ]
 
 
