@@ -530,6 +530,8 @@ module spf_former
   spf_ranker #(.LANES(LANES)) u_ranker (
     .clk            (clk),
     .rst_n          (ranker_rst_n),
+    .slice_start    (pair_start),
+    .slice_u_count  (pair_u_count),
     .triplets       (triplets),
     .slice_end      (lane_slice_end[0]),
     .slice_end_info (lane_slice_end_info[0]),

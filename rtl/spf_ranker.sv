@@ -6,6 +6,8 @@ module spf_ranker
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        slice_start,
+  input  logic [6:0]  slice_u_count,
   input  triplet_t    triplets [LANES],
   input  logic        slice_end,
   input  slice_info_t slice_end_info,
@@ -44,8 +46,16 @@ module spf_ranker
 );
 
   localparam int KEPT = 4;
+  localparam int SPARE = 4;
+  localparam int STORED = KEPT + SPARE;
+  localparam int LANE_SORTED = (LANES < STORED) ? LANES : STORED;
   localparam int SORTED = (LANES < KEPT) ? LANES : KEPT;
+  localparam int PUSHED = (LANE_SORTED < SPARE) ? LANE_SORTED : SPARE;
   localparam int RANK_BITS = $clog2(LANES + 1);
+  localparam int POSITION_BITS = $clog2(STORED);
+
+  // slices of at most this many u clusters store their spares
+  localparam int EXTRA_SLICE_U = 32;
 
   // one set per pair generator credit
   localparam int SETS = 6;
@@ -74,8 +84,8 @@ module spf_ranker
   } ranked_t;
 
   typedef struct packed {
-    ranked_t [KEPT-1:0] entry;
-    logic [5:0]         u_index;
+    ranked_t [STORED-1:0] entry;
+    logic [5:0]           u_index;
   } set_t;
 
   typedef struct packed {
@@ -148,13 +158,13 @@ module spf_ranker
   end
 
   // sort the lanes
-  logic [RANK_BITS-1:0] lane_rank [LANES];
-  ranked_t [SORTED-1:0] sorted_next;
-  ranked_t [SORTED-1:0] sorted_entry;
-  logic [5:0]           sorted_u_index;
-  logic                 sorted_last;
-  logic                 sorted_slice_end;
-  slice_info_t          sorted_slice_info;
+  logic [RANK_BITS-1:0]      lane_rank [LANES];
+  ranked_t [LANE_SORTED-1:0] sorted_next;
+  ranked_t [LANE_SORTED-1:0] sorted_entry;
+  logic [5:0]                sorted_u_index;
+  logic                      sorted_last;
+  logic                      sorted_slice_end;
+  slice_info_t               sorted_slice_info;
 
   for (genvar j = 0; j < LANES; j++) begin : gen_rank
     logic [LANES-1:0] ahead;
@@ -171,7 +181,7 @@ module spf_ranker
   end
 
   always_comb begin
-    for (int r = 0; r < SORTED; r++) begin
+    for (int r = 0; r < LANE_SORTED; r++) begin
       sorted_next[r] = '0;
       for (int j = 0; j < LANES; j++)
         sorted_next[r] = sorted_next[r] | (lane_entry[j] & {$bits(ranked_t){lane_rank[j] == RANK_BITS'(r)}});
@@ -180,7 +190,7 @@ module spf_ranker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sorted_entry <= {SORTED{NONE}};
+      sorted_entry <= {LANE_SORTED{NONE}};
       sorted_last <= 1'b0;
       sorted_slice_end <= 1'b0;
     end else begin
@@ -201,10 +211,10 @@ module spf_ranker
   // count in the loop.
   ranked_t [KEPT-1:0]               kept;
   ranked_t [KEPT-1:0]               merged;
-  logic [KEPT-1:0][SORTED-1:0]      behind;
+  logic [KEPT-1:0][LANE_SORTED-1:0] behind;
 
   for (genvar i = 0; i < KEPT; i++) begin : gen_behind_row
-    for (genvar j = 0; j < SORTED; j++) begin : gen_behind
+    for (genvar j = 0; j < LANE_SORTED; j++) begin : gen_behind
       assign behind[i][j] = sorted_entry[j].key < kept[i].key;
     end
   end
@@ -254,14 +264,172 @@ module spf_ranker
       kept <= merged;
   end
 
+  // places pushed out of the best four
+  // The same comparisons give the places after the fourth, so the pushed
+  // triplets come out of the merge in key order.
+  ranked_t [PUSHED-1:0] pushed_next;
+
+  for (genvar p = 0; p < PUSHED; p++) begin : gen_pushed
+    localparam int PLACE = KEPT + p;
+    logic [KEPT-1:0]        from_kept;
+    logic [LANE_SORTED-1:0] from_new;
+
+    for (genvar i = 0; i < KEPT; i++) begin : gen_from_kept
+      localparam int AHEAD = PLACE - i;
+      if (AHEAD > LANE_SORTED) begin : gen_none
+        assign from_kept[i] = 1'b0;
+      end else if (AHEAD == LANE_SORTED) begin : gen_all
+        assign from_kept[i] = behind[i][AHEAD-1];
+      end else begin : gen_between
+        assign from_kept[i] = behind[i][AHEAD-1] & !behind[i][AHEAD];
+      end
+    end
+
+    for (genvar j = 0; j < LANE_SORTED; j++) begin : gen_from_new
+      localparam int AHEAD = PLACE - j;
+      if (AHEAD > KEPT || AHEAD < 0) begin : gen_none
+        assign from_new[j] = 1'b0;
+      end else if (AHEAD == KEPT) begin : gen_all
+        assign from_new[j] = !behind[KEPT-1][j];
+      end else if (AHEAD == 0) begin : gen_first
+        assign from_new[j] = behind[0][j];
+      end else begin : gen_between
+        assign from_new[j] = !behind[AHEAD-1][j] & behind[AHEAD][j];
+      end
+    end
+
+    always_comb begin
+      pushed_next[p] = '0;
+      for (int i = 0; i < KEPT; i++)
+        pushed_next[p] = pushed_next[p] | (kept[i] & {$bits(ranked_t){from_kept[i]}});
+      for (int j = 0; j < LANE_SORTED; j++)
+        pushed_next[p] = pushed_next[p] | (sorted_entry[j] & {$bits(ranked_t){from_new[j]}});
+    end
+  end
+
+  ranked_t [PUSHED-1:0] pushed;
+  ranked_t [KEPT-1:0]   spill_kept;
+  logic [5:0]           spill_u_index;
+  logic                 spill_last;
+  logic                 spill_extras;
+  logic                 extras;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed <= {PUSHED{NONE}};
+      spill_last <= 1'b0;
+      spill_extras <= 1'b0;
+    end else begin
+      pushed <= pushed_next;
+      spill_last <= sorted_last;
+      spill_extras <= extras;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sorted_last) begin
+      spill_kept <= merged;
+      spill_u_index <= sorted_u_index;
+    end
+  end
+
+  // spare merge
+  ranked_t [SPARE-1:0]          spare;
+  ranked_t [SPARE-1:0]          spare_merged;
+  logic [SPARE-1:0][PUSHED-1:0] spare_behind;
+
+  for (genvar i = 0; i < SPARE; i++) begin : gen_spare_behind_row
+    for (genvar j = 0; j < PUSHED; j++) begin : gen_spare_behind
+      assign spare_behind[i][j] = pushed[j].key < spare[i].key;
+    end
+  end
+
+  for (genvar k = 0; k < SPARE; k++) begin : gen_spare_slot
+    localparam int NEW_TOP = (k < PUSHED) ? k : PUSHED - 1;
+    logic [k:0]       from_spare;
+    logic [NEW_TOP:0] from_pushed;
+
+    for (genvar i = 0; i <= k; i++) begin : gen_from_spare
+      localparam int AHEAD = k - i;
+      if (AHEAD > PUSHED) begin : gen_none
+        assign from_spare[i] = 1'b0;
+      end else if (AHEAD == PUSHED) begin : gen_all
+        assign from_spare[i] = spare_behind[i][AHEAD-1];
+      end else if (AHEAD == 0) begin : gen_first
+        assign from_spare[i] = !spare_behind[i][0];
+      end else begin : gen_between
+        assign from_spare[i] = spare_behind[i][AHEAD-1] & !spare_behind[i][AHEAD];
+      end
+    end
+
+    for (genvar j = 0; j <= NEW_TOP; j++) begin : gen_from_pushed
+      localparam int AHEAD = k - j;
+      if (AHEAD == 0) begin : gen_first
+        assign from_pushed[j] = spare_behind[0][j];
+      end else begin : gen_between
+        assign from_pushed[j] = !spare_behind[AHEAD-1][j] & spare_behind[AHEAD][j];
+      end
+    end
+
+    always_comb begin
+      spare_merged[k] = '0;
+      for (int i = 0; i <= k; i++)
+        spare_merged[k] = spare_merged[k] | (spare[i] & {$bits(ranked_t){from_spare[i]}});
+      for (int j = 0; j <= NEW_TOP; j++)
+        spare_merged[k] = spare_merged[k] | (pushed[j] & {$bits(ranked_t){from_pushed[j]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      spare <= {SPARE{NONE}};
+    else if (spill_last)
+      spare <= {SPARE{NONE}};
+    else
+      spare <= spare_merged;
+  end
+
+  // extras rule of each slice, from its start to its end marker
+  // Two entries are enough, since a slice starts only after the previous
+  // one has left the lanes.
+  logic [1:0] extras_queue;
+  logic       extras_write;
+  logic       extras_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extras_queue <= '0;
+      extras_write <= 1'b0;
+      extras_read <= 1'b0;
+    end else begin
+      if (slice_start) begin
+        extras_queue[extras_write] <= slice_u_count <= 7'(EXTRA_SLICE_U);
+        extras_write <= !extras_write;
+      end
+      if (sorted_slice_end)
+        extras_read <= !extras_read;
+    end
+  end
+
+  assign extras = extras_queue[extras_read];
+
   // set queue
   // A finished set goes straight to the current set when the queue is
   // empty. Its credit is returned as it enters the current set, which keeps
-  // the credit loop short enough for a u cluster every four cycles.
+  // the credit loop short enough for a u cluster every four cycles. A set
+  // with spares is finished one cycle after its last merge, and a set
+  // without them still leaves from the merge itself.
   set_t            set_queue [SETS];
   set_t            set_oldest;
+  set_t            set_late;
+  set_t            set_early;
+  set_t            set_finished;
+  set_t            set_other;
   set_t            set_source;
   set_t            current;
+  logic            push_now;
+  logic            push_late;
+  logic            set_done;
   logic [SETS-1:0] set_write_sel;
   logic [SETS-1:0] set_read_sel;
   logic [2:0]      set_count;
@@ -278,14 +446,24 @@ module spf_ranker
       set_oldest = set_oldest | (set_queue[i] & {$bits(set_t){set_read_sel[i]}});
   end
 
-  assign set_source = (set_count != '0) ? set_oldest : '{entry: merged, u_index: sorted_u_index};
+  assign push_now = sorted_last && !extras;
+  assign push_late = spill_last && spill_extras;
+  assign set_done = push_now || push_late;
+
+  assign set_late = '{entry: {spare_merged, spill_kept}, u_index: spill_u_index};
+  assign set_early = '{entry: {{SPARE{NONE}}, merged}, u_index: sorted_u_index};
+  assign set_finished = push_late ? set_late : set_early;
+
+  // merged passes a single mux on its way to the current set
+  assign set_other = (set_count != '0) ? set_oldest : set_late;
+  assign set_source = (push_late || (set_count != '0)) ? set_other : set_early;
   assign set_pop = current_load && (set_count != '0);
-  assign set_push = sorted_last && !(current_load && (set_count == '0));
+  assign set_push = set_done && !(current_load && (set_count == '0));
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SETS; i++)
       if (set_push && set_write_sel[i])
-        set_queue[i] <= '{entry: merged, u_index: sorted_u_index};
+        set_queue[i] <= set_finished;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -342,36 +520,44 @@ module spf_ranker
   end
 
   // current set, worst candidate first
-  logic [3:0] current_filled;
-  logic [1:0] current_worst;
-  logic [1:0] emitted;
-  logic [1:0] position;
-  logic [6:0] sets_taken;
-  logic       boundary;
-  logic       emit;
-  logic       write_now;
-  logic       set_held;
-  logic [1:0] held_set;
-  logic [8:0] stored;
-  logic [4:0] pick_score;
-  logic [5:0] pick_v_index;
-  payload_t   pick_payload;
-  logic [5:0] pick_u_index;
-  logic       pick_valid;
+  logic [STORED-1:0]        current_filled;
+  logic [STORED-1:0]        current_end;
+  logic [POSITION_BITS-1:0] current_worst;
+  logic [POSITION_BITS-1:0] emitted;
+  logic [POSITION_BITS-1:0] position;
+  logic [6:0]               sets_taken;
+  logic                     boundary;
+  logic                     emit;
+  logic                     write_now;
+  logic                     set_held;
+  logic [1:0]               held_set;
+  logic [8:0]               stored;
+  logic [4:0]               pick_score;
+  logic [5:0]               pick_v_index;
+  payload_t                 pick_payload;
+  logic [5:0]               pick_u_index;
+  logic                     pick_valid;
 
-  // filled entries always form a prefix of the set
+  // filled entries always form a prefix of the set, spares only behind four kept
   always_comb begin
-    for (int i = 0; i < KEPT; i++)
+    for (int i = 0; i < STORED; i++)
       current_filled[i] = !current.entry[i].key.empty;
   end
 
-  assign current_worst = {current_filled[2], (current_filled[1] & !current_filled[2]) | current_filled[3]};
+  assign current_end = current_filled & ~{1'b0, current_filled[STORED-1:1]};
+
+  always_comb begin
+    current_worst = '0;
+    for (int i = 0; i < STORED; i++)
+      current_worst = current_worst | (current_end[i] ? POSITION_BITS'(i) : '0);
+  end
+
   assign position = current_worst - emitted;
   assign write_now = pick_valid && alloc_valid;
   assign emit = current_valid && current_filled[0] && (!pick_valid || write_now) && (set_held || set_free);
   assign current_free = !current_valid || !current_filled[0] || (emit && (position == '0));
   assign boundary = (end_count != '0) && (sets_taken == end_head.sets);
-  assign current_load = current_free && ((set_count != '0) || sorted_last) && !boundary;
+  assign current_load = current_free && ((set_count != '0) || set_done) && !boundary;
   assign set_acquire = emit && !set_held;
   assign close = boundary && !current_valid && !pick_valid && token_room;
 
@@ -401,7 +587,7 @@ module spf_ranker
       if (current_load)
         emitted <= '0;
       else if (emit)
-        emitted <= emitted + 2'd1;
+        emitted <= emitted + 1'b1;
       if (close)
         sets_taken <= '0;
       else
@@ -472,7 +658,7 @@ module spf_ranker
     end else begin
       pending <= pending + 3'(lane_slice_end) - 3'(slice_retired);
       slice_room <= pending < 3'(ROOM);
-      busy <= (pending != '0) || lane_last || sorted_last || !kept[0].key.empty
+      busy <= (pending != '0) || lane_last || sorted_last || !kept[0].key.empty || spill_last
               || current_valid || pick_valid || set_held;
     end
   end
