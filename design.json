@@ -71,7 +71,7 @@
       "+test=tags",
       "+test=registers",
       "+test=scoring",
-      "+test=vectors +cases=score_ties,score_lists,full_slice,extremes,empty_slice,lost_marker,overflow",
+      "+test=vectors +cases=score_ties,score_lists,full_slice,extremes,empty_slice,lost_marker,overflow,s5,extras_32,half_full_slice",
       "+test=reset_core +start=core +verilator+rand+reset+2 +verilator+seed+21",
       "+test=reset_apb +start=apb +verilator+rand+reset+2 +verilator+seed+22",
       "+test=reset_both +start=both +verilator+rand+reset+2 +verilator+seed+23",

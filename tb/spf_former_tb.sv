@@ -1467,6 +1467,7 @@ module spf_former_tb;
     int file;
     int count;
     int first_word;
+    logic [31:0] pair_cycles;
     path = {"tests/cases/", name, ".hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1519,6 +1520,15 @@ module spf_former_tb;
     foreach (file_words[n])
       if (n < case_words.size() && case_words[n] !== file_words[n])
         mismatch($sformatf("case %s word %0d: sp_data %h, the case file expects %h", name, n, case_words[n], file_words[n]));
+
+    // u0 to u31 have no triplet, so only the slice's u cluster count keeps u32 to u63 at four writes each
+    if (name == "half_full_slice") begin
+      reg_read(ADDR_PAIR_CYCLES, pair_cycles);
+      $display("case %s: PAIR_CYCLES %0d", name, pair_cycles[15:0]);
+      if (pair_cycles[15:0] > FULL_SLICE_CYCLES)
+        mismatch($sformatf("case %s: PAIR_CYCLES %0d exceeds the %0d cycles of a full slice", name, pair_cycles[15:0],
+                           FULL_SLICE_CYCLES));
+    end
   endtask
 
   task automatic test_vectors();

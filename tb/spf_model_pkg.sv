@@ -6,6 +6,9 @@ package spf_model_pkg;
   localparam int LANES = 4;
   localparam int QUEUE_SLOTS = 16;
   localparam int SLOT_CLUSTERS = 64;
+  localparam int KEPT_PER_U = 4;
+  localparam int EXTRAS_PER_U = 4;
+  localparam int EXTRA_SLICE_U = 32;
   localparam int VIEWS = 3;
   localparam int VIEW_U = 0;
   localparam int VIEW_V = 1;
@@ -399,6 +402,7 @@ package spf_model_pkg;
       int u_count;
       int v_count;
       int x_count;
+      int stored_per_u;
       int floor_cycles;
 
       int cand_score[$];
@@ -420,6 +424,7 @@ package spf_model_pkg;
       u_count = s[VIEW_U].clusters.size();
       v_count = s[VIEW_V].clusters.size();
       x_count = s[VIEW_X].clusters.size();
+      stored_per_u = u_count <= EXTRA_SLICE_U ? KEPT_PER_U + EXTRAS_PER_U : KEPT_PER_U;
       floor_cycles = 0;
 
       // pairing and ranking, u clusters in index order
@@ -427,6 +432,7 @@ package spf_model_pkg;
         logic [31:0] uw;
         int uc;
         int partners;
+        int stored;
         int t_score[$];
         int t_v[$];
         int t_x[$];
@@ -505,8 +511,9 @@ package spf_model_pkg;
         if (partners > 0)
           floor_cycles += (partners + LANES - 1) / LANES;
 
-        // best four, written worst first
-        for (int n = (t_score.size() < 4 ? t_score.size() : 4) - 1; n >= 0; n--) begin
+        // kept four and extras, written worst first
+        stored = t_score.size() < stored_per_u ? t_score.size() : stored_per_u;
+        for (int n = stored - 1; n >= 0; n--) begin
           cand_score.push_back(t_score[n]);
           cand_u.push_back(i);
           cand_v.push_back(t_v[n]);
