@@ -355,7 +355,7 @@ Every access is passed to the ``clk`` domain and its answer passed back, so PREA
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``test_mode`` bypasses the synchronizers, so that the reset pins reach every flop directly.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``test_mode`` bypasses the synchronizers, so that the reset pins reach every flop directly. With ``test_mode`` at 1 and ``scan_en`` at 0, which is the scan capture state, the former works as in functional operation, except that each unit leaves reset as soon as its reset pin rises. Both resets are then asserted and released together, and the release timing of the synchronizers does not apply.
 
 .. list-table::
    :header-rows: 1

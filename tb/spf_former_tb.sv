@@ -493,7 +493,7 @@ module spf_former_tb;
     fork
       forever begin
         @(posedge clk);
-        if (reset_checks && (!rst_n || core_edges_after_release < 3))
+        if (reset_checks && (!rst_n || (!test_mode && core_edges_after_release < 3)))
           check_core_outputs_low(rst_n ? "clk edge after rst_n release" : "clk edge in rst_n");
         if (rst_n && core_edges_after_release < 1000)
           core_edges_after_release++;
@@ -631,7 +631,7 @@ module spf_former_tb;
     answer_error = pslverr;
     apb_last_length = edges;
     apb_complete_time = $realtime;
-    if ($realtime - preset_release_time <= 3.0 * PCLK_PERIOD)
+    if (!test_mode && $realtime - preset_release_time <= 3.0 * PCLK_PERIOD)
       mismatch($sformatf("PREADY at %0t, within three pclk edges of the presetn release", $realtime));
     #(DRIVE_DELAY);
     if (epoch == preset_events) begin
@@ -1295,6 +1295,76 @@ module spf_former_tb;
     check_quiescent("slices after a settings change");
     set_enable(0);
     check_table_copies("end of register test", 16 * 2 + 8, 16 * 3 + 9);
+  endtask
+
+  // both resets with test_mode switched inside them, since the pin is static
+  task automatic pulse_both_into_mode(bit mode);
+    rst_n = 0;
+    presetn = 0;
+    core_reset_effects();
+    preset_effects();
+    #(reset_length() / 2.0);
+    test_mode = mode;
+    #(reset_length() / 2.0);
+    presetn = 1;
+    preset_release_time = $realtime;
+    rst_n = 1;
+    core_edges_after_release = 0;
+  endtask
+
+  // slices after a reset, failing rather than hanging if one never ends
+  task automatic slices_after_reset(string what);
+    int wait_cycles;
+    int first_word;
+    first_word = words_seen;
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 8, 700));
+    check_settings(what);
+    set_enable(1);
+    send_flush_markers(15);
+    send_plan(typical_slice(0, 20, 20, 20));
+    send_plan(typical_slice(1, 12, 16, 12));
+    align_links();
+    wait_cycles = 0;
+    while (eos_count < 2 && wait_cycles < 10000) begin
+      @(posedge clk);
+      wait_cycles++;
+    end
+    if (eos_count < 2) begin
+      mismatch($sformatf("%s: %0d of 2 slices ended within %0d clk cycles, %0d words out", what, eos_count,
+                         wait_cycles, words_seen - first_word));
+      return;
+    end
+    drain();
+    check_quiescent(what);
+    set_enable(0);
+  endtask
+
+  // test_mode 1 with scan_en 0, where the reset pins reach every flop without the synchronizers
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    logic error;
+    bit aborted;
+    wait_links_empty();
+    pulse_both_into_mode(1);
+
+    // no synchronizer to wait for, so the first access is served normally
+    apb_access(0, ADDR_CTRL, 0, 1, value, error, aborted);
+    if (aborted || error !== 1'b0 || value !== 0)
+      mismatch($sformatf("first read after both resets in test mode: PSLVERR %b data %h", error, value));
+    check_reset_values("in test mode");
+    check_table_copies("in test mode", 0, 1);
+    check_table_copies("in test mode", 255, 255);
+    slices_after_reset("slices in test mode");
+
+    // back to functional mode through the synchronizers
+    wait_links_empty();
+    pulse_both_into_mode(0);
+    apb_access(0, ADDR_CTRL, 0, 1, value, error, aborted);
+    if (aborted || value !== 0)
+      mismatch($sformatf("first read after leaving test mode: PSLVERR %b data %h", error, value));
+    repeat (8) @(posedge pclk);
+    check_reset_values("after test mode");
+    slices_after_reset("slices after test mode");
   endtask
 
   // dense slices, where every pair is a partner and scores tie often
@@ -2191,6 +2261,7 @@ module spf_former_tb;
     @(start_test);
     if (test_name == "registers") begin
       test_registers();
+      test_mode_resets();
       finish_run();
     end
   end
