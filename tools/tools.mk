@@ -114,9 +114,11 @@ GDS_LEFS := $(call join_commas,$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_
 GDS_CELLS := $(call join_commas,$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sky130_sram_macros/gds/$(macro).gds))
 
+stream_gds = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/stream_gds.py -rd def_file=$(LAYOUT_DIR)/final.def \
+		-rd out=$(LAYOUT_DIR)/final.gds -rd lyt=$(KLAYOUT_TECH) -rd lefs=$(GDS_LEFS) -rd cells=$(GDS_CELLS)
+
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call src,scripts/stream_gds.py)
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/stream_gds.py -rd def_file=$(LAYOUT_DIR)/final.def \
-		-rd out=$@ -rd lyt=$(KLAYOUT_TECH) -rd lefs=$(GDS_LEFS) -rd cells=$(GDS_CELLS)
+	$(stream_gds)
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def $(call src,scripts/layout_picture.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
@@ -130,11 +132,22 @@ finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 picture: $(LAYOUT_DIR)/layout.png
 
+# The ECO runs in two rounds, the second on the first one's wires and parasitics.
+define run_eco_round
+	$(LAYOUT_ENV) SPF_ECO_ROUND=$(1) /usr/bin/time -f 'eco round $(1) %e s %M kB' -o $(LAYOUT_DIR)/eco.time \
+		laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(LAYOUT_DIR)/eco_round$(1).log flow/eco.tcl > /dev/null \
+		|| { tail -n 30 $(LAYOUT_DIR)/eco_round$(1).log >&2; exit 1; }
+	cat $(LAYOUT_DIR)/eco.time
+endef
+
 # scripted ECO on the routed database; it writes the final views again
+# The GDS is streamed here and not by a second make, which would rebuild the stages before the ECO
+# whenever an input had changed since, and write the unrepaired layout over the ECO's.
 eco: $(LAYOUT_DIR)/final.odb
-	$(call run_layout_stage,eco)
+	$(call run_eco_round,1)
+	$(call run_eco_round,2)
 	rm -f $(LAYOUT_DIR)/final.gds
-	$(MAKE) $(LAYOUT_DIR)/final.gds
+	$(stream_gds)
 
 # clock tree and trunk checks on the extracted final layout, each seen to fail on its bad case
 CLOCK_MODES := func shift
