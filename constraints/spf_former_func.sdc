@@ -37,4 +37,9 @@ set_false_path -hold -from $resets
 if {$flow_scan_free} {
     set_input_delay {*}$clk_outside -max 0.0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
+    # The scan ports get the shift mode's hold budget, and no setup budget within the functional period.
+    set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
+    set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
+    set_input_delay {*}$pclk_outside -min 0.0 $pclk_scan_inputs
+    set_output_delay {*}$pclk_outside -min 0.0 $pclk_scan_outputs
 }

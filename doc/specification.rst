@@ -162,7 +162,7 @@ Full scan uses eight chains, each within one clock domain, and none ends on a sy
 Floorplan
 ---------
 
-The die is 3,300 x 1,700 um (5.61 mm², 1.94:1). The core lies 30 um inside it, so it is 3,240 x 1,640 um. Coordinates below are in the core.
+The die is 3,300 x 1,728 um (5.70 mm², 1.91:1). The core lies 30 um inside it, so it is 3,240 x 1,668 um. Coordinates below are in the core.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ The die is 3,300 x 1,700 um (5.61 mm², 1.94:1). The core lies 30 um inside it, 
      - 20 under the core's north edge
    * - north row
      - queue SRAMs u_a, u_b, v_a, v_b, x_a, x_b, turned by 90 degrees in pairs so that the two write ports of a view face one write channel and the read ports face the channels between views
-     - y 936.9 to 1,620, x from 150, 80 um channels
+     - y 957.5 to 1,640.6, x from 150, 80 um channels
    * - west margin
      - APB bridge, reset synchronizers, scan and clock entry
      - 150 wide beside the north row
@@ -185,22 +185,31 @@ The die is 3,300 x 1,700 um (5.61 mm², 1.94:1). The core lies 30 um inside it, 
      - 190 wide beside x_b
    * - middle band
      - lanes 0 to 3 above their tables, the v array, loaders and pair generator between lanes 1 and 2, the x loader at the x queue's read channel, and ranker, free map, head sets and arbiter above the store
-     - y 437.5 to 936.9
+     - y 440 to 957.5
    * - south row
      - tables 0 to 3 from the west, mirrored so that port 0 faces the lane above, then store low and high, unturned, read port facing north
-     - y 40 to 437.5, 72 um apart
+     - y 42.5 to 440, 72 um apart
 
 The north row spans 150 + 6 · 416.54 + 5 · 80 = 3,049 um, which leaves the 190 um east strip. The south row spans 6 · 479.78 + 5 · 72 = 3,239 um, the whole core width. The 40 um channel under the south row gives the store's write ports their access. The link pins sit above their write channels, and the output pins at the east end of the north edge. The south and east edges carry no pins.
 
 Utilization
 ^^^^^^^^^^^
 
-Utilization is the standard-cell area at the start of placement over the area of the rows that are left after macros, halos and placement blockages. The project's floorplan check measures it, and the target is 56%. With 10 um halos the macros and their halos take 2.85 + 0.24 mm², and the north strip 0.06 mm², so about 2.15 mm² of rows remain of the 5.31 mm² core. At 56% that holds about 1.2 mm² of cells. The outline is fixed again at RTL freeze from the synthesized area.
+Utilization is the standard-cell area at the start of placement over the area of the rows that are left after macros, halos and placement blockages. The project's floorplan check measures it, and the target is 56%. The outline was fixed at RTL freeze from the synthesized area, and fixed again after the extra candidates (review case S5) added about 7,300 cells. After the scan swap the cells take 1.255 mm², so the rows must cover 2.24 mm². The south row already fills the core's width, so only the height can grow, and the die became 1,728 um high (2.23 mm² of rows, 56.2%). At 1,662 um, the height that the earlier netlist needed, the same cells would start at 61.9%.
+
+The middle band holds most of the logic. Its own density, the cells whose centre lies between the rows' halos over the band's free rows, is 74.6% after detailed placement (layout r27), and the floorplan check prints it. The channels and margins take the rest under density caps (see Placement).
 
 Lane-row wire cut
 ^^^^^^^^^^^^^^^^^
 
-The busiest vertical cut of the lane row lies between lanes 2 and 3. It carries the x load bus (56 wires), the u word and its controls (32), lane 3's v word (30) and the triplets of lanes 0 to 2 on their way east to the ranker (3 · 63). That is about 310 wires. The 500 um band has about 735 met3 tracks at 0.68 um pitch, so the cut needs well under half of met3, and met1 takes local wiring.
+The busiest vertical cut of the lane row lies between lanes 2 and 3. It carries the x load bus (56 wires), the u word and its controls (32), lane 3's v word (30) and the triplets of lanes 0 to 2 on their way east to the ranker (3 · 63). That is about 310 wires. The 497 um between the halos hold about 730 met3 tracks at 0.68 um pitch, so the cut needs well under half of met3, and met1 takes local wiring.
+
+Placement
+^^^^^^^^^
+
+Global placement runs twice. Partial blockages cap the density of the queue channels at 35%, of the table and store channels at 15%, of the west margin at 25% and of the east strip at 50%. Lane logic that spilled into the south channels and the west margin overflowed their vertical tracks, which the tables' side pins, the clock branches and the APB wires already take, while the east strip has room. The first pass packs the v array and the lanes' select trees behind it into one block of about 400 x 400 um, whose wires overflowed the band around it. The second pass caps the density at 45% over that block, widened by 60 um, and spreads it in place.
+
+Before the repairs, each unit's reset stage (``spf_reset_stage``) and its test bypass are moved to the centre of the flops that they reset, and the ``clk`` reset synchronizer to the centre of the band. A stage left where the placer put it sat 1.5 mm from the arbiter, and its reset net became a chain of 30 buffers that missed recovery by 0.32 ns.
 
 Power grid
 ^^^^^^^^^^
@@ -212,7 +221,7 @@ The drop is derived for one rail at the slow corner. The 12 macros are taken at 
 Clock tree
 ^^^^^^^^^^
 
-The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only.
+The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then moves them last. Every clock gate takes the largest gate cell, since its output drives a gated tree.
 
 At the aged slow corner a clock buffer stage of about 350 um of double-width met3 takes about 0.30 ns, so the 3.3 mm path needs about ten stages and 3.0 ns. The leaf levels (clock gate, leaf buffer and the last net) add about 1.0 ns, so the insertion delay is about 4.0 ns against the limit of 4.5 ns. Register clock pins must see at most 150 ps of slew at the typical corner, so a clock gate drives at most about 16 flops or is followed by a leaf buffer.
 

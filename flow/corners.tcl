@@ -76,6 +76,9 @@ proc trunk_nets {} {
   return $trunk
 }
 
+# without the router's hook the trunk is routed along with the signal nets
+proc route_clock_trunk {args} {}
+
 # double width and spacing on the trunk, and the router's own hook holds it on met3 and met4
 proc hold_clock_trunk {} {
   set block [ord::get_db_block]
@@ -88,6 +91,7 @@ proc hold_clock_trunk {} {
     lappend ::clock_trunk_nets [$net getName]
   }
   puts "clock trunk: [llength $::clock_trunk_nets] nets on met3 and met4 at double width and spacing"
+  set ::clock_trunk_route_args {}
   if {[info exists ::env(SPF_TRUNK_HOOK)]} {
     source $::env(SPF_TRUNK_HOOK)
   } else {

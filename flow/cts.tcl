@@ -78,6 +78,18 @@ foreach iterm $branch_inputs {
   $iterm disconnect
   $iterm connect $input_net
 }
+
+# Synthesis sized the clock gates for their enables. Their outputs drive the gated trees, and the
+# weakest passed 0.46 ns of slew at the slow corner, so every gate takes the largest size.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set resized_gates 0
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized_gates
+  }
+}
+puts "clock gates: $resized_gates sized up to $clock_gate_cell"
 global_connect
 detailed_placement
 
@@ -153,7 +165,7 @@ foreach pin [get_pins {clk_trunk_inv_*/Y clk_branch_*/X}] {
 }
 
 # repair at the aged corner for setup and at ff for hold
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -34,6 +34,37 @@ foreach inst [concat [find_insts "u_clk_reset_sync.*"] $bypass] {
   puts "moved [$inst getName] to the band centre"
 }
 
+# Each unit's reset stage and its test bypass go to the middle of the flops that they reset. Left where
+# the placer put them, a stage sat 1.5 mm from the arbiter and its reset net became a chain of 30 buffers.
+foreach stage [find_insts "*u_reset_*.released*"] {
+  set bypass_mux ""
+  foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+      set bypass_mux [$iterm getInst]
+    }
+  }
+  if {$bypass_mux eq ""} {
+    error "reset stage [$stage getName] drives no bypass mux"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$bypass_mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  set x [expr {round($sum_x / $loads)}]
+  set y [expr {round($sum_y / $loads)}]
+  foreach inst [list $stage $bypass_mux] {
+    $inst setLocation $x $y
+  }
+  puts [format "reset stage %-44s %5d loads, moved to %.1f %.1f" [$stage getName] $loads [um $x] [um $y]]
+}
+
 # Left to repair_design, the reset net became chains of 30 and more slew buffers. Its loads are
 # split first into a grid of regions, each with a buffer at its centre of mass, and the regions
 # into column groups, so that repair_design only fills in below the region buffers.
@@ -75,6 +106,28 @@ dict for {group pins} $groups {
   lappend reset_tree [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
     -buffer_name reset_group_$group -net_name reset_group_$group]
 }
+
+# The raw rst_n reaches the synchronizer and its test bypass at the band centre within one clk period.
+# Left to the repairs it became a chain of 45 buffers and 11.9 ns, so two large repeaters carry it there.
+set raw_net [[$block findBTerm rst_n] getNet]
+set raw_pins {}
+foreach iterm [$raw_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend raw_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+lassign [centroid $raw_pins] raw_x raw_y
+set pin_box [[$block findBTerm rst_n] getBBox]
+set pin_x [um [$pin_box xMax]]
+set pin_y [um [$pin_box yMin]]
+set raw_far [insert_buffer -buffer_cell $reset_buffer -load_pins $raw_pins -location [list $raw_x $raw_y] \
+  -buffer_name reset_raw_far -net_name reset_raw_far]
+set raw_near [insert_buffer -buffer_cell $reset_buffer -load_pins [list "[get_full_name $raw_far]/A"] \
+  -location [list [expr {($pin_x + $raw_x) / 2}] [expr {($pin_y + $raw_y) / 2}]] \
+  -buffer_name reset_raw_near -net_name reset_raw_near]
+lappend reset_tree $raw_far $raw_near
+puts [format "raw reset: %d loads, repeaters at %.0f %.0f and halfway from the pin" [llength $raw_pins] $raw_x $raw_y]
+
 # the repairs would take the tree apart again
 set_dont_touch $reset_tree
 puts "reset tree: [dict size $groups] groups, [dict size $regions] regions"
@@ -84,7 +137,7 @@ buffer_ports -inputs -outputs
 
 # repair_design also builds the scan_en buffer tree, from the slew and load limits
 estimate_parasitics -placement
-repair_design
+repair_limits
 
 # the channel limits are for global placement only, and legalization keeps to the halos and the strip
 foreach blockage [$block getBlockages] {

@@ -2,8 +2,12 @@ source [file dirname [info script]]/settings.tcl
 source $flow_dir/procs.tcl
 source $flow_dir/corners.tcl
 
-# the ECO starts from the finished layout each time, so repeating it gives the same result
-open_stage_corners finish
+# The first round starts from the finished layout each time, so repeating it gives the same result.
+# A second round starts from the first one's layout and parasitics: some data nets came out slower than
+# their estimates, through detours round the crowded west margin (1.1 ns of slew at a queue's read
+# capture register).
+set eco_round [expr {[info exists ::env(SPF_ECO_ROUND)] ? $::env(SPF_ECO_ROUND) : 1}]
+open_stage_corners [expr {$eco_round == 1 ? "finish" : "eco"}]
 set block [ord::get_db_block]
 set ::flow_scan_free 1
 set ::clock_tree_built 1
@@ -25,7 +29,7 @@ proc net_pins {} {
 
 # timing on the parasitics of the finished layout, since a new extraction here would drop the router's patches
 remove_fillers
-read_corner_spefs finish
+read_corner_spefs [expr {$eco_round == 1 ? "finish" : "final"}]
 report_stage_timing
 set before [net_pins]
 
@@ -93,27 +97,50 @@ proc size_up_clock_cells {} {
 }
 
 # One pass only. A second one sized up the nets ahead of the first and moved the skew from 0.55 to 0.75 ns.
-size_up_clock_cells
+if {$eco_round == 1} {
+  size_up_clock_cells
+} else {
+  # The second round mends data nets only. Without a hold on the tree, its repairs took back the
+  # first round's sizes on the clock nets.
+  set tree_cells {}
+  foreach name [clock_tree_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal] && [tree_cell [$iterm getInst]]} {
+        lappend tree_cells [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+  set_dont_touch $tree_cells
+  puts "eco: [llength $tree_cells] tree cells held"
+}
 
 # In shift mode presetn is timed against pclk with no input delay, so it reaches the pclk reset
 # synchronizer inside the flops' removal window. Two buffers ahead of those reset pins give it the
 # margin, and in functional mode presetn is bounded by set_max_delay alone.
-set removal_pins {}
-foreach inst [find_insts "u_pclk_reset_sync.u_sync.*"] {
-  if {[$inst findITerm RESET_B] ne "NULL"} {
-    lappend removal_pins [get_pins "[$inst getName]/RESET_B"]
+# The repairs may have split those pins over two nets, so each net gets its own pair.
+if {$eco_round == 1} {
+  set removal_pins [dict create]
+  foreach inst [find_insts "u_pclk_reset_sync.u_sync.*"] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm ne "NULL"} {
+      dict lappend removal_pins [[$iterm getNet] getName] [get_pins "[$inst getName]/RESET_B"]
+    }
   }
-}
-if {[llength $removal_pins] == 0} {
-  error "eco: no reset pins found in the pclk reset synchronizer"
-}
-foreach stage {0 1} {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $removal_pins \
-    -buffer_name presetn_removal_$stage -net_name presetn_removal_$stage
+  if {[dict size $removal_pins] == 0} {
+    error "eco: no reset pins found in the pclk reset synchronizer"
+  }
+  set removal_group 0
+  dict for {net pins} $removal_pins {
+    foreach stage {0 1} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pins \
+        -buffer_name presetn_removal_${removal_group}_$stage -net_name presetn_removal_${removal_group}_$stage
+    }
+    incr removal_group
+  }
 }
 set_dont_touch [get_cells presetn_removal_*]
 
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -140,6 +167,7 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental
 repair_antennas_outside_clocks
 detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
 filler_placement $fill_cells

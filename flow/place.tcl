@@ -35,8 +35,11 @@ foreach lane $table_order {
 foreach half $store_order {
   lappend south_row "*u_store.u_sram_$half.*"
 }
-foreach channel [concat [row_channels $north_row] [row_channels $south_row]] {
-  create_blockage -region $channel -max_density $channel_blockage_density
+foreach channel [row_channels $north_row] {
+  create_blockage -region $channel -max_density $north_channel_density
+}
+foreach channel [row_channels $south_row] {
+  create_blockage -region $channel -max_density $south_channel_density
 }
 
 # the west margin and east strip sit where the pair generator and arbiter pull
@@ -47,10 +50,33 @@ set core [$block getCoreArea]
 set margin_top [expr {[um [$core yMax]] - $north_strip_height}]
 set margin_bottom [expr {[um [[$west_queue getBBox] yMin]] - $macro_halo}]
 create_blockage -region [list [um [$core xMin]] $margin_bottom \
-  [expr {[um [[$west_queue getBBox] xMin]] - $macro_halo}] $margin_top] -max_density $margin_density
+  [expr {[um [[$west_queue getBBox] xMin]] - $macro_halo}] $margin_top] -max_density $west_margin_density
 create_blockage -region [list [expr {[um [[$east_queue getBBox] xMax]] + $macro_halo}] $margin_bottom \
-  [um [$core xMax]] $margin_top] -max_density $margin_density
+  [um [$core xMax]] $margin_top] -max_density $east_strip_density
 
 global_placement -timing_driven -density $place_density -skip_io
+
+# The v array and the lanes' select trees behind it pack into one dense block, whose wires overflowed the
+# band around it. A second pass caps the density over the box that the array took, and spreads it in place.
+proc unit_box {pattern share margin} {
+  set xs {}
+  set ys {}
+  foreach inst [find_insts $pattern] {
+    lassign [$inst getLocation] x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set last [expr {[llength $xs] - 1}]
+  set low [expr {int((1 - $share) / 2 * $last)}]
+  set high [expr {int((1 + $share) / 2 * $last)}]
+  return [list [expr {[lindex $xs $low] - $margin}] [expr {[lindex $ys $low] - $margin}] \
+    [expr {[lindex $xs $high] + $margin}] [expr {[lindex $ys $high] + $margin}]]
+}
+set spread_box [unit_box "u_pair_gen.gen_v_entry.*" $v_array_share $v_array_margin]
+puts "v array box $spread_box, density at most $v_array_density%"
+create_blockage -region $spread_box -max_density $v_array_density
+global_placement -timing_driven -density $place_density -skip_io -incremental
 
 save_stage place

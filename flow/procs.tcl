@@ -74,3 +74,11 @@ proc band_edges {} {
 proc hold_test_mode {} {
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# Timing holds test_mode by case analysis, which also hides its buffer tree from the slew and load
+# repair. Sign-off reads the limits on every net, so the repair runs with the port free.
+proc repair_limits {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  hold_test_mode
+}

@@ -21,7 +21,7 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -34,11 +34,13 @@ check_placement
 
 # diodes load nets that were already slow
 estimate_parasitics -global_routing
-repair_design
+repair_limits
 report_stage_timing
 
-# detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+# detailed route, the clock trunk ahead of the signal nets
+route_clock_trunk -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+  {*}$::clock_trunk_route_args
 check_antennas -report_file $build_dir/route_antenna.rpt
 
 save_stage route

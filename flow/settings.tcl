@@ -53,7 +53,7 @@ if {[file exists $aged_lib]} {
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # floorplan (um, die origin at 0 0)
-set die_area {0 0 3300 1700}
+set die_area {0 0 3300 1728}
 set core_margin 30
 set core_area [list $core_margin $core_margin \
   [expr {[lindex $die_area 2] - $core_margin}] [expr {[lindex $die_area 3] - $core_margin}]]
@@ -121,8 +121,14 @@ set sram_grid_halo 2.0
 set target_utilization 0.56
 set utilization_tolerance 0.03
 set place_density 0.62
-set channel_blockage_density 35
-set margin_density 25
+set north_channel_density 35
+set south_channel_density 15
+set west_margin_density 25
+set east_strip_density 50
+# second placement pass over the v array
+set v_array_share 0.9
+set v_array_margin 60
+set v_array_density 45
 
 # reset tree of the clk domain
 set reset_columns 6
@@ -140,6 +146,7 @@ set sync_first_stage {*sync.stage1*}
 
 # clock tree
 set trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set branch_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_repeater_distance 1000
 set trunk_root_offset 5

@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-Every run takes ``build/spf_former/synth/synth.v`` through the layout stages with ``make``, with eight router threads. The netlist is the one with the RTL timing fixes (about 87,000 cells). Runs r1 to r13 start from commit ``0644b63`` with the layout changes of the working tree at the time, and r14 on from the commit given. r8 and r9 were stopped during routing and are left out.
+Every run takes ``build/spf_former/synth/synth.v`` through the layout stages with ``make``, with eight router threads (r17 to r21 with four). The netlist is the one with the RTL timing fixes (about 87,000 cells) up to r17, and from r18 on the one with the extra candidates (93,670 cells). Runs r1 to r13 start from commit ``0644b63`` with the layout changes of the working tree at the time, and r14 on from the commit given. r8 and r9 were stopped during routing and are left out.
 
 Setup is given at the aged slow corner and hold at the fast corner. A run that stopped at routing gives the global-route estimate after its repairs, and a run that reached ``finish`` gives timing on extracted parasitics (max rules at slow, min at fast). Overflow is the global router's count of tracks over the adjusted capacity (``GRT-9010``), and DRC is the detailed router's count after its last iteration. Area is the design area with the macros, and utilization is that of the core after detailed placement at routing.
 
@@ -21,6 +21,17 @@ r12    2026-12-24  0644b63+     eco         -0.731    -3.9      +0.069     7,603
 r13    2026-12-24  0644b63+     finish      -0.614    -1.6      +0.046     15,604    0    4.27 / 82.3%
 r14    2026-12-24  9c5138a      eco, gds    -0.536    -1.97     +0.112     6,386     0    not read / 81.6%
 r15    2026-12-24  97e26c3      eco, gds    +0.111    0.000     +0.097     7,087     0    not read / 81.6%
+r17    2026-12-24  4611d6e+     route       not run   not run   not run    13,137    --   4.23 / 82%
+r18    2026-12-24  7f044f4+     route       not run   not run   not run    29,673    --   not read
+r19    2026-12-24  7f044f4+     route       +0.015    0.000     +0.064     9,201     630  not read
+r20    2026-12-24  7f044f4+     eco, gds    -0.363    -2.90     +0.087     9,264     0    4.36 / 81%
+r21    2026-12-24  7f044f4+     eco, gds    -0.192    -0.19     +0.095     5,649     0    4.36 / 81%
+r22    2026-12-24  c22be2b+     eco         -2.393    -23.05    +0.085     6,080     0    not read
+r23    2026-12-24  c22be2b+     eco, gds    +0.079    0.000     +0.100     5,295     0    4.36 / 81%
+r24    2026-12-24  c22be2b+     route       -0.157    -0.18     +0.082     5,077     374  not read
+r25    2026-12-24  c22be2b+     eco, gds    +0.080    0.000     +0.100     5,295     0    4.36 / 81%
+r26    2026-12-24  c22be2b+     eco, gds    +0.079    0.000     +0.100     5,295     0    4.36 / 81%
+r27    2026-12-24  0f6750b+     eco, gds    +0.079    0.000     +0.100     5,295     0    4.36 / 81%
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -40,6 +51,11 @@ r12    4.42 ns    0.75 ns  0.43 ns     119 ps           954
 r13    4.42 ns    0.59 ns  0.53 ns     not run          982
 r14    4.29 ns    0.68 ns  0.49 ns     129 ps           959
 r15    4.13 ns    0.62 ns  0.44 ns     135 ps           1,505
+r21    4.51 ns    0.76 ns  0.47 ns     not run          798
+r23    4.50 ns    0.61 ns  0.44 ns     114 ps           541
+r25    4.57 ns    0.78 ns  0.45 ns     114 ps           517
+r26    4.61 ns    0.65 ns  0.48 ns     114 ps           535
+r27    4.50 ns    0.62 ns  0.44 ns     114 ps           535
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -57,3 +73,6 @@ Records
 - ``r14.rst``: the second sign-off run (s2) and what it left
 - ``r15.rst``: unit reset stages and the registered head lookups, the final layout, and the third sign-off run (s3)
 - ``r11.rst``: tree slews in the ECO, and the open items of that layout
+- ``r17.rst``: the 56% outline after the extra candidates, channel and margin density caps, the v array's second placement pass, and the unit reset stages moved to their flops (r17 to r21)
+- ``r22.rst``: data slew at sign-off and the ``test_mode`` tree, the raw reset, the scan ports' hold, and the second ECO round (r22 to r27)
+- ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

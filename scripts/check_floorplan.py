@@ -188,8 +188,23 @@ def check_utilization(check, settings, lef, start_def):
         if master["class"].startswith("BLOCK") or component["master"] == settings["tap_cell"]:
             continue
         cell_area += master["size"][0] * master["size"][1]
+    free = free_row_area(rows, hard, row_height)
+    if not check.expect(free > 0, "no rows left for standard cells"):
+        return
+    utilization = cell_area / free
+    target = float(settings["target_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    check.note(f"standard cells {cell_area:.0f} um2 (taps excluded) over free rows {free:.0f} um2")
+    check.expect(abs(utilization - target) <= tolerance,
+                 f"utilization {utilization:.3f}, target {target:.2f} +- {tolerance:.2f}")
+    print(f"utilization {utilization:.3f}")
+
+
+def free_row_area(rows, hard, row_height, low=None, high=None):
     free = 0.0
     for x, y, width, _ in rows:
+        if low is not None and (y < low - 1e-6 or y + row_height > high + 1e-6):
+            continue
         segments = [(x, x + width)]
         for box in hard:
             if box[3] <= y + 1e-6 or box[1] >= y + row_height - 1e-6:
@@ -205,15 +220,31 @@ def check_utilization(check, settings, lef, start_def):
                     cut.append((box[2], right))
             segments = cut
         free += sum(right - left for left, right in segments) * row_height
-    if not check.expect(free > 0, "no rows left for standard cells"):
-        return
-    utilization = cell_area / free
-    target = float(settings["target_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
-    check.note(f"standard cells {cell_area:.0f} um2 (taps excluded) over free rows {free:.0f} um2")
-    check.expect(abs(utilization - target) <= tolerance,
-                 f"utilization {utilization:.3f}, target {target:.2f} +- {tolerance:.2f}")
-    print(f"utilization {utilization:.3f}")
+    return free
+
+
+def report_band_density(check, settings, lef, components, rows, hard, boxes):
+    # the middle band between the macro rows, halos excluded, as placed
+    halo = float(settings["macro_halo"])
+    row_height = float(settings["row_height"])
+    north_bottom = min(box[1] for name, box in boxes.items() if "u_queue_" in name)
+    south_top = max(box[3] for name, box in boxes.items() if "u_queue_" not in name)
+    low = south_top + halo
+    high = north_bottom - halo
+    cell_area = 0.0
+    for component in components.values():
+        master = lef.get(component["master"])
+        if master is None or component["x"] is None or master["class"].startswith("BLOCK"):
+            continue
+        if component["master"] == settings["tap_cell"]:
+            continue
+        box = component_box(component, lef)
+        if low <= (box[1] + box[3]) / 2 <= high:
+            cell_area += master["size"][0] * master["size"][1]
+    free = free_row_area(rows, hard, row_height, low, high)
+    if check.expect(free > 0, "no rows in the middle band"):
+        check.note(f"middle band y {low:.1f} to {high:.1f} um: cells {cell_area:.0f} um2 over free rows {free:.0f} um2")
+        print(f"band density {cell_area / free:.3f}")
 
 
 def check_macros(check, settings, lef, components, die, hard):
@@ -519,6 +550,8 @@ def main():
         placed = check_macros(check, settings, lef, components, die, hard)
         check_keepouts(check, settings, lef, components, die, hard)
         boxes, north_row = placed if placed else (None, None)
+        if boxes:
+            report_band_density(check, settings, lef, components, rows, hard, boxes)
         check_pins(check, settings, pins, die, boxes, north_row, args.pin_order)
         check_scan(check, settings, lef, components, pins, nets)
         check_layers(check, settings, sections)

@@ -26,6 +26,11 @@ for index in list(layout.layer_indexes()):
     top.shapes(layout.layer(info.layer, 20)).insert(top.shapes(index))
     copied += top.shapes(index).size()
 
+# the kit's GDS brings every library cell, and only those under the block stay
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
 missing = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell())
 if missing:
     sys.exit(f"cells without a layout: {' '.join(missing[:20])}")
