@@ -82,3 +82,63 @@ check-aged-setup: $(LAYOUT_DIR)/final.def
 # continuous integration
 .PHONY: ci
 ci: model-test signoff-function check-floorplan early check-route equivalence
+
+# views of the final layout for chip integration, each corner's timing in a session of its own
+VIEWS_DIR ?= $(LAYOUT_DIR)/views
+VIEWS_THREADS ?= 4
+VIEWS_INPUTS := $(LAYOUT_DIR)/final.def $(call content,flow/views.tcl flow/settings.tcl flow/procs.tcl) $(SRAM_LEF_COPIES)
+VIEWS_CORNERS := slow:ss_100C_1v60_aged typical:tt_025C_1v80 fast:ff_n40C_1v95
+
+define run_views
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DEF=$(LAYOUT_DIR)/final.def VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) /usr/bin/time -f '$(1) %e s %M kB' \
+		openroad -threads $(VIEWS_THREADS) -no_init -exit flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
+		|| { tail -n 30 $(VIEWS_DIR)/$(1).log >&2; exit 1; }
+	grep -E '^views:|^$(1) [0-9.]+ s ' $(VIEWS_DIR)/$(1).log
+endef
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v $(VIEWS_DIR)/$(DESIGN)_pins.txt &: $(VIEWS_INPUTS)
+	$(call run_views,abstract)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).v $(call content,constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_common.tcl) $(CORNER_STAMP)
+	$(call run_views,sdc-$*)
+
+define view_corner
+$(VIEWS_DIR)/$(DESIGN)_$(2).lib $(VIEWS_DIR)/$(DESIGN)_$(2).spef &: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CORNER_STAMP)
+	$$(call run_views,$(1))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call view_corner,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))))
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.txt _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEWS_CORNERS),_$(word 2,$(subst :, ,$(corner))).lib _$(word 2,$(subst :, ,$(corner))).spef))
+
+.PHONY: views
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+# the views read as the chip would, against the layout's own timing at the slow corner; a copy of
+# the LEF with one pin moved to another edge must fail
+# The reference timing reads the slow SPEF of the views, which comes from the same extraction as the
+# sign-off's. The router's own extraction differs by up to 13% on single nets.
+ACCEPT_DIR := $(VIEWS_DIR)/accept
+ACCEPT_SPEF ?= $(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60_aged.spef
+ACCEPT_ENV := ACCEPT_VIEWS=$(VIEWS_DIR) ACCEPT_REFERENCE=$(ACCEPT_DIR)/layout_arcs.txt
+
+.PHONY: accept-views
+accept-views: $(VIEW_FILES) $(LAYOUT_DIR)/final.v scripts/accept_views.tcl tests/cases/views_wrapper.v tests/cases/views_moved_pin.awk
+	mkdir -p $(ACCEPT_DIR)
+	rm -f $(ACCEPT_DIR)/layout_arcs.txt
+	ACCEPT_STEP=reference $(ACCEPT_ENV) ACCEPT_NETLIST=$(LAYOUT_DIR)/final.v ACCEPT_SPEF=$(ACCEPT_SPEF) \
+		sta -threads $(VIEWS_THREADS) -no_init -exit scripts/accept_views.tcl > $(ACCEPT_DIR)/reference.log 2>&1 \
+		|| { tail -n 20 $(ACCEPT_DIR)/reference.log >&2; exit 1; }
+	awk -f tests/cases/views_moved_pin.awk $(VIEWS_DIR)/$(DESIGN).lef > $(ACCEPT_DIR)/moved_pin.lef
+	ACCEPT_STEP=views $(ACCEPT_ENV) ACCEPT_LEF=$(ACCEPT_DIR)/moved_pin.lef \
+		openroad -threads $(VIEWS_THREADS) -no_init -exit scripts/accept_views.tcl > $(ACCEPT_DIR)/moved_pin.log 2>&1; \
+		test $$? -eq 1 && grep -q '^FAIL u_valid lies on the west edge' $(ACCEPT_DIR)/moved_pin.log \
+		|| { echo "the LEF with a moved pin did not fail" >&2; exit 1; }
+	ACCEPT_STEP=views $(ACCEPT_ENV) openroad -threads $(VIEWS_THREADS) -no_init -exit scripts/accept_views.tcl \
+		> $(ACCEPT_DIR)/accept.log 2>&1; status=$$?; grep -E '^(FAIL|accept views|  )' $(ACCEPT_DIR)/accept.log; exit $$status

@@ -1,0 +1,375 @@
+Space-point former integration
+==============================
+
+The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of about 86,000 cells and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
+
+Every figure here comes from layout r15, from the views written from it, or from sign-off run s3 on r15, as stated beside it. The runs are listed in Layout runs. The figures will be replaced by those of the release run.
+
+Views
+-----
+
+``make views`` writes every view from the final layout into ``views/`` below the layout folder (``build/spf_former/views``). The views are built files and are not kept in the repository. ``make accept-views`` then reads them as the chip would (see Checking the views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``spf_former.gds``
+     - merged layout with the standard cells and SRAMs. The top cell is ``spf_former``. The file also holds unused library cells as further top cells, so the chip's merge must name ``spf_former``.
+   * - ``spf_former.lef``
+     - abstract: size, signal pins with antenna areas, supply pins at the feed points, and obstructions
+   * - ``spf_former_pins.txt``
+     - every signal pin with its edge, layer, order along the edge and offset
+   * - ``spf_former_<corner>.lib``
+     - timing view at each corner, func mode
+   * - ``spf_former_<corner>.spef``
+     - extracted parasitics of the block at each corner
+   * - ``spf_former.v``, ``spf_former_pg.v``
+     - final netlist without and with supply pins
+   * - ``spf_former_func.sdc``, ``spf_former_shift.sdc``
+     - the block's constraints in each mode as the chip reads them
+
+Outline and abutment
+--------------------
+
+The block is 3,300 x 1,700 um with its origin at the lower left corner, and it is placed unrotated (R0). Its core lies 30 um inside the outline, and its power ring takes the outer 4 to 26 um. The LEF size equals the bounding box of the GDS top cell.
+
+The south and east edges abut the analog bias block and the seal ring. They carry no pins and no feed points, so nothing of the chip needs to reach the block there. All signal pins are on the north and west edges, and the supply feeds are on the west and north edges.
+
+Pins
+----
+
+North pins are on met2, 0.28 um wide and 2.0 um deep, at a pitch of 0.92 um. West pins are on met3, 2.0 um deep and 0.30 um high, at a pitch of 2.72 um. Every pin touches the outline. The pin file gives each pin's offset at its centre, along x from the west end for north pins and along y from the south end for west pins. North pins are ordered west to east and west pins north to south, as in the layout's pin order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 9 40 28
+
+   * - Group
+     - Edge
+     - Layer
+     - Pins, in order
+     - Offset (um, r15)
+   * - u link
+     - north
+     - met2
+     - ``u_valid``, ``u_data[0:63]``, ``u_ready``
+     - 606.97 to 666.77
+   * - v link
+     - north
+     - met2
+     - ``v_valid``, ``v_data[0:63]``, ``v_ready``
+     - 1,599.65 to 1,659.45
+   * - x link
+     - north
+     - met2
+     - ``x_valid``, ``x_data[0:63]``, ``x_ready``
+     - 2,592.33 to 2,652.13
+   * - space-point link
+     - north
+     - met2
+     - ``sp_ready``, ``sp_valid``, ``sp_data[0:63]``
+     - 3,144.33 to 3,204.13
+   * - APB
+     - west
+     - met3
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[15:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``
+     - 1,420.86 down to 1,186.94
+   * - scan chain 7
+     - west
+     - met3
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,167.90, 1,165.18
+   * - scan chains 0 to 2
+     - west
+     - met3
+     - ``scan_in[n]``, ``scan_out[n]`` for each chain
+     - 1,057.74 down to 834.02
+   * - clocks and test controls
+     - west
+     - met3
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 719.10 down to 710.94
+   * - scan chains 3 to 6
+     - west
+     - met3
+     - ``scan_in[n]``, ``scan_out[n]`` for each chain
+     - 571.54 down to 165.58
+
+Each input pin carries the gate area that it sees (ANTENNAGATEAREA), which is mostly the gate of the port buffer, and each output pin the diffusion area of its driver and of any diode on the net (ANTENNADIFFAREA). The chip's antenna repair must use these values on every net into the block.
+
+Power
+-----
+
+The block takes VDD and VSS only from the chip grid, at the ends of its own straps. On the west edge these are the met5 straps, 5.44 um wide at a pitch of 54.4 um, and on the north edge the met4 straps, 3.2 um wide. The supply pins of the LEF are those strap ends, from the end of each strap to the core edge. Each has a lane in the obstructions out to the outline, through which the chip's straps reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - Net
+     - Layer
+     - Strap end (um)
+     - Feed points (centres, um, r15)
+   * - VDD
+     - met5
+     - x = 16.36
+     - y = 76.77 + 54.4·n for n = 0 to 29, the queue supply bar at y = 1,637.37, and the ring at y = 23.64 and 1,676.36
+   * - VSS
+     - met5
+     - x = 4.36
+     - y = 84.21 + 54.4·n for n = 0 to 29, the queue supply bar at y = 962.13, and the ring at y = 11.64 and 1,688.36
+   * - VDD
+     - met4
+     - y = 1,681.36
+     - x = 38.36, 92.76, 147.16, 636.76, 1,126.36, 1,615.96, 2,105.56, 2,159.96, 2,595.16, 2,649.56, 3,084.76, 3,139.16, 3,193.56, 3,247.96, and the ring at x = 21.36 and 3,278.68
+   * - VSS
+     - met4
+     - y = 1,693.36
+     - x = 43.56, 97.96, 152.36, 641.96, 1,131.56, 1,621.16, 2,110.76, 2,600.36, 2,654.76, 3,089.96, 3,144.36, 3,198.76, 3,253.16, and the ring at x = 9.36 and 3,290.68
+
+The chip grid must join every feed point. The block's static IR drop was analysed at the slow corner with all 49 VDD and 48 VSS feed points held ideal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
+
+   * - Rail
+     - Block's own drop (s3)
+     - Worst place
+     - Left for the chip grid
+   * - VDD
+     - 28.3 mV (1.77%)
+     - ``u_store.u_sram_hi``, south-east
+     - 11.7 mV (0.73%)
+   * - VSS
+     - 37.9 mV (2.37%)
+     - ``u_queue_x.u_sram_a``, north row
+     - 2.1 mV (0.13%)
+
+The specification's limit is 2.5% of the 1.60 V supply (40 mV) on each rail. The drops of the chip grid and of the block add, so the limit covers both together. Between the pads and the feed points, with the block's load, the chip grid may therefore drop at most the amounts in the last column. The VSS share is small, so the chip's ground straps should meet the feed points directly and as many of them as possible.
+
+Routing over the block
+----------------------
+
+The LEF obstructs li1 and met1 to met5 over the whole outline, except at the signal pins and the supply lanes. The block's signals use met1 to met4 inside the outline, and met5 carries its power grid alone. The chip therefore routes no signal and no strap across the block, and reaches it only at the pins and the feed points. A wire that joins a north pin stays on met2, and one that joins a west pin on met3, as it enters the pin.
+
+The block's clock trunk nets are routed at twice the minimum width and spacing on met3 and met4 (0.60 um). The timing views assume an ideal edge at the clock pins, so the chip's ``clk`` and ``pclk`` nets should reach the pins with a short transition, and the same rule up to the pins helps with that.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 9.523 ns
+     - links, pairing, ranking, arbitration, registers and the ``clk`` half of the bridge
+   * - ``pclk``
+     - 40 ns
+     - APB slave and its half of the bridge, asynchronous to ``clk``
+
+The two clocks are asynchronous. Every path between them is inside the block and crosses through a two-stage synchronizer, so the chip needs no timing between them.
+
+The chip's clock tree is balanced to the mean clock arrival at the block's registers, which is the point that the port budgets count from. The timing views carry it in a comment, together with the clock tree paths of each clock pin. The clock pins' capacitance includes the wire to the first trunk inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 17 22 22
+
+   * - Corner (views of r15)
+     - ``clk`` mean arrival
+     - ``pclk`` mean arrival
+     - ``clk`` tree path, rising, min to max
+     - Pin capacitance ``clk`` / ``pclk``
+   * - ``ss_100C_1v60_aged``
+     - 3.123 ns
+     - 0.978 ns
+     - 2.865 to 3.380 ns
+     - 67.4 / 36.5 fF
+   * - ``tt_025C_1v80``
+     - 1.628 ns
+     - 0.520 ns
+     - 1.505 to 1.770 ns
+     - 66.2 / 35.9 fF
+   * - ``ff_n40C_1v95``
+     - 1.080 ns
+     - 0.353 ns
+     - 0.998 to 1.174 ns
+     - 65.3 / 35.2 fF
+
+These arrivals count from an ideal edge at the pin. Sign-off run s3 gives 3.52 ns at the slow corner, because its constraints drive the clock pin from a ``buf_4``, which the views leave out.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset.
+
+Scan
+----
+
+Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Each lies within one clock domain, and none ends on a synchronizer's first stage. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 40 ns from the tester. In functional operation ``scan_en`` and ``test_mode`` are 0, and the scan outputs are then held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Chain
+     - Clock
+     - Flops (r15)
+     - First flop
+   * - 0
+     - ``clk``
+     - 3,446
+     - ``gen_lane[1].u_lane.key5[41][0]``
+   * - 1
+     - ``clk``
+     - 3,447
+     - ``gen_lane[1].u_lane.key6[5][5]``
+   * - 2
+     - ``clk``
+     - 3,446
+     - ``gen_lane[1].u_lane.key5[36][1]``
+   * - 3
+     - ``clk``
+     - 3,447
+     - ``gen_lane[1].u_lane.key5[33][2]``
+   * - 4
+     - ``clk``
+     - 3,446
+     - ``gen_lane[1].u_lane.key5[0][2]``
+   * - 5
+     - ``clk``
+     - 3,447
+     - ``gen_lane[1].u_lane.key5[5][1]``
+   * - 6
+     - ``clk``
+     - 3,447
+     - ``gen_lane[1].u_lane.y[2][3]``
+   * - 7
+     - ``pclk``
+     - 93
+     - ``u_bridge.held_address[6]``
+
+The chains hold all 24,219 scan flops of the final netlist. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
+
+Timing views and port budgets
+-----------------------------
+
+The port budgets are the time that the chip may use outside the block. They count from the mean clock arrival at the block's registers, at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Clock
+     - Input (max / min)
+     - Output (max / min)
+     - Mode
+   * - ``u``, ``v``, ``x`` and space-point links
+     - ``clk``
+     - 3.8 / 0.0 ns
+     - 4.8 / 0.0 ns
+     - func
+   * - APB
+     - ``pclk``
+     - 20.0 / 0.0 ns
+     - 20.0 / 0.0 ns
+     - func and shift
+   * - links
+     - ``clk``
+     - 20.0 / 0.0 ns
+     - 20.0 / 0.0 ns
+     - shift
+   * - ``rst_n``, ``presetn``
+     - none
+     - within 9.523 ns
+     -
+     - func
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 20.0 / 0.0 ns
+     - 20.0 / 0.0 ns
+     - shift
+
+Setup is checked with 0.30 ns of uncertainty and hold with 0.05 ns. The constraints of each mode are written from the block's SDC as the chip reads them: clocks, case analysis of the mode, uncertainty, the 5% on-chip variation, transition limits, port loads of 20 fF, port budgets and exceptions. They leave out the driving cells at the inputs, which name the block's own library copies, and the derates on the SRAM library cells. The budgets in them are written against the clock at the pin, and the chip adds the mean arrival above.
+
+Each Liberty view is written in a session of its own, from the routed layout with the parasitics extracted at that corner (the kit's max, nominal and min rules), in func mode and from the constraints without driving cells. The arcs are setup and hold at every link and APB input against its clock, clock to output at every link and APB output as a table over the output load, and the clock tree paths of ``clk`` and ``pclk``. The reset pins carry a setup arc against their own clock, and the scan ports, which are constant or unused in func mode, carry none. Port delays, port loads, derates and uncertainty are left out of the arcs, so the chip applies its own.
+
+The clock-to-output arcs hold the late delay alone. The layout's own early clock-to-output is up to 0.32 ns shorter at the slow corner (at ``sp_data[39]``), so hold at the chip's registers after the block's outputs must be checked with that much less delay, or with flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Slow corner, link ports (views of r15)
+     - Least
+     - Most
+     - Worst budget slack
+   * - input setup against ``clk`` at the pin
+     - -1.747 ns
+     - 0.995 ns
+     - +1.305 ns (``sp_ready``)
+   * - input hold against ``clk`` at the pin
+     - 0.551 ns
+     - 2.159 ns
+     -
+   * - clock to output at 18 fF
+     - 4.208 ns
+     - 5.638 ns
+     - +1.778 ns (``sp_data[54]``)
+
+The budget slack is the period less the uncertainty, the budget, the mean arrival and the arc. On the block's own sign-off timing (s3, with OCV and the slow clock driver), setup slack at the slow corner was +0.231 ns, and the worst hold slack +0.039 ns (shift mode, fast corner).
+
+Checking the views
+^^^^^^^^^^^^^^^^^^
+
+``make accept-views`` reads the LEF and the slow Liberty view as the chip would, with a wrapper that places the block in a die (``tests/cases/views_wrapper.v``). It fails unless every port is in the LEF on its stated edge and layer and in the stated order, the pin file agrees with the LEF, both supplies have feeds on both edges, the LEF size equals the GDS box, every link and APB port has its arcs, and the link ports meet their budgets. It also compares the view's setup and hold at the link inputs and clock to output at the link outputs with flat timing of the routed block at the slow corner, on the layout's own extraction, and allows 2% of the period (0.190 ns). A copy of the LEF with ``u_valid`` moved to the west edge must fail it.
+
+On r15 every check passes but the comparison with flat timing, in which seven arcs at six link inputs differ by 0.194 to 0.215 ns. The router's extraction puts up to 13% more capacitance on the clock trunk nets than the extraction of the views, and about 10% less on the data nets after these pins. At ``u_data[60]`` its clock therefore reaches the first register 0.14 ns later and its data 0.07 ns sooner. Against flat timing on the views' own parasitics the setup and hold arcs agree exactly, and clock to output within 0.118 ns (``v_ready``). The parasitics of sign-off run s3 come from the same extraction as the views, and on them the arcs agree within 0.038 ns at the inputs and 0.108 ns at the outputs.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Corner
+     - Cell and SRAM views
+     - Extraction rules
+   * - ``ss_100C_1v60_aged``
+     - the kit's ss_100C_1v60, aged, and the SRAMs' typical views, aged
+     - max
+   * - ``tt_025C_1v80``
+     - the kit's tt_025C_1v80, and the SRAMs' typical views
+     - nominal
+   * - ``ff_n40C_1v95``
+     - the kit's ff_n40C_1v95, and the SRAMs' typical views
+     - min
+
+The aged corner stands for the end of the block's life. It is derived from the kit at build time. Every cell delay table of ss_100C_1v60 is scaled by 1.06, and every transition limit above 0.75 ns is lowered to 0.75 ns, and the SRAM views are scaled alike. Sign-off adds 5% on-chip variation early and late, and 10% more on the SRAMs. A Liberty scale cannot be late only, so hold read at this corner is optimistic, and hold is closed at ``ff_n40C_1v95``. The chip should time the block at the same three corners.
+
+The clock trunk rule is derived from the kit's technology LEF as twice the minimum width and spacing of met3 and met4 (0.60 um each). It applies to every clock net from the pin to the last level before the leaf buffers.
+
+Estimates
+---------
+
+The SRAM macros have typical views only. Every path through an SRAM, in the block's sign-off and in the views, therefore rests on the typical view scaled to the corner and is an estimate. Each Liberty view says so in its ``comment`` attribute. The paths at the link ports start or end at registers beside the pins and do not pass through the SRAMs.
+
+Open items
+----------
+
+These are the sign-off items still open on r15 (s3). The release will complete this list.
+
+- The sign-off record is not written yet, since no whole run has passed.
+- Eleven data pins reach 0.976 ns of transition at the slow corner, against 0.75 ns.
+- Six clock tree pins reach 0.444 ns of transition at the slow corner, against 0.40 ns.
+- Clock skew is 0.615 ns at the slow corner with the SRAM clock pins, against 0.6 ns. It is within the limit at the registers.
+- The clock trunk has 1,505 exceptions to its layer and width rule on 1,107 nets.
+- Global routing ends 7,087 tracks over the adjusted capacity, though detailed routing is clean.
+- Starting utilization is 53.2% against 56%, and the outline will be fixed again from the synthesized area.
