@@ -1,13 +1,14 @@
 # scan shift through every chain of the stitched netlist
 
-SCAN_STAGE ?= detail_place
+# the routed layout after the ECO
+SCAN_DB ?= $(LAYOUT_DIR)/eco.odb
 SCAN_DIR ?= $(LAYOUT_DIR)/scan_shift
 SCAN_BYPASS ?= 3:1000
 SCAN_MARGIN ?= 64
 
-$(SCAN_DIR)/netlist.v: $(LAYOUT_DIR)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
+$(SCAN_DIR)/netlist.v: $(LAYOUT_DIR)/eco.done scripts/write_netlist.tcl
 	mkdir -p $(SCAN_DIR)
-	NETLIST_DB=$< NETLIST_OUT=$@ laypnr -threads 4 -no_init -exit -log $(SCAN_DIR)/netlist.log \
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$@ laypnr -threads 4 -no_init -exit -log $(SCAN_DIR)/netlist.log \
 		scripts/write_netlist.tcl > /dev/null || { tail -n 20 $(SCAN_DIR)/netlist.log >&2; exit 1; }
 
 $(SCAN_DIR)/chains.args $(SCAN_DIR)/chains.txt $(SCAN_DIR)/bypass.v &: $(SCAN_DIR)/netlist.v scripts/scan_chains.py
