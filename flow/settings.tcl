@@ -172,6 +172,7 @@ set clock_repair_slew 0.39
 set clock_repair_sink_slew 0.27
 
 # timing repair
+set sram_pin_repair_slew 0.65
 set setup_margin 0.0
 set hold_margin 0.05
 
