@@ -49,11 +49,6 @@ if {$clock_gates eq ""} {
     error "synthesis: no spf_clock_gate cell found"
 }
 set_dont_touch $clock_gates
-
-# The bridge's ready is its pclk half's reset, which test mode takes from presetn. Merged into the APB
-# slave's logic, that select no longer blocked presetn under case analysis, and the crossing check saw
-# presetn reach the APB data registers. Kept as a net of its own, the select stays one mux cell.
-set_dont_touch [get_nets u_bridge.pclk_half_rst_n]
 puts "synthesis: [llength $clock_gates] clock gates kept"
 
 # The SRAM read data leaves on the falling edge, and a half-cycle path loses about a tenth of the tree latency more in layout than the estimate shows.
