@@ -27,7 +27,8 @@ SYNTH_LEFS := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	$(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sky130_sram_macros/lef/$(macro).lef)
 
-$(SYNTH_DIR)/synth.v: $(call src,$(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/spf_former_common.tcl tools/synth.tcl) $(SYNTH_LIBS)
+# the stamp stands for the derived views, which have no rule of their own
+$(SYNTH_DIR)/synth.v: $(call src,$(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/spf_former_common.tcl tools/synth.tcl) $(SYNTH_LIBS) $(CORNER_STAMP)
 	@test -n "$(SYNTH_RTL)" || { echo "synthesis: design.json lists no RTL files" >&2; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
@@ -83,6 +84,14 @@ $(SRAM_LEF_COPIES) &: $(call src,scripts/sram_lef.py)
 	python3 scripts/sram_lef.py --out $(SRAM_LEF_DIR)
 
 $(LAYOUT_DIR)/floorplan.odb: $(SRAM_LEF_COPIES)
+
+# cell views with the set flops' hidden contact, read from the floorplan on
+CELL_LEF_COPY := $(SRAM_LEF_DIR)/sky130_fd_sc_hd_merged.lef
+
+$(CELL_LEF_COPY): $(call src,scripts/cell_lef.py)
+	python3 scripts/cell_lef.py --out $(SRAM_LEF_DIR)
+
+$(LAYOUT_DIR)/floorplan.odb: $(CELL_LEF_COPY)
 
 # clock tree, routing, finishing
 LAYOUT_LATE := $(call src,flow/corners.tcl $(ESTIMATE_HOOK)) $(CORNER_DIR)/trunk_rule.tcl
