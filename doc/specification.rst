@@ -55,7 +55,7 @@ Slices pass through four stages that overlap across slices. Ingress and the queu
 Pairing rate
 ^^^^^^^^^^^^
 
-A cycle carries pairs of one u cluster only, so the pairing time of a slice is the sum over its u clusters of ⌈partners / ``LANES``⌉. At the design load (64 u clusters of 16 partners) that is 1,024, 512, 384, 256 and 256 cycles for one to five lanes. The ranker writes one candidate a cycle and at most 256 per slice, four per u cluster in a full slice, so 256 cycles is also the floor that the store sets. Four lanes are built.
+A cycle carries pairs of one u cluster only, so the pairing time of a slice is the sum over its u clusters of ⌈partners / ``LANES`` ⌉. At the design load (64 u clusters of 16 partners) that is 1,024, 512, 384, 256 and 256 cycles for one to five lanes. The ranker writes one candidate a cycle and at most 256 per slice, four per u cluster in a full slice, so 256 cycles is also the floor that the store sets. Four lanes are built.
 
 The pair generator reads u words ahead and keeps the next u cluster's mask ready, so that a full slice issues a group every cycle. The mask clear of the ``LANES`` lowest set bits is a parallel prefix count of set bits, because four chained ``x & (x − 1)`` steps take about 8.4 ns at the aged corner.
 

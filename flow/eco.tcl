@@ -140,6 +140,25 @@ if {$eco_round == 1} {
 }
 set_dont_touch [get_cells presetn_removal_*]
 
+# Sign-off read 0.82 ns at a store address pin that the flow's timer put under 0.75 ns, on a long net.
+# In the second round a buffer beside each SRAM address or mask pin whose slew passes the margin takes
+# that wire off the pin.
+if {$eco_round == 2} {
+  set sram_buffers 0
+  foreach pin [get_pins -quiet {*u_macro/addr* *u_macro/wmask*}] {
+    if {[get_property $pin slew_max] <= $sram_pin_eco_slew} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $sram_pin_buffer -load_pins [list $pin] -location [list [um $x] [um $y]] \
+      -buffer_name sram_pin_$sram_buffers -net_name sram_pin_$sram_buffers
+    incr sram_buffers
+  }
+  puts "eco: $sram_buffers buffers beside SRAM address and mask pins"
+}
+
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

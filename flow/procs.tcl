@@ -77,11 +77,8 @@ proc hold_test_mode {} {
 
 # Timing holds test_mode by case analysis, which also hides its buffer tree from the slew and load
 # repair. Sign-off reads the limits on every net, so the repair runs with the port free.
-# The SRAM address and mask pins are held to the 0.75 ns design limit at sign-off, where one read
-# 0.82 ns that the flow's timer put under the limit. The repair aims lower at those pins.
 proc repair_limits {} {
   unset_case_analysis [get_ports test_mode]
-  set_max_transition $::sram_pin_repair_slew [get_pins -hierarchical {*u_macro/addr* *u_macro/wmask*}]
   repair_design
   hold_test_mode
 }

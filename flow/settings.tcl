@@ -20,7 +20,8 @@ if {[info exists ::env(SPF_SDC)]} {
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+# run-time copy with the set flops' hidden contact, from scripts/cell_lef.py
+set cell_lef $root_dir/build/corner/lef/sky130_fd_sc_hd_merged.lef
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 # run-time copies with a gate area on each input pin, from scripts/sram_lef.py
 set macro_lefs {}
@@ -172,7 +173,9 @@ set clock_repair_slew 0.39
 set clock_repair_sink_slew 0.27
 
 # timing repair
-set sram_pin_repair_slew 0.65
+# the ECO buffers SRAM address and mask pins whose slew passes this
+set sram_pin_eco_slew 0.55
+set sram_pin_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.0
 set hold_margin 0.05
 

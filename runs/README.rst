@@ -32,6 +32,9 @@ r24    2026-12-24  c22be2b+     route       -0.157    -0.18     +0.082     5,077
 r25    2026-12-24  c22be2b+     eco, gds    +0.080    0.000     +0.100     5,295     0    4.36 / 81%
 r26    2026-12-24  c22be2b+     eco, gds    +0.079    0.000     +0.100     5,295     0    4.36 / 81%
 r27    2026-12-24  0f6750b+     eco, gds    +0.079    0.000     +0.100     5,295     0    4.36 / 81%
+r28    2026-12-24  f0f2f6c      route       not run   not run   not run    12,408    --   not read
+r30    2026-12-24  76388a1+     eco, gds    +0.079    0.000     +0.100     5,295     0    4.36 / 81%
+r31    2026-12-24  76388a1+     eco, gds    +0.089    0.000     +0.099     5,295     0    4.36 / 81%
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -75,4 +78,5 @@ Records
 - ``r11.rst``: tree slews in the ECO, and the open items of that layout
 - ``r17.rst``: the 56% outline after the extra candidates, channel and margin density caps, the v array's second placement pass, and the unit reset stages moved to their flops (r17 to r21)
 - ``r22.rst``: data slew at sign-off and the ``test_mode`` tree, the raw reset, the scan ports' hold, and the second ECO round (r22 to r27)
+- ``s4.rst``: the fourth whole sign-off run on r27, its crossing, slew and DRC faults and their fixes (r28, r30, r31)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

@@ -46,6 +46,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains after the floorplan; scan_out is tied low in the RTL"
 
+# must come ahead of the reset entry, which would take these crossings first
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb_slave.*", "u_bridge.held_*", "u_bridge.request_toggle", "u_bridge.u_ack_sync.*"]
+modes = ["func"]
+reason = "in func mode presetn reaches these registers only through the bridge's pclk-half reset and ready, which test_mode takes from presetn and func mode from the clk_running synchronizer (spf_bridge); synthesis merged that select into the APB slave's logic, where case analysis on test_mode no longer blocks the presetn input, so the search finds a path that func mode never uses"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
