@@ -27,7 +27,9 @@ SYNTH_LEFS := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	$(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	$(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sky130_sram_macros/lef/$(macro).lef)
 
-# the stamp stands for the derived views, which have no rule of their own
+# the derived views come with the stamp
+$(SYNTH_LIBS) $(CORNER_DIR)/trunk_rule.tcl: $(CORNER_STAMP) ;
+
 $(SYNTH_DIR)/synth.v: $(call src,$(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC) constraints/spf_former_common.tcl tools/synth.tcl) $(SYNTH_LIBS) $(CORNER_STAMP)
 	@test -n "$(SYNTH_RTL)" || { echo "synthesis: design.json lists no RTL files" >&2; exit 1; }
 	rm -rf $(SYNTH_DIR)
