@@ -64,12 +64,12 @@ First review
      - The 56% average hid a lane row at about 75%.
      - serious
      - die 3,300 x 1,700 um with a 500 um middle band, and utilization over the rows left after macros, halos and blockages
-     - ``scripts/check_floorplan.py``, which also prints the band's own density. On r23 (die 3,300 x 1,728 um): 56.2% over the free rows, and 74.6% in the middle band (480 to 977.5 um, halos excluded), where most of the logic sits under the density caps of the channels and margins.
+     - ``scripts/check_floorplan.py``, which also prints the band's own density. On r31 (die 3,300 x 1,728 um): 56.2% over the free rows, and 74.6% in the middle band (480 to 977.5 um, halos excluded), where most of the logic sits under the density caps of the channels and margins.
    * - R11
      - The lane row's horizontal wires exceeded met3, and synthesis would merge the x copies.
      - serious
      - the x loader drives the load bus from the x queue's channel, the band is 500 um, and registers are kept
-     - synthesis keeps four x arrays of 1,600 bits each. On r23 the busiest vertical cut of the band (x = 1,581 um) carries 589 routed met3 wires on 731 tracks (``scripts/band_cut.py``), and global routing left 5,295 tracks over the adjusted capacity, mostly on met2 in the band, with detailed routing clean: open.
+     - synthesis keeps four x arrays of 1,600 bits each. On r31 the busiest vertical cut of the band (x = 1,591 um) carries 586 routed met3 wires on 731 tracks (``scripts/band_cut.py``), and global routing left 5,295 tracks over the adjusted capacity, mostly on met2 in the band, with detailed routing clean: open.
    * - R12
      - Flush tops of the turned queues left 48 macro pins on the core's north boundary.
      - serious

@@ -59,6 +59,7 @@ r23    4.50 ns    0.61 ns  0.44 ns     114 ps           541
 r25    4.57 ns    0.78 ns  0.45 ns     114 ps           517
 r26    4.61 ns    0.65 ns  0.48 ns     114 ps           535
 r27    4.50 ns    0.62 ns  0.44 ns     114 ps           535
+r31    4.48 ns    0.60 ns  0.44 ns     117 ps           582
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -79,4 +80,5 @@ Records
 - ``r17.rst``: the 56% outline after the extra candidates, channel and margin density caps, the v array's second placement pass, and the unit reset stages moved to their flops (r17 to r21)
 - ``r22.rst``: data slew at sign-off and the ``test_mode`` tree, the raw reset, the scan ports' hold, and the second ECO round (r22 to r27)
 - ``s4.rst``: the fourth whole sign-off run on r27, its crossing, slew and DRC faults and their fixes (r28, r30, r31)
+- ``rel1.rst``: the release run, ``make signoff`` from a clean checkout of release 1.0, whose layout equals r31
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
