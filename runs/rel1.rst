@@ -44,4 +44,12 @@ The project's own checks in ``make signoff``:
 
 ``make signoff`` therefore ended with status 1. Every miss is listed in ``signoff/pending``.
 
-The run with `--release` followed on the same layout; its verdict is given below once it ends.
+``signoff run signoff/spf_former.toml --release`` followed on the same layout, in 42 minutes. Under the release bars an open item fails, so the open die-area goal failed it:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   FAIL  goals        1 of 2 items passed
+         fail die_area_um2: 5.7024e+06 (at most 5.49e+06) [open: ...]
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL spf_former (not signed off): 29 passed; failed: goals
