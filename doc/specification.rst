@@ -195,7 +195,7 @@ The north row spans 150 + 6 · 416.54 + 5 · 80 = 3,049 um, which leaves the 190
 Utilization
 ^^^^^^^^^^^
 
-Utilization is the standard-cell area at the start of placement over the area of the rows that are left after macros, halos and placement blockages. The project's floorplan check measures it, and the target is 56%. The outline was fixed at RTL freeze from the synthesized area, and fixed again after the extra candidates (review case S5) added about 7,300 cells. After the scan swap the cells take 1.255 mm², so the rows must cover 2.24 mm². The south row already fills the core's width, so only the height can grow, and the die became 1,728 um high (2.23 mm² of rows, 56.2%). At 1,662 um, the height that the earlier netlist needed, the same cells would start at 61.9%.
+Utilization is the standard-cell area at the start of placement over the area of the rows that are left after macros, halos and placement blockages. The project's floorplan check measures it, and the target is 56%. The outline was fixed at RTL freeze from the synthesized area, and fixed again after the extra candidates (review case S5) added about 7,300 cells. After the scan swap the cells take 1.255 mm², so the rows must cover 2.24 mm². The south row already fills the core's width, so only the height can grow, and the die became 1,728 um high (2.23 mm² of rows, 56.2%). At 1,662 um, the height that the earlier netlist needed, the same cells would start at 61.9%. The locked limits hold the outline as a goal of at most 5,715,000 um² of die area, which 3,300 x 1,728 um (5,702,400 um²) meets.
 
 The middle band holds most of the logic. Its own density, the cells whose centre lies between the rows' halos over the band's free rows, is 74.6% after detailed placement (layout r27), and the floorplan check prints it. The channels and margins take the rest under density caps (see Placement).
 
