@@ -133,15 +133,21 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(call src,scripts/stream_gds.p
 
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.def $(call src,scripts/layout_picture.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
-		openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1 \
+		openroad -gui -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/layout_picture.log >&2; exit 1; }
 
-.PHONY: cts route finish gds picture eco
+$(LAYOUT_DIR)/clock_tree.png: $(LAYOUT_DIR)/final.def $(call src,scripts/layout_picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_MODE=clock PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
+		openroad -gui -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/clock_picture.log >&2; exit 1; }
+
+.PHONY: cts route finish gds picture clock_picture eco
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 picture: $(LAYOUT_DIR)/layout.png
+clock_picture: $(LAYOUT_DIR)/clock_tree.png
 
 # The ECO runs in two rounds, the second on the first one's wires and parasitics.
 define run_eco_round
@@ -182,8 +188,10 @@ check-clock-tree: $(CLOCK_REPORTS)
 
 check-trunk: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_trunk.py $(LAYOUT_DIR)/final.def --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-	python3 scripts/check_trunk.py $(BAD_CLOCK_CASE).def --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef > /dev/null; \
-		test $$? -eq 1 || { echo "the bad trunk case did not fail its check" >&2; exit 1; }
+	for case in $(BAD_CLOCK_CASE) tests/cases/trunk_gate_bad; do \
+		python3 scripts/check_trunk.py $$case.def --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef > /dev/null; \
+		test $$? -eq 1 || { echo "the bad trunk case $$case did not fail its check" >&2; exit 1; }; \
+	done
 
 include tools/scan.mk
 include tools/equivalence.mk tools/simulation.mk
