@@ -82,42 +82,56 @@ def output_pin(master):
     return "Y" if re.search(r"inv_\d+$", master) else "X"
 
 
+def clock_pin(inst, pin, master):
+    # register, latch and SRAM clock pins end the trunk
+    if GATE_CELL.search(master):
+        return False
+    return pin in ("CLK", "CLK_N", "GATE", "GATE_N") or re.fullmatch(r"clk\d", pin) is not None
+
+
 def trunk_nets(components, nets, ports):
+    """Every clock net from the ports down that drives no register or SRAM clock pin, with its depth."""
     net_of_pin = {}
     for name, net in nets.items():
         for inst, pin in net["pins"]:
             net_of_pin[(inst, pin)] = name
-    pending = [name for name, net in nets.items() if any(inst == "PIN" and pin in ports for inst, pin in net["pins"])]
-    seen = set()
-    trunk = []
+    pending = [(name, 0) for name, net in nets.items() if any(inst == "PIN" and pin in ports for inst, pin in net["pins"])]
+    depth = {}
+    trunk = {}
     while pending:
-        name = pending.pop()
-        if name in seen:
+        name, level = pending.pop()
+        if name in depth and depth[name] <= level:
             continue
-        seen.add(name)
-        buffers_only = True
+        depth[name] = level
+        sinks = 0
         loads = 0
         for inst, pin in nets[name]["pins"]:
             master = components.get(inst, "")
-            if DIODE_CELL.search(master):
+            if inst == "PIN" or DIODE_CELL.search(master) or pin in ("X", "Y", "GCLK"):
                 continue
+            loads += 1
             if TREE_CELL.search(master) and pin == "A":
-                loads += 1
                 following = net_of_pin.get((inst, output_pin(master)))
-                if following:
-                    pending.append(following)
             elif GATE_CELL.search(master) and pin == "CLK":
-                buffers_only = False
                 following = net_of_pin.get((inst, "GCLK"))
-                if following:
-                    pending.append(following)
-            elif inst == "PIN" or pin in ("X", "Y", "GCLK"):
-                continue
             else:
-                buffers_only = False
-        if buffers_only and loads:
-            trunk.append(name)
-    return sorted(trunk)
+                following = None
+                if clock_pin(inst, pin, master):
+                    sinks += 1
+            if following:
+                pending.append((following, level + 1))
+        if loads and not sinks:
+            trunk[name] = level
+        else:
+            trunk.pop(name, None)
+    return trunk
+
+
+def load_kind(net, components):
+    masters = [components.get(inst, "") for inst, pin in net["pins"] if pin not in ("X", "Y", "GCLK") and inst != "PIN"]
+    gates = any(GATE_CELL.search(master) for master in masters)
+    cells = any(TREE_CELL.search(master) for master in masters)
+    return "gates_and_tree_cells" if gates and cells else "gates" if gates else "tree_cells"
 
 
 def pieces(routing):
@@ -174,24 +188,24 @@ def via_layers(name):
 def check_net(name, net, units, boxes):
     faults = []
     if net["rule"] != "clock_trunk":
-        faults.append(f"{name}: non-default rule is {net['rule'] or 'none'}, not clock_trunk")
+        faults.append(("rule", f"{name}: non-default rule is {net['rule'] or 'none'}, not clock_trunk"))
     if not net["routing"].strip():
-        faults.append(f"{name}: not routed")
+        faults.append(("unrouted", f"{name}: not routed"))
         return faults
     for tokens in pieces(net["routing"]):
         layer, tapered, points, vias, rects = parse_piece(tokens)
         for via, point in vias:
             if point and not via_layers(via) <= TRUNK_LAYERS and not inside_one([point], boxes, units):
-                faults.append(f"{name}: via {via} outside its cells at ({point[0] / units:.3f}, {point[1] / units:.3f})")
+                faults.append(("via", f"{name}: via {via} outside its cells at ({point[0] / units:.3f}, {point[1] / units:.3f})"))
         for rect in rects:
             if layer not in TRUNK_LAYERS and not inside_one(rect, boxes, units):
-                faults.append(f"{name}: patch on {layer} outside its cells")
+                faults.append(("patch", f"{name}: patch on {layer} outside its cells"))
         if len(set(points)) < 2 or inside_one(points, boxes, units):
             continue
         if layer not in TRUNK_LAYERS:
-            faults.append(f"{name}: wire on {layer}")
+            faults.append(("wire", f"{name}: wire on {layer}"))
         elif tapered:
-            faults.append(f"{name}: tapered wire on {layer}")
+            faults.append(("taper", f"{name}: tapered wire on {layer}"))
     return faults
 
 
@@ -211,11 +225,21 @@ def main():
         print(f"FAIL {args.def_file}: no clock trunk net found from {', '.join(sorted(ports))}")
         return 1
     faults = []
-    for name in trunk:
+    summary = {}
+    for name, level in sorted(trunk.items()):
         boxes = access_boxes(nets[name], components, places, sizes, units, args.reach)
-        faults.extend(check_net(name, nets[name], units, boxes))
+        found = check_net(name, nets[name], units, boxes)
+        faults.extend(message for _kind, message in found)
+        loads = load_kind(nets[name], components)
+        for key in (("level", level), ("loads", loads)) + tuple(("kind", kind) for kind, _message in found):
+            entry = summary.setdefault(key, [set(), 0])
+            entry[0].add(name)
+            entry[1] += len(found) if key[0] != "kind" else 1
     for fault in faults:
         print(fault)
+    for key in sorted(summary, key=lambda key: (key[0], str(key[1]))):
+        names, count = summary[key]
+        print(f"summary {key[0]} {key[1]}: {len(names)} nets, {count} exceptions")
     verdict = "FAIL" if faults else "PASS"
     print(f"{verdict} {len(trunk)} trunk nets, {len(faults)} exceptions")
     return 1 if faults else 0
