@@ -221,9 +221,64 @@ The drop is derived for one rail at the slow corner. The 12 macros are taken at 
 Clock tree
 ^^^^^^^^^^
 
-The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then moves them last. Every clock gate takes the largest gate cell, since its output drives a gated tree.
+A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. Trunk nets carry a non-default rule of twice the minimum width and spacing, on met3 and met4 only. The layout's trunk list and the trunk check both follow this definition.
 
-At the aged slow corner a clock buffer stage of about 350 um of double-width met3 takes about 0.30 ns, so the 3.3 mm path needs about ten stages and 3.0 ns. The leaf levels (clock gate, leaf buffer and the last net) add about 1.0 ns, so the insertion delay is about 4.0 ns against the limit of 4.5 ns. Register clock pins must see at most 150 ps of slew at the typical corner, so a clock gate drives at most about 16 flops or is followed by a leaf buffer.
+The tree is placed by script from the floorplan, and no tree builder runs. Every register and SRAM clock pin of ``clk`` sits below the same ten stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 20 54
+
+   * - Level
+     - Cells
+     - Cell
+     - Place and load
+   * - root
+     - 2
+     - clkinv_16
+     - beside the pin, and halfway from the pin to the core's centre, each driving about 810 um of trunk
+   * - centre
+     - 2
+     - clkinv_16
+     - at the core's centre on the band's centre line, one for each half, each driving 810 um to its half
+   * - half
+     - 2
+     - clkinv_16
+     - at the centre of each half of the core, driving two quarters 405 um away
+   * - quarter
+     - 4
+     - clkbuf_16
+     - at the centre of each quarter, driving its four columns, at most 304 um away
+   * - column
+     - 16
+     - clkbuf_16
+     - at the centre of each of 16 columns (202.5 um wide) on the band's centre line, driving the column's two halves
+   * - column half
+     - 32
+     - clkbuf_16
+     - halfway between the band's centre line and the macro row, driving the taps of the column half, north or south of the centre line
+   * - tap
+     - about 110
+     - clkbuf_16
+     - at the centre of at most 16 endpoints of one column half
+   * - gate or cluster
+     - about 400 and 80
+     - sdlclkp_4, clkbuf_8
+     - a clock gate, or a cluster buffer over up to four leaf buffers of ungated pins, both at the centre of their loads
+   * - leaf
+     - about 800
+     - clkbuf_16
+     - at the centre of at most 40 clock pins (an SRAM clock pin counts as four)
+
+The trunk runs from the root to the inputs of the leaf buffers. A clock gate with more than 80 flops (the lane pipelines, about 1,450 flops each) is copied, one copy at the centre of each group of up to 80 flops, so that each gate drives one or two leaf buffers beside it. The gates and the cluster buffers stand at the same level, so gated and ungated registers see the same number of stages.
+
+The sizes follow from the aged corner's cells and the trunk's own wire. A met3 or met4 wire at 0.6 um has about 0.08 ohm/um and about 0.2 fF/um. At the aged slow corner a clkbuf_16 reaches 0.36 ns of output slew at about 230 fF, so it drives about 1,100 um of trunk, and a clkinv_16 reaches it at about 370 fF. A sdlclkp_4 reaches 0.36 ns at about 74 fF. At the typical corner the clock pins must see at most 150 ps, which a clkbuf_16 reaches at about 130 fF and a sdlclkp_4 at about 47 fF. A leaf buffer with 40 flops (66 fF) and its local wire (about 45 fF) stays near 0.13 ns at typical and 0.20 ns at the slow corner. The wire's own delay is small: 800 um of trunk adds about 5 ps against a stage delay of 0.3 to 0.5 ns. A stage's delay is set by its driver's load and not by the length to each load, so stages of equal count with loads of one size are balanced without delay cells.
+
+At the aged slow corner the stages take about 0.25 ns for each root inverter, 0.3 ns for each centre and half inverter, 0.47 ns at the quarter, 0.37 ns at the column, 0.42 ns at the column half, 0.45 ns at the tap, 0.4 to 0.45 ns at the gate or cluster buffer and 0.42 ns at the leaf. The insertion delay is about 3.7 ns against the limit of 4.5 ns. Most of the skew comes from the spread of loads at the taps, the gates and the leaves (about 0.1 ns at each) and from the gate against the cluster buffer (about 0.05 ns), about 0.3 ns in all against the limit of 0.6 ns.
+
+``pclk`` has 93 flops in the APB slave, the bridge's ``pclk`` half and the ``pclk`` reset synchronizer. A placement region holds them in the west margin beside the APB pins, so one driver beside the pin and three leaf buffers reach them.
+
+Each tree cell keeps two empty sites on each side, so that the via stack from met3 into its pins lies inside the cell. The trunk is routed first in a pass of its own, and the signal nets are then routed around it without moving it. Every clock gate takes the largest gate cell.
 
 Budgets
 -------
