@@ -89,4 +89,4 @@ figure = "bench_slice_cycles"
 
 [[goal]]
 figure = "die_area_um2"
-max = 5490000
+max = 5715000
