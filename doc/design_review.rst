@@ -148,3 +148,49 @@ Second review
      - minor
      - the size row of the budgets gives the count after synthesis
      - synthesis of the RTL with the spares: 93,670 cells and 26,432 registers against 86,380 and 24,219, about 0.10 mm² more cells, and the clock met with 0.15 ns to spare by the synthesis estimate (0.18 ns without the spares)
+
+Clock tree review
+-----------------
+
+The first row was found by reading the trunk check against the requirements' trunk rule. The others came from a review of the specification's clock tree section by a reviewer who had only the requirements and that section, and who worked the cases through the kit's Liberty tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The trunk check counted a net only when every load was a buffer or inverter, so a net with a clock gate among its loads was left out. The 67 such nets of the rebuilt r31 layout (r32) carried no non-default rule, lay mostly on met1 and met2, and gave 1,452 exceptions under the check's own rules.
+     - serious
+     - a trunk net is every clock net from the port down that drives no register or SRAM clock pin, in the specification's clock tree section, and the check and the layout's trunk list both follow it
+     - ``tests/cases/trunk_gate_bad.def`` (a net into a gate alone, on met2), which the check fails in ``make check-trunk`` and the old rule passed. On r32 the new rule finds 1,442 trunk nets and 2,138 exceptions (layout runs r32 and t6 to t10).
+   * - C2
+     - Pins under the south row hang from a column half in the band, and the trunk cannot cross a macro. A flop at core (3,230, 20) needs 1,380 um round the store to reach its tap, which loads the column half with about 332 fF (0.51 ns of slew).
+     - serious
+     - the pins under the south row hang from a driver in the nearest gap between the south macros
+     - t9: the gap drivers are the slowest of their level, 0.439 ns at one gap driver's input (open, see C3)
+   * - C3
+     - The skew estimate assumed loads of one size at each level, which the grouping rules do not give: column halves from 12 to 332 fF and taps from 12 to 138 fF, so the skew between a light array entry and a south-east channel flop reaches 0.85 ns.
+     - serious
+     - each level is balanced by size after the tree is placed (a cell much faster than its level's slowest takes a smaller size). Not enough: light branches with one flop, one leaf or one endpoint stay fast.
+     - t9: 0.886 ns at the slow corner, against 0.6. Open in ``signoff/pending``.
+   * - C4
+     - Copies of a lane-pipeline gate were grouped by flop count alone, so a copy's 80 flops spread over 360 x 360 um and its leaf needed about 1,220 um of wire (0.48 ns of slew at the slow corner).
+     - serious
+     - every gate copy holds at most 40 flops within a half perimeter of 300 um, and drives one leaf buffer
+     - t7 and t9
+   * - C5
+     - Leaves were sized by pin count. A spread array entry of 31 flops on 978 um of wire loads its leaf with 247 fF, 0.26 ns at typical against 150 ps.
+     - moderate
+     - a leaf holds at most 40 clock pins within a half perimeter of 300 um
+     - the clock-tree check at typical (open with C3)
+   * - C6
+     - The unused second port of each table still has its clock pin in the south channel, four SRAM clock sinks far from any register.
+     - minor
+     - none: the RTL is frozen, and the pins are taken by the south gap drivers' leaves
+     - t9
+

@@ -223,20 +223,20 @@ Clock tree
 
 A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. Trunk nets carry a non-default rule of twice the minimum width and spacing, on met3 and met4 only. The layout's trunk list and the trunk check both follow this definition.
 
-The tree is placed by script from the floorplan, and no tree builder runs. Every register and SRAM clock pin of ``clk`` sits below the same ten stages.
+The tree is placed by script from the floorplan, and no tree builder runs. Every register and SRAM clock pin of ``clk`` sits below the same ten stages, eight of them inverters.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 20 54
+   :widths: 18 10 20 52
 
    * - Level
-     - Cells
+     - Cells (t9)
      - Cell
      - Place and load
    * - root
      - 2
      - clkinv_16
-     - beside the pin, and halfway from the pin to the core's centre, each driving about 810 um of trunk
+     - beside the pin, and halfway from the pin to the core's centre
    * - centre
      - 2
      - clkinv_16
@@ -247,36 +247,36 @@ The tree is placed by script from the floorplan, and no tree builder runs. Every
      - at the centre of each half of the core, driving two quarters 405 um away
    * - quarter
      - 4
-     - clkbuf_16
+     - clkinv_16
      - at the centre of each quarter, driving its four columns, at most 304 um away
    * - column
      - 16
-     - clkbuf_16
-     - at the centre of each of 16 columns (202.5 um wide) on the band's centre line, driving the column's two halves
-   * - column half
-     - 32
-     - clkbuf_16
-     - halfway between the band's centre line and the macro row, driving the taps of the column half, north or south of the centre line
+     - clkinv_16
+     - at the centre of each of 16 columns (202.5 um wide) on the band's centre line
+   * - column half or gap
+     - 64
+     - clkinv_16
+     - halfway between the band's centre line and the macro row, one for each four taps of the column half; pins under the south row hang from a driver in the nearest gap between its macros, since the trunk cannot cross a macro
    * - tap
-     - about 110
-     - clkbuf_16
-     - at the centre of at most 16 endpoints of one column half
+     - 197
+     - clkinv_16
+     - at the centre of at most 8 endpoints within a half perimeter of 300 um
    * - gate or cluster
-     - about 400 and 80
-     - sdlclkp_4, clkbuf_8
-     - a clock gate, or a cluster buffer over up to four leaf buffers of ungated pins, both at the centre of their loads
+     - 908 and 178
+     - sdlclkp_4, clkbuf_16
+     - a clock gate or its copy, or a cluster buffer over up to three leaf buffers of ungated pins, both at the centre of their loads
    * - leaf
-     - about 800
+     - 1,360
      - clkbuf_16
-     - at the centre of at most 40 clock pins (an SRAM clock pin counts as four)
+     - at the centre of at most 40 clock pins (an SRAM clock pin counts as four) within a half perimeter of 300 um
 
-The trunk runs from the root to the inputs of the leaf buffers. A clock gate with more than 80 flops (the lane pipelines, about 1,450 flops each) is copied, one copy at the centre of each group of up to 80 flops, so that each gate drives one or two leaf buffers beside it. The gates and the cluster buffers stand at the same level, so gated and ungated registers see the same number of stages.
+The trunk runs from the root to the inputs of the leaf buffers. A clock gate whose flops are more than one leaf buffer takes (40, or a half perimeter of 300 um) is copied, one copy at the centre of each group, so that each gate drives one leaf buffer beside it. The gates and the cluster buffers stand at the same level, and neither inverts, so gated and ungated registers see the same stages. Once placed, each level is balanced by size: a cell more than 0.06 ns faster than the slowest of its level takes the next smaller size of its family, down to size 4, while its output slew stays within 0.30 ns.
 
-The sizes follow from the aged corner's cells and the trunk's own wire. A met3 or met4 wire at 0.6 um has about 0.08 ohm/um and about 0.2 fF/um. At the aged slow corner a clkbuf_16 reaches 0.36 ns of output slew at about 230 fF, so it drives about 1,100 um of trunk, and a clkinv_16 reaches it at about 370 fF. A sdlclkp_4 reaches 0.36 ns at about 74 fF. At the typical corner the clock pins must see at most 150 ps, which a clkbuf_16 reaches at about 130 fF and a sdlclkp_4 at about 47 fF. A leaf buffer with 40 flops (66 fF) and its local wire (about 45 fF) stays near 0.13 ns at typical and 0.20 ns at the slow corner. The wire's own delay is small: 800 um of trunk adds about 5 ps against a stage delay of 0.3 to 0.5 ns. A stage's delay is set by its driver's load and not by the length to each load, so stages of equal count with loads of one size are balanced without delay cells.
+The sizes follow from the aged corner's cells and the trunk's own wire. A met3 or met4 wire at 0.6 um has about 0.08 ohm/um, and the extraction gives it about 0.3 fF/um. At the aged slow corner a clkbuf_16 reaches 0.36 ns of output slew at about 230 fF and a clkinv_16 at about 340 fF, and a sdlclkp_4 at about 74 fF. At the typical corner the clock pins must see at most 150 ps, which a clkbuf_16 reaches at about 130 fF and a sdlclkp_4 at about 47 fF. A leaf buffer with 40 flops (66 fF) and its local wire (about 45 fF) stays near 0.13 ns at typical and 0.20 ns at the slow corner. The wire's own delay is small: 800 um of trunk adds about 5 ps against a stage delay of 0.3 to 0.5 ns. A stage's delay is set by its driver's load and not by the length to each load, so stages of equal count with loads of one size are balanced without delay cells. A clkbuf is two inverter stages, and on the trunk's loads a clkbuf_16 stage took 0.5 to 0.6 ns once extracted against about 0.3 ns for a clkinv_16, which is why the levels above the gates are inverters.
 
-At the aged slow corner the stages take about 0.25 ns for each root inverter, 0.3 ns for each centre and half inverter, 0.47 ns at the quarter, 0.37 ns at the column, 0.42 ns at the column half, 0.45 ns at the tap, 0.4 to 0.45 ns at the gate or cluster buffer and 0.42 ns at the leaf. The insertion delay is about 3.7 ns against the limit of 4.5 ns. Most of the skew comes from the spread of loads at the taps, the gates and the leaves (about 0.1 ns at each) and from the gate against the cluster buffer (about 0.05 ns), about 0.3 ns in all against the limit of 0.6 ns.
+On t9 the tree gives 4.656 ns of insertion delay and 0.886 ns of skew at the slow corner, and 22 tree pins up to 0.441 ns of slew, against the limits of 4.5 ns, 0.6 ns and 0.40 ns. The loads are not of one size: branches that end in one flop, one leaf or one endpoint, at the east end and under the south row, run about 0.8 ns ahead of the array entries and lane pipelines in the west, and the balancing by size takes only part of that. Groups of equal count at every level are the next step.
 
-``pclk`` has 93 flops in the APB slave, the bridge's ``pclk`` half and the ``pclk`` reset synchronizer. A placement region holds them in the west margin beside the APB pins, so one driver beside the pin and three leaf buffers reach them.
+``pclk`` has 93 flops in the APB slave, the bridge's ``pclk`` half and the ``pclk`` reset synchronizer. They are moved beside the APB pins in the west margin after global placement, before the repairs, so one buffer beside the pin and three leaf buffers reach them. Left where the placer put them, they lay about 1 mm east, drawn towards the bridge's ``clk`` half.
 
 Each tree cell keeps two empty sites on each side, so that the via stack from met3 into its pins lies inside the cell. The trunk is routed first in a pass of its own, and the signal nets are then routed around it without moving it. Every clock gate takes the largest gate cell.
 
