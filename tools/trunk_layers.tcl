@@ -6,6 +6,8 @@ puts "router: [llength $::clock_trunk_nets] trunk nets held to $::clock_layers"
 # The trunk is routed in a pass of its own ahead of the signal nets, while there is still room beside
 # its pins for the double spacing. Among the signal nets the router wrote a fifth of the trunk as taper.
 # The router leaves nets that are marked special as they are, so the signal nets are marked for this pass.
+# The signal pass leaves the trunk alone, so this pass cures the trunk's own antennas, with metal bridges
+# only: six leaf inputs on long trunk nets broke the rule when it skipped them.
 suppress_message DRT 9828
 proc route_clock_trunk {args} {
   set trunk [dict create]
@@ -19,7 +21,7 @@ proc route_clock_trunk {args} {
       lappend held $net
     }
   }
-  detailed_route {*}$args -no_timing -skip_antennas -first_nets $::clock_trunk_nets
+  detailed_route {*}$args -no_timing -bridge_antennas -first_nets $::clock_trunk_nets
   foreach net $held {
     $net clearSpecial
   }
