@@ -31,6 +31,7 @@ proc report_stage_timing {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# trunk nets drive nothing but buffers and inverters of the tree
 proc tree_cell {inst} {
   return [regexp {__(clk)?(buf|inv|invlp|bufbuf|bufinv|dlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]
 }
@@ -39,54 +40,36 @@ proc diode_cell {inst} {
   return [string match *__diode_* [[$inst getMaster] getName]]
 }
 
-# A trunk net is a clock net that drives no register or SRAM clock pin, so the nets into the clock
-# gates are trunk nets as well as those into buffers (see the specification's clock section).
-proc sink_pin {iterm} {
-  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-    return 0
-  }
-  return [regexp {^(CLK|CLK_N|GATE|GATE_N|clk[0-9])$} [[$iterm getMTerm] getName]]
-}
-
 proc trunk_nets {} {
   set block [ord::get_db_block]
   set pending {}
   foreach port {clk pclk} {
     lappend pending [[$block findBTerm $port] getNet]
   }
-  set seen [dict create]
   set trunk {}
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set loads 0
-    set sinks 0
+    set buffers_only 1
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [diode_cell $inst]} {
+      if {![$iterm isInputSignal] || [diode_cell [$iterm getInst]]} {
         continue
       }
-      incr loads
+      set inst [$iterm getInst]
       if {[tree_cell $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [$inst findITerm GCLK]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+      } else {
+        set buffers_only 0
+        if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pending [[$inst findITerm GCLK] getNet]
         }
-      } elseif {[sink_pin $iterm]} {
-        incr sinks
       }
     }
-    if {$loads && !$sinks} {
+    if {$buffers_only} {
       lappend trunk $net
     }
   }
@@ -95,10 +78,6 @@ proc trunk_nets {} {
 
 # without the router's hook the trunk is routed along with the signal nets
 proc route_clock_trunk {args} {}
-
-proc route_signals {args} {
-  detailed_route {*}$args
-}
 
 # double width and spacing on the trunk, and the router's own hook holds it on met3 and met4
 proc hold_clock_trunk {} {
@@ -112,6 +91,7 @@ proc hold_clock_trunk {} {
     lappend ::clock_trunk_nets [$net getName]
   }
   puts "clock trunk: [llength $::clock_trunk_nets] nets on met3 and met4 at double width and spacing"
+  set ::clock_trunk_route_args {}
   if {[info exists ::env(SPF_TRUNK_HOOK)]} {
     source $::env(SPF_TRUNK_HOOK)
   } else {
@@ -147,40 +127,6 @@ proc clock_tree_nets {{ports {clk pclk}}} {
     }
   }
   return [dict keys $nets]
-}
-
-# The repairs would buffer the tree's nets again and add stages to some branches, so the tree's nets
-# and cells are held while they run.
-proc hold_clock_tree {} {
-  set ::held_clock_nets [get_nets [clock_tree_nets]]
-  set ::held_clock_cells {}
-  foreach net $::held_clock_nets {
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      lappend ::held_clock_cells [get_cells -of_objects $pin]
-    }
-  }
-  set_dont_touch $::held_clock_nets
-  set_dont_touch $::held_clock_cells
-}
-
-proc release_clock_tree {} {
-  unset_dont_touch $::held_clock_nets
-  unset_dont_touch $::held_clock_cells
-}
-
-# Tree cells and gates keep empty sites beside them, so that the router can reach their pins from met3
-# without a jog on met1 or met2 outside the cell.
-proc pad_clock_cells {} {
-  set cells {}
-  foreach name [clock_tree_nets] {
-    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend cells [[$iterm getInst] getName]
-      }
-    }
-  }
-  set_placement_padding -instances [get_cells $cells] -left $::clock_cell_padding -right $::clock_cell_padding
-  puts "clock cells: [llength $cells] padded by $::clock_cell_padding sites on each side"
 }
 
 # Repeaters, load gates and diodes from the antenna repair would change the tree, so the clock

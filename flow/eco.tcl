@@ -162,7 +162,6 @@ if {$eco_round == 2} {
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-pad_clock_cells
 detailed_placement
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -186,8 +185,7 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 repair_antennas_outside_clocks
-route_clock_trunk -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
-route_signals -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
 
 check_antennas -report_file $build_dir/eco_antenna.rpt
 

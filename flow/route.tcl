@@ -21,12 +21,9 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing
 global_route -start_incremental
-hold_clock_tree
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-release_clock_tree
-pad_clock_cells
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -37,14 +34,13 @@ check_placement
 
 # diodes load nets that were already slow
 estimate_parasitics -global_routing
-hold_clock_tree
 repair_limits
-release_clock_tree
 report_stage_timing
 
 # detailed route, the clock trunk ahead of the signal nets
 route_clock_trunk -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
-route_signals -output_drc $build_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+  {*}$::clock_trunk_route_args
 check_antennas -report_file $build_dir/route_antenna.rpt
 
 save_stage route

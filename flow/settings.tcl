@@ -145,34 +145,28 @@ set scan_out_port scan_out
 set scan_pclk_chain 7
 set sync_first_stage {*sync.stage1*}
 
-# pclk flops and the APB slave beside the APB pins
-set apb_region_width 130
-set apb_region_margin 20
-
 # clock tree
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set branch_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_repeater_distance 1000
 set trunk_root_offset 5
-set cluster_cell sky130_fd_sc_hd__clkbuf_16
-set leaf_cell sky130_fd_sc_hd__clkbuf_16
-# loads and spans (half perimeter, um) of each level, derived in the specification's clock tree section
-set leaf_load 40
-set leaf_span 300
-set sram_clock_weight 4
-set gate_flop_limit 40
-set gate_span 300
-set cluster_leaves 3
-set cluster_span 300
-set tap_endpoints 8
-set tap_span 300
-set column_taps 4
-set clock_columns 16
-# a level's cells within this of its slowest keep their size, and none is made smaller past the slew
-set clock_balance_step 0.06
-set clock_balance_slew 0.30
-set clock_balance_smallest 4
-# empty sites kept on each side of a tree cell, so that its pins can be reached from met3
-set clock_cell_padding 2
+set clock_max_skew 0.4
+set clock_sink_slew 0.18
+# the tree's own nets leave a third of the 0.40 ns limit for the trunk rule and extraction
+set clock_tree_slew 0.28
+# early leaf groups are delayed to within this window of the latest sink, in steps of one delay cell
+set clock_balance_window 0.25
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_delay_step 0.3
+# without a list the tree builder keeps to the clkbuf family, which costs about 30% of latency
+set clock_tree_cells {}
+foreach size {2 4 8 16} {
+  lappend clock_tree_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
+}
+foreach size {2 4 6 8 12 16} {
+  lappend clock_tree_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
+}
 
 # the ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins
 set clock_repair_slew 0.39
