@@ -152,7 +152,7 @@ Second review
 Clock tree review
 -----------------
 
-The first row was found by reading the trunk check against the requirements' trunk rule. The others came from a review of the specification's clock tree section by a reviewer who had only the requirements and that section, and who worked the cases through the kit's Liberty tables.
+The first row was found by reading the trunk check against the requirements' trunk rule. The others came from a review of the clock tree placed by script, as its plan stood before the build, by a reviewer who had only the requirements and that plan, and who worked the cases through the kit's Liberty tables. That tree was built and routed (t6 to t12) but is not in the flow, since the equivalence check cannot pair its copied clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ The first row was found by reading the trunk check against the requirements' tru
    * - C1
      - The trunk check counted a net only when every load was a buffer or inverter, so a net with a clock gate among its loads was left out. The 67 such nets of the rebuilt r31 layout (r32) carried no non-default rule, lay mostly on met1 and met2, and gave 1,452 exceptions under the check's own rules.
      - serious
-     - a trunk net is every clock net from the port down that drives no register or SRAM clock pin, in the specification's clock tree section, and the check and the layout's trunk list both follow it
+     - a trunk net is every clock net from the port down that drives no register or SRAM clock pin, in the specification's clock tree section, and the check follows it. The layout's trunk list followed it in the scripted tree (t6 to t12), which is not in the flow, and the flow's own list still leaves these nets out (open under ``trunk_layers``).
      - ``tests/cases/trunk_gate_bad.def`` (a net into a gate alone, on met2), which the check fails in ``make check-trunk`` and the old rule passed. On r32 the new rule finds 1,442 trunk nets and 2,138 exceptions (layout runs r32 and t6 to t10).
    * - C2
      - Pins under the south row hang from a column half in the band, and the trunk cannot cross a macro. A flop at core (3,230, 20) needs 1,380 um round the store to reach its tap, which loads the column half with about 332 fF (0.51 ns of slew).

@@ -372,5 +372,5 @@ These are the items on the sign-off's pending list, each with its figure and run
 - Eleven ``clk`` tree pins reach 0.411 ns and four ``pclk`` tree pins 0.438 ns of transition at the slow corner, against 0.40 ns (rel1). The ECO's sizing stops where no larger cell exists, and lower sizing targets moved the latencies (r25).
 - Clock skew is 0.602 ns at the slow corner with the SRAM clock pins, against 0.6 ns (rel1). It is within the limit at the registers, where sign-off's clocks check passes. A narrower balance window did not route (r24).
 - The clock trunk has 582 exceptions to its layer and width rule on 1,375 trunk nets (r31). That count left out the nets into the clock gates, which the trunk rule covers. Counted with them, the rebuilt layout of the same flow (r32) has 2,138 exceptions on 1,442 nets.
-- These notes and the views describe release 1.0 (r31). The flow has since moved to a clock tree placed by script, which has not been released and whose layouts miss the clock limits (layout runs t6 to t10).
+- These notes and the views describe release 1.0 (r31). A clock tree placed by script was built and routed since (layout runs t6 to t12), but missed the clock limits and is not in the flow.
 - Global routing ends 5,295 tracks over the adjusted capacity, mostly on met2 in the middle band, though detailed routing is clean (r31).

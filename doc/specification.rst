@@ -221,64 +221,17 @@ The drop is derived for one rail at the slow corner. The 12 macros are taken at 
 Clock tree
 ^^^^^^^^^^
 
-A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. Trunk nets carry a non-default rule of twice the minimum width and spacing, on met3 and met4 only. The layout's trunk list and the trunk check both follow this definition.
+A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. The trunk check follows this definition. The layout's own trunk list still leaves out the nets into the clock gates, so those nets get neither the non-default rule nor the trunk's routing pass (see the clock tree placed by script, below).
 
-The tree is placed by script from the floorplan, and no tree builder runs. Every register and SRAM clock pin of ``clk`` sits below the same ten stages, eight of them inverters.
+The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then moves them last. Every clock gate takes the largest gate cell, since its output drives a gated tree.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 10 20 52
+At the aged slow corner a clock buffer stage of about 350 um of double-width met3 takes about 0.30 ns, so the 3.3 mm path needs about ten stages and 3.0 ns. The leaf levels (clock gate, leaf buffer and the last net) add about 1.0 ns, so the insertion delay is about 4.0 ns against the limit of 4.5 ns. Register clock pins must see at most 150 ps of slew at the typical corner, so a clock gate drives at most about 16 flops or is followed by a leaf buffer.
 
-   * - Level
-     - Cells (t9)
-     - Cell
-     - Place and load
-   * - root
-     - 2
-     - clkinv_16
-     - beside the pin, and halfway from the pin to the core's centre
-   * - centre
-     - 2
-     - clkinv_16
-     - at the core's centre on the band's centre line, one for each half, each driving 810 um to its half
-   * - half
-     - 2
-     - clkinv_16
-     - at the centre of each half of the core, driving two quarters 405 um away
-   * - quarter
-     - 4
-     - clkinv_16
-     - at the centre of each quarter, driving its four columns, at most 304 um away
-   * - column
-     - 16
-     - clkinv_16
-     - at the centre of each of 16 columns (202.5 um wide) on the band's centre line
-   * - column half or gap
-     - 64
-     - clkinv_16
-     - halfway between the band's centre line and the macro row, one for each four taps of the column half; pins under the south row hang from a driver in the nearest gap between its macros, since the trunk cannot cross a macro
-   * - tap
-     - 197
-     - clkinv_16
-     - at the centre of at most 8 endpoints within a half perimeter of 300 um
-   * - gate or cluster
-     - 908 and 178
-     - sdlclkp_4, clkbuf_16
-     - a clock gate or its copy, or a cluster buffer over up to three leaf buffers of ungated pins, both at the centre of their loads
-   * - leaf
-     - 1,360
-     - clkbuf_16
-     - at the centre of at most 40 clock pins (an SRAM clock pin counts as four) within a half perimeter of 300 um
+.. image:: images/clock_tree.png
+   :width: 720
+   :alt: clock nets of layout r33 on the floorplan: trunk nets in yellow, clk leaf nets in green, pclk in cyan
 
-The trunk runs from the root to the inputs of the leaf buffers. A clock gate whose flops are more than one leaf buffer takes (40, or a half perimeter of 300 um) is copied, one copy at the centre of each group, so that each gate drives one leaf buffer beside it. The gates and the cluster buffers stand at the same level, and neither inverts, so gated and ungated registers see the same stages. Once placed, each level is balanced by size: a cell more than 0.06 ns faster than the slowest of its level takes the next smaller size of its family, down to size 4, while its output slew stays within 0.30 ns.
-
-The sizes follow from the aged corner's cells and the trunk's own wire. A met3 or met4 wire at 0.6 um has about 0.08 ohm/um, and the extraction gives it about 0.3 fF/um. At the aged slow corner a clkbuf_16 reaches 0.36 ns of output slew at about 230 fF and a clkinv_16 at about 340 fF, and a sdlclkp_4 at about 74 fF. At the typical corner the clock pins must see at most 150 ps, which a clkbuf_16 reaches at about 130 fF and a sdlclkp_4 at about 47 fF. A leaf buffer with 40 flops (66 fF) and its local wire (about 45 fF) stays near 0.13 ns at typical and 0.20 ns at the slow corner. The wire's own delay is small: 800 um of trunk adds about 5 ps against a stage delay of 0.3 to 0.5 ns. A stage's delay is set by its driver's load and not by the length to each load, so stages of equal count with loads of one size are balanced without delay cells. A clkbuf is two inverter stages, and on the trunk's loads a clkbuf_16 stage took 0.5 to 0.6 ns once extracted against about 0.3 ns for a clkinv_16, which is why the levels above the gates are inverters.
-
-On t9 the tree gives 4.656 ns of insertion delay and 0.886 ns of skew at the slow corner, and 22 tree pins up to 0.441 ns of slew, against the limits of 4.5 ns, 0.6 ns and 0.40 ns. The loads are not of one size: branches that end in one flop, one leaf or one endpoint, at the east end and under the south row, run about 0.8 ns ahead of the array entries and lane pipelines in the west, and the balancing by size takes only part of that. Groups of equal count at every level are the next step.
-
-``pclk`` has 93 flops in the APB slave, the bridge's ``pclk`` half and the ``pclk`` reset synchronizer. They are moved beside the APB pins in the west margin after global placement, before the repairs, so one buffer beside the pin and three leaf buffers reach them. Left where the placer put them, they lay about 1 mm east, drawn towards the bridge's ``clk`` half.
-
-Each tree cell keeps two empty sites on each side, so that the via stack from met3 into its pins lies inside the cell. The trunk is routed first in a pass of its own, and the signal nets are then routed around it without moving it. Every clock gate takes the largest gate cell.
+A tree placed by script from the floorplan was built and routed as well (layout runs t6 to t12): inverters along an H-tree on the band's centre line to 16 columns, drivers for each column half and for each gap of the south row, taps over groups of at most 8 endpoints, the clock gates copied so that each drives one leaf buffer, cluster buffers at the gates' level, and leaf buffers of at most 40 clock pins. It brought the trunk exceptions to 205 on 1,376 trunk nets (t11), but missed insertion (4.658 ns), skew (0.887 ns) and the typical clock-pin slew (231 ps), because branches that end in one flop or one leaf run ahead of the rest. Its copied clock gates cannot be paired with the RTL's by the equivalence check, so it is not in the flow.
 
 Budgets
 -------

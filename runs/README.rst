@@ -36,11 +36,14 @@ r28    2026-12-24  f0f2f6c      route       not run   not run   not run    12,40
 r30    2026-12-24  76388a1+     eco, gds    +0.079    0.000     +0.100     5,295     0    4.36 / 81%
 r31    2026-12-24  76388a1+     eco, gds    +0.089    0.000     +0.099     5,295     0    4.36 / 81%
 r32    2026-12-24  c5b90a2      eco, gds    +0.048    0.000     +0.099     13,782    0    not read
+r33    2026-12-24  0742689      finish      +0.087    0.000     +0.051     5,425     0    not read
 t6     2026-12-24  f68697f+     finish      -0.165    -0.945    +0.049     6,773     0    not read
 t7     2026-12-24  f68697f+     finish      -1.405    -7.268    +0.074     11,500    0    not read
 t8     2026-12-24  f68697f+     finish      -0.521    -2.558    +0.040     7,938     1    not read
 t9     2026-12-24  0490a07      finish      +0.072    0.000     +0.077     9,599     0    not read
 t10    2026-12-24  0490a07+     finish      -1.497    -6.590    +0.072     9,111     0    not read
+t11    2026-12-24  814e9fc      finish      +0.088    0.000     +0.079     9,599     0    not read
+t12    2026-12-24  814e9fc+     finish      -0.179    not read  +0.071     11,946    0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -67,10 +70,13 @@ r26    4.61 ns    0.65 ns  0.48 ns     114 ps           535
 r27    4.50 ns    0.62 ns  0.44 ns     114 ps           535
 r31    4.48 ns    0.60 ns  0.44 ns     117 ps           582
 r32    not run    not run  not run     not run          2,138 (new rule)
+r33    4.60 ns    0.65 ns  0.48 ns     117 ps           1,994 (new rule)
 t6     5.85 ns    1.42 ns  0.85 ns     not run          269
 t7     4.88 ns    1.29 ns  0.51 ns     not run          165
 t9     4.66 ns    0.89 ns  0.44 ns     not run          205
 t10    4.61 ns    0.86 ns  0.44 ns     not run          219
+t11    4.66 ns    0.89 ns  0.44 ns     231 ps           205
+t12    4.68 ns    0.88 ns  0.43 ns     206 ps           206
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -91,6 +97,6 @@ Records
 - ``r17.rst``: the 56% outline after the extra candidates, channel and margin density caps, the v array's second placement pass, and the unit reset stages moved to their flops (r17 to r21)
 - ``r22.rst``: data slew at sign-off and the ``test_mode`` tree, the raw reset, the scan ports' hold, and the second ECO round (r22 to r27)
 - ``s4.rst``: the fourth whole sign-off run on r27, its crossing, slew and DRC faults and their fixes (r28, r30, r31)
-- ``t6.rst``: the rule that counts nets into clock gates as trunk nets, and the clock tree placed by script (r32, t6 to t10)
+- ``t6.rst``: the rule that counts nets into clock gates as trunk nets, and the clock tree placed by script (r32, r33, t6 to t12)
 - ``rel1.rst``: the release run, ``make signoff`` from a clean checkout of release 1.0, whose layout equals r31
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
