@@ -31,7 +31,6 @@ proc report_stage_timing {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# trunk nets drive nothing but buffers and inverters of the tree
 proc tree_cell {inst} {
   return [regexp {__(clk)?(buf|inv|invlp|bufbuf|bufinv|dlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]
 }
@@ -40,6 +39,7 @@ proc diode_cell {inst} {
   return [string match *__diode_* [[$inst getMaster] getName]]
 }
 
+# A trunk net drives no register or SRAM clock pin: its loads are tree cells and clock gates.
 proc trunk_nets {} {
   set block [ord::get_db_block]
   set pending {}
@@ -50,7 +50,7 @@ proc trunk_nets {} {
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    set buffers_only 1
+    set tree_loads_only 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [diode_cell [$iterm getInst]]} {
         continue
@@ -62,14 +62,13 @@ proc trunk_nets {} {
             lappend pending [$output getNet]
           }
         }
+      } elseif {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
       } else {
-        set buffers_only 0
-        if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend pending [[$inst findITerm GCLK] getNet]
-        }
+        set tree_loads_only 0
       }
     }
-    if {$buffers_only} {
+    if {$tree_loads_only} {
       lappend trunk $net
     }
   }

@@ -65,6 +65,33 @@ foreach stage [find_insts "*u_reset_*.released*"] {
   puts [format "reset stage %-44s %5d loads, moved to %.1f %.1f" [$stage getName] $loads [um $x] [um $y]]
 }
 
+# The pclk flops and the APB slave go beside the APB pins, so that the pclk tree is one driver and a
+# few leaf buffers. Left free, the placer drew them 1 mm east, towards the bridge's clk half.
+set apb_ys {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(p[a-z]+|presetn)(\[|$)} [$bterm getName]]} {
+    lappend apb_ys [um [[$bterm getBBox] yMin]]
+  }
+}
+set apb_ys [lsort -real $apb_ys]
+set apb_cells [find_insts "u_apb_slave.*"]
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  lappend apb_cells [$iterm getInst]
+}
+set apb_cells [lsort -unique $apb_cells]
+set apb_columns [expr {int(ceil(sqrt([llength $apb_cells] * $apb_region_width / ([lindex $apb_ys end] - [lindex $apb_ys 0]))))}]
+set apb_rows [expr {int(ceil(double([llength $apb_cells]) / $apb_columns))}]
+set apb_step_x [expr {$apb_region_width / $apb_columns}]
+set apb_step_y [expr {([lindex $apb_ys end] - [lindex $apb_ys 0]) / $apb_rows}]
+set index 0
+foreach inst $apb_cells {
+  set x [expr {[um [$core xMin]] + $apb_region_margin + ($index % $apb_columns) * $apb_step_x}]
+  set y [expr {[lindex $apb_ys 0] + ($index / $apb_columns) * $apb_step_y}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr index
+}
+puts "apb: [llength $apb_cells] cells moved beside the APB pins"
+
 # Left to repair_design, the reset net became chains of 30 and more slew buffers. Its loads are
 # split first into a grid of regions, each with a buffer at its centre of mass, and the regions
 # into column groups, so that repair_design only fills in below the region buffers.

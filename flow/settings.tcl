@@ -145,6 +145,10 @@ set scan_out_port scan_out
 set scan_pclk_chain 7
 set sync_first_stage {*sync.stage1*}
 
+# pclk flops and the APB slave beside the APB pins
+set apb_region_width 130
+set apb_region_margin 20
+
 # clock tree
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -159,12 +163,13 @@ set clock_tree_slew 0.28
 set clock_balance_window 0.25
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_delay_step 0.3
-# without a list the tree builder keeps to the clkbuf family, which costs about 30% of latency
+# Without a list the tree builder keeps to the clkbuf family, which costs about 30% of latency.
+# Size 2 is left out, so that no double-width wire hangs on the weakest cells.
 set clock_tree_cells {}
-foreach size {2 4 8 16} {
+foreach size {4 8 16} {
   lappend clock_tree_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
 }
-foreach size {2 4 6 8 12 16} {
+foreach size {4 6 8 12 16} {
   lappend clock_tree_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
 
