@@ -58,9 +58,11 @@ $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/final.def $(call content,flow/eco.tcl)
 	$(MAKE) eco
 	touch $@
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv in the same run
+SIGNOFF_ARGS ?=
 signoff: $(LAYOUT_DIR)/eco.done
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-clock-tree check-trunk check-aged-setup scan-shift reset-xcheck bench-sim || status=1; \
 	exit $$status
 
