@@ -57,6 +57,48 @@ proc larger_master {name} {
   return ""
 }
 set resized_clock_nets [dict create]
+set moved_clock_cells {}
+# a move shifts every sink below the cell, so only a miss of the clock limit itself is worth one
+set clock_move_slew 0.40
+
+# A largest cell that drives one long wire moves halfway along it, so that the stage ahead takes
+# part of the wire and the tree keeps its stage count. The move comes after the repairs, since the
+# parasitics read from the finished layout no longer fit the moved cell's nets.
+proc move_to_midpoint {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    set output_net [[$inst findITerm X] getNet]
+  }
+  set ends {}
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend ends $x $y
+    }
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend ends $x $y
+    }
+  }
+  if {[llength $ends] != 4} {
+    puts "eco: [$inst getName] has more than one load, left in place"
+    return
+  }
+  lassign $ends x0 y0 x1 y1
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f" [$inst getName] [um $old_x] [um $old_y] [um $x] [um $y]]
+  foreach net [list $input_net $output_net] {
+    dict set ::resized_clock_nets [$net getName] 1
+  }
+}
+
 proc size_up_clock_cells {} {
   set resized 0
   foreach name [clock_tree_nets] {
@@ -79,6 +121,11 @@ proc size_up_clock_cells {} {
       continue
     }
     set bigger [larger_master [[$driver getMaster] getName]]
+    if {$bigger eq "" && [llength [$net getITerms]] == 2 && $worst > $::clock_move_slew} {
+      puts "eco: no larger cell for [$driver getName] at [format %.3f $worst] ns, to move after the repairs"
+      lappend ::moved_clock_cells $driver
+      continue
+    }
     if {$bigger eq ""} {
       puts "eco: no larger cell for [$driver getName] at [format %.3f $worst] ns"
       continue
@@ -96,9 +143,150 @@ proc size_up_clock_cells {} {
   return $resized
 }
 
+# The tree stage adds delay cells ahead of early leaf buffers on estimated wires, and extracted,
+# the groups spread again by up to 0.5 ns. Here they are balanced once more on the extracted
+# arrivals. A group later than every group without a delay cell loses its own, nearest the leaf
+# first, while it stays no earlier than the earliest sink. Then a group that starts more than the
+# window ahead of the latest sink gets as many new ones as keep it no later than that sink.
+proc clock_sink {iterm} {
+  set inst [$iterm getInst]
+  return [expr {![tree_cell $inst] && ![diode_cell $inst] && ![string match *sdlclkp* [[$inst getMaster] getName]]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc leaf_delay_groups {} {
+  set groups {}
+  foreach name [clock_tree_nets clk] {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [net_driver $net]
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [clock_sink $iterm]} {
+        lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    if {$driver eq "" || ![tree_cell $driver] || ![llength $arrivals]} {
+      continue
+    }
+    set chain {}
+    set cell $driver
+    while {[set input [$cell findITerm A]] ne "NULL" && [set upstream [net_driver [$input getNet]]] ne ""
+           && [string match clk_delay_* [$upstream getName]]} {
+      lappend chain $upstream
+      set cell $upstream
+    }
+    lappend groups [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $chain]
+  }
+  return $groups
+}
+
+proc remove_delay_cell {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  dict set ::resized_clock_nets [$input_net getName] 1
+}
+
+proc remove_late_delay_cells {} {
+  set groups [leaf_delay_groups]
+  set earliest [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 0}]]
+  set reference 0
+  foreach group $groups {
+    if {![llength [lindex $group 2]]} {
+      set reference [expr {max($reference, [lindex $group 1])}]
+    }
+  }
+  set removed {}
+  foreach group $groups {
+    lassign $group early late chain
+    foreach cell $chain {
+      set step [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] \
+        - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+      if {$late <= $reference || $early - $step < $earliest} {
+        break
+      }
+      puts [format "eco: delay cell %s removed, group %.3f to %.3f ns against %.3f" [$cell getName] $late [expr {$late - $step}] $reference]
+      set late [expr {$late - $step}]
+      set early [expr {$early - $step}]
+      lappend removed $cell
+    }
+  }
+  foreach cell $removed {
+    remove_delay_cell $cell
+  }
+  puts "eco: [llength $removed] delay cells removed, latest group without one at [format %.3f $reference] ns"
+}
+
+proc add_early_delay_cells {} {
+  set groups [leaf_delay_groups]
+  set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+  set steps {}
+  foreach group $groups {
+    foreach cell [lindex $group 2] {
+      lappend steps [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] \
+        - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+    }
+  }
+  if {![llength $steps]} {
+    error "eco: no delay cell left to measure the step"
+  }
+  set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+  set added 0
+  foreach name [clock_tree_nets clk] {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [net_driver $net]
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [clock_sink $iterm]} {
+        lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    if {$driver eq "" || ![tree_cell $driver] || ![llength $arrivals]} {
+      continue
+    }
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late [tcl::mathfunc::max {*}$arrivals]
+    if {$early >= $latest - $::eco_balance_window} {
+      continue
+    }
+    set count [expr {int(floor(($latest - $late) / $step))}]
+    lassign [[$driver findITerm A] getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list [get_pins "[$driver getName]/A"]] \
+        -location [list [um $x] [um $y]] -buffer_name clk_delay_eco_$added -net_name clk_delay_eco_$added
+      incr added
+    }
+    if {$count} {
+      puts [format "eco: %d delay cells ahead of %s, group %.3f to %.3f ns" $count [$driver getName] $early [expr {$late + $count * $step}]]
+    }
+  }
+  puts [format "eco: %d delay cells added at %.3f ns each, latest sink %.3f ns" $added $step $latest]
+}
+
 # One pass only. A second one sized up the nets ahead of the first and moved the skew from 0.55 to 0.75 ns.
 if {$eco_round == 1} {
+  remove_late_delay_cells
   size_up_clock_cells
+  add_early_delay_cells
+  hold_clock_trunk
 } else {
   # The second round mends data nets only. Without a hold on the tree, its repairs took back the
   # first round's sizes on the clock nets.
@@ -162,6 +350,9 @@ if {$eco_round == 2} {
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $moved_clock_cells {
+  move_to_midpoint $inst
+}
 detailed_placement
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -173,6 +173,8 @@ foreach size {4 6 8 12 16} {
   lappend clock_tree_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
 
+# the ECO delays leaf groups that start more than this ahead of the latest sink
+set eco_balance_window 0.45
 # the ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins
 set clock_repair_slew 0.39
 set clock_repair_sink_slew 0.27
