@@ -162,18 +162,22 @@ proc net_driver {net} {
   return ""
 }
 
+proc sink_arrivals {pins} {
+  return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
 proc leaf_delay_groups {} {
   set groups {}
   foreach name [clock_tree_nets clk] {
     set net [[ord::get_db_block] findNet $name]
     set driver [net_driver $net]
-    set arrivals {}
+    set pins {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [clock_sink $iterm]} {
-        lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
-    if {$driver eq "" || ![tree_cell $driver] || ![llength $arrivals]} {
+    if {$driver eq "" || ![tree_cell $driver] || ![llength $pins]} {
       continue
     }
     set chain {}
@@ -183,7 +187,8 @@ proc leaf_delay_groups {} {
       lappend chain $upstream
       set cell $upstream
     }
-    lappend groups [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $chain]
+    set arrivals [sink_arrivals $pins]
+    lappend groups [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $chain $driver $pins]
   }
   return $groups
 }
@@ -235,50 +240,36 @@ proc remove_late_delay_cells {} {
   puts "eco: [llength $removed] delay cells removed, latest group without one at [format %.3f $reference] ns"
 }
 
+# Each new delay cell is timed where it stands, and one that would make its group the latest
+# is taken out again.
 proc add_early_delay_cells {} {
   set groups [leaf_delay_groups]
   set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
-  set steps {}
-  foreach group $groups {
-    foreach cell [lindex $group 2] {
-      lappend steps [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] \
-        - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
-    }
-  }
-  if {![llength $steps]} {
-    error "eco: no delay cell left to measure the step"
-  }
-  set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
   set added 0
-  foreach name [clock_tree_nets clk] {
-    set net [[ord::get_db_block] findNet $name]
-    set driver [net_driver $net]
-    set arrivals {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [clock_sink $iterm]} {
-        lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-      }
-    }
-    if {$driver eq "" || ![tree_cell $driver] || ![llength $arrivals]} {
-      continue
-    }
-    set early [tcl::mathfunc::min {*}$arrivals]
-    set late [tcl::mathfunc::max {*}$arrivals]
+  foreach group $groups {
+    lassign $group early late chain driver pins
     if {$early >= $latest - $::eco_balance_window} {
       continue
     }
-    set count [expr {int(floor(($latest - $late) / $step))}]
     lassign [[$driver findITerm A] getAvgXY] found x y
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list [get_pins "[$driver getName]/A"]] \
-        -location [list [um $x] [um $y]] -buffer_name clk_delay_eco_$added -net_name clk_delay_eco_$added
+    set count 0
+    while {$early < $latest - $::eco_balance_window} {
+      set buffer [insert_buffer -buffer_cell $::eco_delay_cell -load_pins [list [get_pins "[$driver getName]/A"]] \
+        -location [list [um $x] [um $y]] -buffer_name clk_delay_eco_$added -net_name clk_delay_eco_$added]
+      set arrivals [sink_arrivals $pins]
+      if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
+        remove_delay_cell [[ord::get_db_block] findInst [get_full_name $buffer]]
+        break
+      }
+      set early [tcl::mathfunc::min {*}$arrivals]
       incr added
+      incr count
     }
     if {$count} {
-      puts [format "eco: %d delay cells ahead of %s, group %.3f to %.3f ns" $count [$driver getName] $early [expr {$late + $count * $step}]]
+      puts [format "eco: %d delay cells ahead of %s, group from %.3f to %.3f ns" $count [$driver getName] [lindex $group 0] $early]
     }
   }
-  puts [format "eco: %d delay cells added at %.3f ns each, latest sink %.3f ns" $added $step $latest]
+  puts [format "eco: %d delay cells added, latest sink %.3f ns" $added $latest]
 }
 
 # One pass only. A second one sized up the nets ahead of the first and moved the skew from 0.55 to 0.75 ns.

@@ -173,8 +173,10 @@ foreach size {4 6 8 12 16} {
   lappend clock_tree_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
 }
 
-# the ECO delays leaf groups that start more than this ahead of the latest sink
+# the ECO delays leaf groups that start more than this ahead of the latest sink, with a cell
+# that drives the largest leaf inverters within the slew limit
 set eco_balance_window 0.45
+set eco_delay_cell sky130_fd_sc_hd__clkbuf_4
 # the ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins
 set clock_repair_slew 0.39
 set clock_repair_sink_slew 0.27
