@@ -44,6 +44,9 @@ t9     2026-12-24  0490a07      finish      +0.072    0.000     +0.077     9,599
 t10    2026-12-24  0490a07+     finish      -1.497    -6.590    +0.072     9,111     0    not read
 t11    2026-12-24  814e9fc      finish      +0.088    0.000     +0.079     9,599     0    not read
 t12    2026-12-24  814e9fc+     finish      -0.179    not read  +0.071     11,946    0    not read
+r34    2026-12-24  41e8ccd      finish      +0.243    0.000     +0.056     6,250     0    not read
+r34e   2026-12-24  012aece      eco, gds    +0.252    0.000     +0.090     6,250     0    not read
+r34f   2026-12-24  3b97829      eco, gds    +0.236    0.000     +0.090     6,250     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -77,6 +80,9 @@ t9     4.66 ns    0.89 ns  0.44 ns     not run          205
 t10    4.61 ns    0.86 ns  0.44 ns     not run          219
 t11    4.66 ns    0.89 ns  0.44 ns     231 ps           205
 t12    4.68 ns    0.88 ns  0.43 ns     206 ps           206
+r34    4.33 ns    0.64 ns  0.48 ns     101 ps           934
+r34e   4.39 ns    0.47 ns  0.401 ns    101 ps           1,020
+r34f   4.39 ns    0.49 ns  0.393 ns    101 ps           977
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -99,4 +105,6 @@ Records
 - ``s4.rst``: the fourth whole sign-off run on r27, its crossing, slew and DRC faults and their fixes (r28, r30, r31)
 - ``t6.rst``: the rule that counts nets into clock gates as trunk nets, and the clock tree placed by script (r32, r33, t6 to t12)
 - ``rel1.rst``: the release run, ``make signoff`` from a clean checkout of release 1.0, whose layout equals r31
+- ``r34.rst``: the trunk rule in the layout's own trunk list, ``pclk`` beside the APB pins, and the clock balanced again in the ECO (r34, ECO attempts a to f, of which e and f are r34e and r34f)
+- ``rel11.rst``: the release run of release 1.1, ``make signoff`` from a clean checkout of ``3b97829``, whose layout equals r34f, and the candidate run rel11a
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
