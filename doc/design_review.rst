@@ -166,8 +166,8 @@ The first row was found by reading the trunk check against the requirements' tru
    * - C1
      - The trunk check counted a net only when every load was a buffer or inverter, so a net with a clock gate among its loads was left out. The 67 such nets of the rebuilt r31 layout (r32) carried no non-default rule, lay mostly on met1 and met2, and gave 1,452 exceptions under the check's own rules.
      - serious
-     - a trunk net is every clock net from the port down that drives no register or SRAM clock pin, in the specification's clock tree section, and the check follows it. The layout's trunk list followed it in the scripted tree (t6 to t12), which is not in the flow, and the flow's own list still leaves these nets out (open under ``trunk_layers``).
-     - ``tests/cases/trunk_gate_bad.def`` (a net into a gate alone, on met2), which the check fails in ``make check-trunk`` and the old rule passed. On r32 the new rule finds 1,442 trunk nets and 2,138 exceptions (layout runs r32 and t6 to t10).
+     - a trunk net is every clock net from the port down that drives no register or SRAM clock pin, in the specification's clock tree section, and the check follows it. The layout's trunk list follows it too since r34, so these nets get the non-default rule and the trunk's routing pass.
+     - ``tests/cases/trunk_gate_bad.def`` (a net into a gate alone, on met2), which the check fails in ``make check-trunk`` and the old rule passed. On r32 the new rule finds 1,442 trunk nets and 2,138 exceptions, 1,452 of them on the nets into gates. On r34 the nets into gates carry 93 exceptions, and other trunk exceptions stay open under ``trunk_layers`` (layout runs r32, t6 to t10 and r34).
    * - C2
      - Pins under the south row hang from a column half in the band, and the trunk cannot cross a macro. A flop at core (3,230, 20) needs 1,380 um round the store to reach its tap, which loads the column half with about 332 fF (0.51 ns of slew).
      - serious

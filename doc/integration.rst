@@ -1,9 +1,9 @@
 Space-point former integration
 ==============================
 
-The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 93,670 synthesized cells (the netlist of r31) and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
+The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 93,670 synthesized cells (the netlist of release 1.1) and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
 
-The final layout is r31. The release run rel1, ``make signoff`` from a clean checkout of release commit ``ed5cc56``, rebuilt it with the same DEF and signed it off as far as the open items below allow. Figures without another run come from r31 or rel1, and the views are those of r31. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
+The final layout is r34f. The release run rel11, ``make signoff`` from a clean checkout of release commit ``3b97829``, rebuilt it with the same DEF and signed it off as far as the open items below allow. Figures without another run come from rel11, and the views are those of rel11. The floorplan, the pins, the power grid and the scan chains are those of release 1.0. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
 
 Views
 -----
@@ -34,7 +34,7 @@ Views
 Outline and abutment
 --------------------
 
-The block is 3,300 x 1,728 um (r31) with its origin at the lower left corner, and it is placed unrotated (R0). Its core lies 30 um inside the outline, and its power ring takes the outer 4 to 26 um. The LEF size equals the bounding box of the GDS top cell.
+The block is 3,300 x 1,728 um (rel11) with its origin at the lower left corner, and it is placed unrotated (R0). Its core lies 30 um inside the outline, and its power ring takes the outer 4 to 26 um. The LEF size equals the bounding box of the GDS top cell.
 
 The south and east edges abut the analog bias block and the seal ring. They carry no pins and no feed points, so nothing of the chip needs to reach the block there. All signal pins are on the north and west edges, and the supply feeds are on the west and north edges.
 
@@ -51,7 +51,7 @@ North pins are on met2, 0.28 um wide and 2.0 um deep, at a pitch of 0.92 um. Wes
      - Edge
      - Layer
      - Pins, in order
-     - Offset (um, r31)
+     - Offset (um, rel11)
    * - u link
      - north
      - met2
@@ -112,7 +112,7 @@ The block takes VDD and VSS only from the chip grid, at the ends of its own stra
    * - Net
      - Layer
      - Strap end (um)
-     - Feed points (centres, um, r31)
+     - Feed points (centres, um, rel11)
    * - VDD
      - met5
      - x = 16.36
@@ -130,14 +130,14 @@ The block takes VDD and VSS only from the chip grid, at the ends of its own stra
      - y = 1,723.28
      - x = 43.56, 97.96, 152.36, 641.96, 1,131.56, 1,621.16, 2,110.76, 2,600.36, 2,654.76, 3,089.96, 3,144.36, 3,198.76, 3,253.16, and the ring at x = 9.36 and 3,290.68
 
-The chip grid must join every feed point. The release run rel1 analysed the static IR drop of r31 at the slow corner with all 50 VDD and 49 VSS feed points held ideal. r31 has the same grid and feed points.
+The chip grid must join every feed point. The release run rel11 analysed the static IR drop of its layout at the slow corner with all 50 VDD and 49 VSS feed points held ideal.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 26 30 32
 
    * - Rail
-     - Block's own drop (rel1)
+     - Block's own drop (rel11)
      - Worst place
      - Left for the chip grid
    * - VDD
@@ -183,30 +183,30 @@ The chip's clock tree is balanced to the mean clock arrival at the block's regis
    :header-rows: 1
    :widths: 22 17 17 22 22
 
-   * - Corner (views of r31)
+   * - Corner (views of rel11)
      - ``clk`` mean arrival
      - ``pclk`` mean arrival
      - ``clk`` tree path, rising, min to max
      - Pin capacitance ``clk`` / ``pclk``
    * - ``ss_100C_1v60_aged``
-     - 3.470 ns
-     - 1.228 ns
-     - 3.164 to 3.709 ns
-     - 67.5 / 43.9 fF
+     - 3.372 ns
+     - 0.597 ns
+     - 3.174 to 3.600 ns
+     - 67.4 / 44.6 fF
    * - ``tt_025C_1v80``
-     - 1.803 ns
-     - 0.657 ns
-     - 1.637 to 1.961 ns
-     - 66.2 / 43.4 fF
+     - 1.751 ns
+     - 0.316 ns
+     - 1.647 to 1.872 ns
+     - 66.2 / 44.0 fF
    * - ``ff_n40C_1v95``
-     - 1.195 ns
-     - 0.446 ns
-     - 1.089 to 1.318 ns
-     - 65.3 / 42.9 fF
+     - 1.158 ns
+     - 0.214 ns
+     - 1.094 to 1.240 ns
+     - 65.3 / 43.4 fF
 
 These arrivals count from an ideal edge at the pin. Sign-off run s4 gives a mean ``clk`` arrival of 3.871 ns (``pclk`` 1.504 ns) at the slow corner on r27, where its constraints drive the clock pin from a ``buf_4``, which the views leave out.
 
-At the slow corner the ``clk`` tree of r31 has an insertion delay of 4.484 ns and a skew of 0.602 ns, counting the SRAM clock pins, and the ``pclk`` tree 1.621 ns and 0.032 ns. The worst slew on a register clock pin is 117 ps at the typical corner. These figures come from the clock-tree check of rel1.
+At the slow corner the ``clk`` tree of rel11 has an insertion delay of 4.390 ns and a skew of 0.493 ns, counting the SRAM clock pins, and the ``pclk`` tree 0.942 ns and 0.013 ns. The worst tree slew is 0.393 ns at the slow corner, and the worst slew on a register clock pin 101 ps at the typical corner. These figures come from the clock-tree check of rel11.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset.
 
@@ -221,7 +221,7 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Each lies within one cl
 
    * - Chain
      - Clock
-     - Flops (rel1)
+     - Flops (rel11)
      - First flop
    * - 0
      - ``clk``
@@ -256,7 +256,7 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Each lies within one cl
      - 93
      - ``u_bridge.held_address[14]``
 
-The chains hold all 26,432 scan flops of the final netlist. A shift simulation of the routed netlist of r31 after the ECO passed on all eight chains (rel1). A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
+The chains hold all 26,432 scan flops of the final netlist. A shift simulation of the routed netlist of rel11 after the ECO passed on all eight chains. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
 
 Timing views and port budgets
 -----------------------------
@@ -302,37 +302,37 @@ Setup is checked with 0.30 ns of uncertainty and hold with 0.05 ns. The constrai
 
 Each Liberty view is written in a session of its own, from the routed layout with the parasitics extracted at that corner (the kit's max, nominal and min rules), in func mode and from the constraints without driving cells. The arcs are setup and hold at every link and APB input against its clock, clock to output at every link and APB output as a table over the output load, and the clock tree paths of ``clk`` and ``pclk``. The reset pins carry a setup arc against their own clock, and the scan ports, which are constant or unused in func mode, carry none. Port delays, port loads, derates and uncertainty are left out of the arcs, so the chip applies its own.
 
-The clock-to-output arcs hold the late delay alone. The layout's own early clock-to-output is up to 0.102 ns shorter at the slow corner (at ``sp_data[13]``, r31), so hold at the chip's registers after the block's outputs must be checked with that much less delay, or with flat timing.
+The clock-to-output arcs hold the late delay alone. The layout's own early clock-to-output is up to 0.161 ns shorter at the slow corner (at ``v_ready``, rel11), so hold at the chip's registers after the block's outputs must be checked with that much less delay, or with flat timing.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Slow corner, link ports (r31)
+   * - Slow corner, link ports (rel11)
      - Least
      - Most
      - Worst budget slack
    * - input setup against ``clk`` at the pin
-     - -1.981 ns
-     - 0.917 ns
-     - +1.036 ns (``sp_ready``)
+     - -1.797 ns
+     - 0.727 ns
+     - +1.324 ns (``sp_ready``)
    * - input hold against ``clk`` at the pin
-     - 1.602 ns
-     - 2.372 ns
+     - 1.139 ns
+     - 2.185 ns
      -
    * - clock to output at the ports' 20 fF
-     - 4.764 ns
-     - 5.856 ns
-     - +1.918 ns (``sp_data[44]``)
+     - 4.565 ns
+     - 5.651 ns
+     - +2.029 ns (``sp_data[44]``)
 
-The budget slack is the period less the uncertainty, the budget, the mean arrival and the arc. On the block's own sign-off timing (rel1, with OCV and the slow clock driver), setup slack at the slow corner was +0.173 ns, and the worst hold slack +0.095 ns (fast corner, in both modes).
+The budget slack is the period less the uncertainty, the budget, the mean arrival and the arc. On the block's own sign-off timing (rel11, with OCV and the slow clock driver), setup slack at the slow corner was +0.372 ns, and the worst hold slack +0.087 ns.
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
 
 ``make accept-views`` reads the LEF and the slow Liberty view as the chip would, with a wrapper that places the block in a die (``tests/cases/views_wrapper.v``). It fails unless every port is in the LEF on its stated edge and layer and in the stated order, the pin file agrees with the LEF, both supplies have feeds on both edges, the LEF size equals the GDS box, every link and APB port has its arcs, and the link ports meet their budgets. It also compares the view's setup and hold at the link inputs and clock to output at the link outputs with flat timing of the routed block at the slow corner, on the layout's own extraction, and allows 2% of the period (0.190 ns). A copy of the LEF with ``u_valid`` moved to the west edge must fail it.
 
-On the views of r31 every check passed, and the moved-pin copy failed as it should. The reference timing reads the slow SPEF of the views, which comes from the same extraction as sign-off's; the router's own extraction differs from it by up to 13% on single nets. Setup and hold at the link inputs agree with the routed block's flat timing exactly, and clock to output within 0.118 ns (``sp_data[44]``), against the allowed 0.190 ns. The LEF is 3,300 x 1,728 um, equal to the GDS box, with 371 signal pins and both supplies.
+On the views of rel11 every check passed, and the moved-pin copy failed as it should. The reference timing reads the slow SPEF of the views, which comes from the same extraction as sign-off's. Setup and hold at the link inputs agree with the routed block's flat timing exactly, and clock to output within 0.118 ns (``u_ready``), against the allowed 0.190 ns. The LEF is 3,300 x 1,728 um, equal to the GDS box, with 371 signal pins and both supplies.
 
 Corners
 -------
@@ -356,7 +356,7 @@ Corners
 
 The aged corner stands for the end of the block's life. It is derived from the kit at build time. Every cell delay table of ss_100C_1v60 is scaled by 1.06, and every transition limit above 0.75 ns is lowered to 0.75 ns, and the SRAM views are scaled alike. Sign-off adds 5% on-chip variation early and late, and 10% more on the SRAMs. A Liberty scale cannot be late only, so hold read at this corner is optimistic, and hold is closed at ``ff_n40C_1v95``. The chip should time the block at the same three corners.
 
-The clock trunk rule is derived from the kit's technology LEF as twice the minimum width and spacing of met3 and met4 (0.60 um each). It applies to every clock net from the pin to the last level before the leaf buffers.
+The clock trunk rule is derived from the kit's technology LEF as twice the minimum width and spacing of met3 and met4 (0.60 um each). It applies to every clock net from the pin down that drives no register or SRAM clock pin, the nets into the clock gates included.
 
 Estimates
 ---------
@@ -368,9 +368,6 @@ Open items
 
 These are the items on the sign-off's pending list, each with its figure and run.
 
-- The die is 3,300 x 1,728 um (5,702,400 um²) on r31. The locked goal was 5,490,000 um² for release 1.0, and is now 5,715,000 um², which the outline meets.
-- Eleven ``clk`` tree pins reach 0.411 ns and four ``pclk`` tree pins 0.438 ns of transition at the slow corner, against 0.40 ns (rel1). The ECO's sizing stops where no larger cell exists, and lower sizing targets moved the latencies (r25).
-- Clock skew is 0.602 ns at the slow corner with the SRAM clock pins, against 0.6 ns (rel1). It is within the limit at the registers, where sign-off's clocks check passes. A narrower balance window did not route (r24).
-- The clock trunk has 582 exceptions to its layer and width rule on 1,375 trunk nets (r31). That count left out the nets into the clock gates, which the trunk rule covers. Counted with them, the rebuilt layout of the same flow (r32) has 2,138 exceptions on 1,442 nets.
-- These notes and the views describe release 1.0 (r31). A clock tree placed by script was built and routed since (layout runs t6 to t12), but missed the clock limits and is not in the flow.
-- Global routing ends 5,295 tracks over the adjusted capacity, mostly on met2 in the middle band, though detailed routing is clean (r31).
+- Sign-off's ``electrical`` check finds one data net over its limit at the slow corner: the net from the ``scan_in[6]`` input buffer, a delay cell that the hold repair chose, up the west edge to an antenna buffer, at 0.769 ns against 0.75 ns (rel11). The flow's own timer reads it at 0.718 ns. The net carries data in shift mode only, at 25 MHz, and the scan shift simulation of rel11 passes.
+- The clock trunk has 977 exceptions to its layer and width rule on 1,393 trunk nets, the nets into the clock gates included (rel11). They are tapered wires and met1 or met2 ways into pins just outside the cells.
+- Global routing ends 6,250 tracks over the adjusted capacity, mostly on met2 and met1 in the middle band, though detailed routing is clean (r34f, rel11).
