@@ -66,7 +66,7 @@ The project's own checks in ``make signoff``:
 
 Under the release bars an open item fails as well, so the release run cannot pass while ``signoff/pending`` lists the net. Release 1.1 is not signed off.
 
-CI's checks (``.ci/run``) passed once in a clean clone of the documents' commit that follows the release, with HOME empty, in 7 minutes 43 seconds, ending with the equivalence check's ``Verdict: EQUIVALENT (exit 0)``.
+CI's checks (``.ci/run``) passed once in a clean clone of commit ``21ad9a6``, the documents' commit after the release, with HOME empty, in 7 minutes 43 seconds, ending with the equivalence check's ``Verdict: EQUIVALENT (exit 0)``.
 
 The candidate run rel11a
 ------------------------
