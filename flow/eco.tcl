@@ -336,6 +336,40 @@ if {$eco_round == 2} {
     incr sram_buffers
   }
   puts "eco: $sram_buffers buffers beside SRAM address and mask pins"
+
+  # The hold repair makes some input buffers delay cells, too weak for a long wire. Sign-off read
+  # 0.769 ns at the end of the scan_in[6] net, which the flow's timer put at 0.718 ns (rel11).
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set input_buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![tree_cell $input_buffer] || [set output [$input_buffer findITerm X]] eq "NULL"
+          || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      set worst 0
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          lappend loads $pin
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $port_buffer_eco_slew} {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      insert_buffer -buffer_cell $sram_pin_buffer -load_pins $loads -location [list [um $x] [um $y]] \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers
+      puts [format "eco: buffer after %s at %.3f ns" [$input_buffer getName] $worst]
+      incr port_buffers
+    }
+  }
+  puts "eco: $port_buffers buffers after weak input buffers"
 }
 
 repair_limits

@@ -184,6 +184,8 @@ set clock_repair_sink_slew 0.27
 # timing repair
 # the ECO buffers SRAM address and mask pins whose slew passes this
 set sram_pin_eco_slew 0.55
+# and the nets after input buffers whose slew passes this
+set port_buffer_eco_slew 0.65
 set sram_pin_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.0
 set hold_margin 0.05
