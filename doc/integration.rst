@@ -366,8 +366,8 @@ The SRAM macros have typical views only. Every path through an SRAM, in the bloc
 Open items
 ----------
 
-These are the items on the sign-off's pending list, each with its figure and run.
+These are the open items, each with its figure and run.
 
-- Sign-off's ``electrical`` check finds one data net over its limit at the slow corner: the net from the ``scan_in[6]`` input buffer, a delay cell that the hold repair chose, up the west edge to an antenna buffer, at 0.769 ns against 0.75 ns (rel11). The flow's own timer reads it at 0.718 ns. The net carries data in shift mode only, at 25 MHz, and the scan shift simulation of rel11 passes.
-- The clock trunk has 977 exceptions to its layer and width rule on 1,393 trunk nets, the nets into the clock gates included (rel11). They are tapered wires and met1 or met2 ways into pins just outside the cells.
+- Release 1.1's layout (rel11) has one data net over its limit at sign-off's slow corner, the ``scan_in[6]`` input net up the west edge at 0.769 ns against 0.75 ns. It carries data in shift mode only. The flow of main puts a buffer after that input buffer, and its whole sign-off run s5 passes every check with the same views figures; these notes hold for both layouts.
+- The clock trunk has 977 exceptions to its layer and width rule on 1,393 trunk nets, the nets into the clock gates included (rel11, 981 on s5). They are tapered wires and met1 or met2 ways into pins just outside the cells.
 - Global routing ends 6,250 tracks over the adjusted capacity, mostly on met2 and met1 in the middle band, though detailed routing is clean (r34f, rel11).

@@ -47,6 +47,7 @@ t12    2026-12-24  814e9fc+     finish      -0.179    not read  +0.071     11,94
 r34    2026-12-24  41e8ccd      finish      +0.243    0.000     +0.056     6,250     0    not read
 r34e   2026-12-24  012aece      eco, gds    +0.252    0.000     +0.090     6,250     0    not read
 r34f   2026-12-24  3b97829      eco, gds    +0.236    0.000     +0.090     6,250     0    not read
+r35    2026-12-24  a4dcb15      eco, gds    +0.231    0.000     +0.090     6,250     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -107,4 +108,5 @@ Records
 - ``rel1.rst``: the release run, ``make signoff`` from a clean checkout of release 1.0, whose layout equals r31
 - ``r34.rst``: the trunk rule in the layout's own trunk list, ``pclk`` beside the APB pins, and the clock balanced again in the ECO (r34, ECO attempts a to f, of which e and f are r34e and r34f)
 - ``rel11.rst``: the release run of release 1.1, ``make signoff`` from a clean checkout of ``3b97829``, whose layout equals r34f, and the candidate run rel11a
+- ``s5.rst``: the whole sign-off run s5 from a clean checkout of ``9c34856`` (layout r35, r34f with a buffer after weak input buffers), which gave ``SIGNOFF PASS``
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

@@ -151,3 +151,5 @@ Three attempts, each from r34's finished database:
      - +0.240 / +0.090
 
 Every new round of repair in the west margin adds buffers whose own wires detour round the margin, so the violations move rather than go. The cause is the margin's congestion, which the floorplan and the placement of the APB, reset and scan logic set. Sign-off was not run on e3 to e5.
+
+After the release run rel11, whose layout is r34f, the one failing net was the ``scan_in[6]`` input net. Its input buffer is a clkdlybuf4s25_2 delay cell, chosen by the hold repair, and it drives 457 um up the west edge to an antenna buffer. In e6 (commit ``a4dcb15``, layout r35) the ECO's second round puts a buf_4 after every input buffer whose net passes 0.65 ns of slew in the flow's timing, next to that input buffer. On r34f's database this inserted one buffer, after ``input73`` (0.721 ns). Sign-off's ``electrical`` and ``slack`` checks, run alone on e6 (``--only electrical,slack``), then passed every slew item and 48 of 48 slack items, and the flow's final timing gives setup +0.231 ns and hold +0.090 ns. The whole sign-off of that flow is the run s5 (``runs/s5.rst``).

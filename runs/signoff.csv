@@ -10,7 +10,7 @@ spf_former,hold_slack_ns,0.086974
 spf_former,max_delays_ns,59.046
 spf_former,period_ns,9.523
 spf_former,power_mw,264.569
-spf_former,setup_slack_ns,0.372178
+spf_former,setup_slack_ns,0.365556
 spf_former,synth_cells,93658
 spf_former,timed_endpoints,129725
-spf_former,wire_length_um,6.91188e+06
+spf_former,wire_length_um,6.91176e+06
