@@ -401,7 +401,7 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 repair_antennas_outside_clocks
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+route_signals -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
 
 check_antennas -report_file $build_dir/eco_antenna.rpt
 

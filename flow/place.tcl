@@ -75,6 +75,11 @@ proc unit_box {pattern share margin} {
     [expr {[lindex $xs $high] + $margin}] [expr {[lindex $ys $high] + $margin}]]
 }
 set spread_box [unit_box "u_pair_gen.gen_v_entry.*" $v_array_share $v_array_margin]
+
+# An array placed at the core's edge would give a box past the die, which stops the flow (ODB-1014).
+lassign $spread_box box_left box_bottom box_right box_top
+set spread_box [list [expr {max($box_left, [um [$core xMin]])}] [expr {max($box_bottom, [um [$core yMin]])}] \
+  [expr {min($box_right, [um [$core xMax]])}] [expr {min($box_top, [um [$core yMax]])}]]
 puts "v array box $spread_box, density at most $v_array_density%"
 create_blockage -region $spread_box -max_density $v_array_density
 global_placement -timing_driven -density $place_density -skip_io -incremental
