@@ -1,9 +1,9 @@
 Space-point former integration
 ==============================
 
-The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 93,670 synthesized cells (the netlist of release 1.1) and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
+The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 93,670 synthesized cells (the netlist of releases 1.1 and 1.2) and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
 
-The final layout is r34f. The release run rel11, ``make signoff`` from a clean checkout of release commit ``3b97829``, rebuilt it with the same DEF and signed it off as far as the open items below allow. Figures without another run come from rel11, and the views are those of rel11. The floorplan, the pins, the power grid and the scan chains are those of release 1.0. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
+The delivered layout is r35, that of release 1.2 (commit ``9c34856``). Its whole sign-off run s5, ``make signoff`` from a clean checkout of that commit, and the release-bar run rel12 on the same layout gave ``SIGNOFF PASS``. r35 is release 1.1's layout r34f with one more buffer in the west margin, after the ``scan_in[6]`` input buffer, and its views give the same figures as those of r34f (s5). Figures without another run therefore come from release 1.1's run rel11 on r34f, and hold for r35. The floorplan, the pins, the power grid and the scan chains are those of release 1.0. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
 
 Views
 -----
@@ -368,6 +368,5 @@ Open items
 
 These are the open items, each with its figure and run.
 
-- Release 1.1's layout (rel11) has one data net over its limit at sign-off's slow corner, the ``scan_in[6]`` input net up the west edge at 0.769 ns against 0.75 ns. It carries data in shift mode only. The flow of main puts a buffer after that input buffer, and its whole sign-off run s5 passes every check with the same views figures; these notes hold for both layouts.
-- The clock trunk has 977 exceptions to its layer and width rule on 1,393 trunk nets, the nets into the clock gates included (rel11, 981 on s5). They are tapered wires and met1 or met2 ways into pins just outside the cells.
-- Global routing ends 6,250 tracks over the adjusted capacity, mostly on met2 and met1 in the middle band, though detailed routing is clean (r34f, rel11).
+- The clock trunk has 981 exceptions to its layer and width rule on 1,393 trunk nets, the nets into the clock gates included (s5, release 1.2). They are tapered wires and met1 or met2 ways into pins just outside the cells. The flow after the release holds the trunk through the signal route and brings them to 753 (r36), and that layout is not the delivered one.
+- Global routing ends 6,250 tracks over the adjusted capacity, mostly on met2 and met1 in the middle band, though detailed routing is clean (r34f and r35).
