@@ -90,6 +90,7 @@ proc hold_clock_trunk {} {
     lappend ::clock_trunk_nets [$net getName]
   }
   puts "clock trunk: [llength $::clock_trunk_nets] nets on met3 and met4 at double width and spacing"
+  set ::clock_trunk_route_args {}
   if {[info exists ::env(SPF_TRUNK_HOOK)]} {
     source $::env(SPF_TRUNK_HOOK)
   } else {

@@ -99,11 +99,7 @@ proc move_to_midpoint {inst} {
   }
 }
 
-proc clock_gate {inst} {
-  return [string match *sdlclkp* [[$inst getMaster] getName]]
-}
-
-proc size_up_clock_cells {{gates_only 0}} {
+proc size_up_clock_cells {} {
   set resized 0
   foreach name [clock_tree_nets] {
     set net [[ord::get_db_block] findNet $name]
@@ -121,14 +117,11 @@ proc size_up_clock_cells {{gates_only 0}} {
       }
     }
     set limit [expr {$sinks ? $::clock_repair_sink_slew : $::clock_repair_slew}]
-    if {$driver eq "" || $worst <= $limit} {
-      continue
-    }
-    if {$gates_only ? ![clock_gate $driver] : ![tree_cell $driver]} {
+    if {$driver eq "" || ![tree_cell $driver] || $worst <= $limit} {
       continue
     }
     set bigger [larger_master [[$driver getMaster] getName]]
-    if {$bigger eq "" && !$gates_only && [llength [$net getITerms]] == 2 && $worst > $::clock_move_slew} {
+    if {$bigger eq "" && [llength [$net getITerms]] == 2 && $worst > $::clock_move_slew} {
       puts "eco: no larger cell for [$driver getName] at [format %.3f $worst] ns, to move after the repairs"
       lappend ::moved_clock_cells $driver
       continue
@@ -286,16 +279,12 @@ if {$eco_round == 1} {
   add_early_delay_cells
   hold_clock_trunk
 } else {
-  # The tree builder leaves most gates at sdlclkp_1 or _2. Behind a root inverter that the first round
-  # had sized up, and rerouted, a gate's output read 0.426 ns (r36), so on the first round's wires the
-  # gates over the limit take the next size.
-  size_up_clock_cells 1
   # The second round mends data nets only. Without a hold on the tree, its repairs took back the
   # first round's sizes on the clock nets.
   set tree_cells {}
   foreach name [clock_tree_nets] {
     foreach iterm [[$block findNet $name] getITerms] {
-      if {[$iterm isOutputSignal] && ([tree_cell [$iterm getInst]] || [clock_gate [$iterm getInst]])} {
+      if {[$iterm isOutputSignal] && [tree_cell [$iterm getInst]]} {
         lappend tree_cells [get_cells [[$iterm getInst] getName]]
       }
     }
@@ -412,7 +401,7 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 repair_antennas_outside_clocks
-route_signals -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
 
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
