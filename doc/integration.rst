@@ -368,5 +368,5 @@ Open items
 
 These are the open items, each with its figure and run.
 
-- The clock trunk has 981 exceptions to its layer and width rule on 1,393 trunk nets, the nets into the clock gates included (s5, release 1.2). They are tapered wires and met1 or met2 ways into pins just outside the cells. The flow after the release holds the trunk through the signal route and brings them to 753 (r36), and that layout is not the delivered one.
+- The clock trunk has 981 exceptions to its layer and width rule on 1,393 trunk nets, the nets into the clock gates included (s5, release 1.2). They are tapered wires and met1 or met2 ways into pins just outside the cells. Holding the trunk through the signal route brought them to 753 (r36), but broke the data slew limit in the west margin, so the flow does not hold it.
 - Global routing ends 6,250 tracks over the adjusted capacity, mostly on met2 and met1 in the middle band, though detailed routing is clean (r34f and r35).

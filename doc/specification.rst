@@ -223,7 +223,7 @@ Clock tree
 
 A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. The trunk check and the layout's own trunk list both follow this definition, so the nets into the gates get the non-default rule and the trunk's routing pass.
 
-The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then moves them last. The tree stage gives every clock gate the largest gate cell, since its output drives a gated tree, but the later repairs size most gates down again (52 of 324 keep sdlclkp_4 on r34).
+The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then moves them last. The signal route may still move a trunk wire to make way, and a moved wire near crowded pins keeps only the default width and spacing. Holding the trunk through the signal route removed most of that taper, but the data nets in the west margin then took detours of up to 1 mm (r36, s6), so the flow does not hold it. The tree stage gives every clock gate the largest gate cell, since its output drives a gated tree, but the tree builder itself sizes most gates down again (52 of 324 keep sdlclkp_4 on r34 and r36).
 
 At the aged slow corner a clock buffer stage of about 350 um of double-width met3 takes about 0.30 ns, so the 3.3 mm path needs about ten stages and 3.0 ns. The leaf levels (clock gate, leaf buffer and the last net) add about 1.0 ns, so the insertion delay is about 4.0 ns against the limit of 4.5 ns. Register clock pins must see at most 150 ps of slew at the typical corner, so a clock gate drives at most about 16 flops or is followed by a leaf buffer.
 

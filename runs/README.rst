@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-Every run takes ``build/spf_former/synth/synth.v`` through the layout stages with ``make``, with eight router threads (r17 to r21 with four). The netlist is the one with the RTL timing fixes (about 87,000 cells) up to r17, and from r18 on the one with the extra candidates (93,670 cells). Runs r1 to r13 start from commit ``0644b63`` with the layout changes of the working tree at the time, and r14 on from the commit given. r8 and r9 were stopped during routing and are left out.
+Every run takes ``build/spf_former/synth/synth.v`` through the layout stages with ``make``, with eight router threads (r17 to r21, and r36a to r36h2, with four). The netlist is the one with the RTL timing fixes (about 87,000 cells) up to r17, and from r18 on the one with the extra candidates (93,670 cells). Runs r1 to r13 start from commit ``0644b63`` with the layout changes of the working tree at the time, and r14 on from the commit given. r8 and r9 were stopped during routing and are left out.
 
 Setup is given at the aged slow corner and hold at the fast corner. A run that stopped at routing gives the global-route estimate after its repairs, and a run that reached ``finish`` gives timing on extracted parasitics (max rules at slow, min at fast). Overflow is the global router's count of tracks over the adjusted capacity (``GRT-9010``), and DRC is the detailed router's count after its last iteration. Area is the design area with the macros, and utilization is that of the core after detailed placement at routing.
 
@@ -48,6 +48,15 @@ r34    2026-12-24  41e8ccd      finish      +0.243    0.000     +0.056     6,250
 r34e   2026-12-24  012aece      eco, gds    +0.252    0.000     +0.090     6,250     0    not read
 r34f   2026-12-24  3b97829      eco, gds    +0.236    0.000     +0.090     6,250     0    not read
 r35    2026-12-24  a4dcb15      eco, gds    +0.231    0.000     +0.090     6,250     0    not read
+r36a   2026-12-25  ce2f1d0+     route       +0.286    0.000     +0.076     6,250     0    not read
+r36b   2026-12-25  ce2f1d0+     route       +0.286    0.000     +0.076     6,250     0    not read
+r36c   2026-12-25  ce2f1d0+     route       +0.286    0.000     +0.076     6,250     0    not read
+r36e   2026-12-25  ce2f1d0+     route       +0.286    0.000     +0.076     6,250     0    not read
+r36f   2026-12-25  ce2f1d0+     route       +0.286    0.000     +0.076     6,250     0    not read
+r36g   2026-12-25  ce2f1d0+     route       +0.037    0.000     +0.095     7,019     0    not read
+r36h2  2026-12-25  ce2f1d0+     route       +0.058    0.000     +0.057     12,670    0    not read
+r36    2026-12-25  bddf017      eco         +0.180    0.000     +0.091     6,250     0    not read
+r36n   2026-12-25  bddf017+     eco         +0.180    0.000     +0.091     6,250     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -84,6 +93,16 @@ t12    4.68 ns    0.88 ns  0.43 ns     206 ps           206
 r34    4.33 ns    0.64 ns  0.48 ns     101 ps           934
 r34e   4.39 ns    0.47 ns  0.401 ns    101 ps           1,020
 r34f   4.39 ns    0.49 ns  0.393 ns    101 ps           977
+r35    4.39 ns    0.49 ns  0.393 ns    101 ps           981
+r36a   not run    not run  not run     not run          934 (route)
+r36b   not run    not run  not run     not run          879 (route)
+r36c   not run    not run  not run     not run          511 (route)
+r36e   not run    not run  not run     not run          525 (route)
+r36f   not run    not run  not run     not run          525 (route)
+r36g   not run    not run  not run     not run          505 (route)
+r36h2  not run    not run  not run     not run          422 (route)
+r36    4.49 ns    0.54 ns  0.397 ns    101 ps           753
+r36n   not run    not run  not run     not run          825
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -109,4 +128,7 @@ Records
 - ``r34.rst``: the trunk rule in the layout's own trunk list, ``pclk`` beside the APB pins, and the clock balanced again in the ECO (r34, ECO attempts a to f, of which e and f are r34e and r34f)
 - ``rel11.rst``: the release run of release 1.1, ``make signoff`` from a clean checkout of ``3b97829``, whose layout equals r34f, and the candidate run rel11a
 - ``s5.rst``: the whole sign-off run s5 from a clean checkout of ``9c34856`` (layout r35, r34f with a buffer after weak input buffers), which gave ``SIGNOFF PASS``
+- ``rel12.rst``: the release-bar run of release 1.2 on the layout of s5, which gave ``SIGNOFF PASS``
+- ``r36.rst``: the trunk held as special nets through the signal route (route-stage attempts a to h2, the flow r36 and its ECO without the hold, r36n), taken back after s6, and the ``presetn`` reset select as a cell of its own (p1)
+- ``s6.rst``: the whole sign-off run s6 from a clean checkout of ``bddf017``, the flow with the trunk held, which failed ``electrical``
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
