@@ -77,6 +77,12 @@ proc trunk_nets {} {
 
 # without the router's hook the trunk is routed along with the signal nets
 proc route_clock_trunk {args} {}
+proc route_signals {args} {
+  detailed_route {*}$args
+}
+proc route_eco {args} {
+  detailed_route {*}$args
+}
 
 # double width and spacing on the trunk, and the router's own hook holds it on met3 and met4
 proc hold_clock_trunk {} {
@@ -90,7 +96,10 @@ proc hold_clock_trunk {} {
     lappend ::clock_trunk_nets [$net getName]
   }
   puts "clock trunk: [llength $::clock_trunk_nets] nets on met3 and met4 at double width and spacing"
-  set ::clock_trunk_route_args {}
+
+  # west zone of the trunk hold in the signal route
+  set west_queue [lindex [find_insts "*u_queue_u.u_sram_a.*" $::sram_masters] 0]
+  set ::trunk_free_west [expr {[um [[$west_queue getBBox] xMin]] + $::trunk_free_width}]
   if {[info exists ::env(SPF_TRUNK_HOOK)]} {
     source $::env(SPF_TRUNK_HOOK)
   } else {

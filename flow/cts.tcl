@@ -79,8 +79,10 @@ foreach iterm $branch_inputs {
   $iterm connect $input_net
 }
 
-# Synthesis sized the clock gates for their enables. Their outputs drive the gated trees, and the
-# weakest passed 0.46 ns of slew at the slow corner, so every gate takes the largest size.
+# Synthesis sized the clock gates for their enables, and the weakest passed 0.46 ns of slew at the
+# slow corner, so every gate enters the tree at the largest size. The tree builder then sizes each
+# gate for its subtree. Held at the largest size through the tree, the gates got deeper subtrees,
+# with 358 more trunk nets and 0.86 ns less setup at global route (r37).
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set resized_gates 0
 foreach inst [$block getInsts] {

@@ -31,6 +31,18 @@ proc net_pins {} {
 remove_fillers
 read_corner_spefs [expr {$eco_round == 1 ? "finish" : "final"}]
 report_stage_timing
+
+# A third round runs only where the second left a slew or load over its limit. The second round's
+# repairs can land in the crowded west margin, where the router took one new net 1.2 mm round it
+# and left 0.85 ns at its load (r37).
+if {$eco_round >= 3} {
+  set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$left == 0} {
+    puts "eco: round $eco_round not needed"
+    exit
+  }
+  puts "eco: round $eco_round for $left slew and load violations"
+}
 set before [net_pins]
 
 # the only cells that move are new or resized ones
@@ -99,7 +111,11 @@ proc move_to_midpoint {inst} {
   }
 }
 
-proc size_up_clock_cells {} {
+proc clock_gate {inst} {
+  return [string match *sdlclkp* [[$inst getMaster] getName]]
+}
+
+proc size_up_clock_cells {{gates_only 0}} {
   set resized 0
   foreach name [clock_tree_nets] {
     set net [[ord::get_db_block] findNet $name]
@@ -117,11 +133,14 @@ proc size_up_clock_cells {} {
       }
     }
     set limit [expr {$sinks ? $::clock_repair_sink_slew : $::clock_repair_slew}]
-    if {$driver eq "" || ![tree_cell $driver] || $worst <= $limit} {
+    if {$driver eq "" || $worst <= $limit} {
+      continue
+    }
+    if {$gates_only ? ![clock_gate $driver] : ![tree_cell $driver]} {
       continue
     }
     set bigger [larger_master [[$driver getMaster] getName]]
-    if {$bigger eq "" && [llength [$net getITerms]] == 2 && $worst > $::clock_move_slew} {
+    if {$bigger eq "" && !$gates_only && [llength [$net getITerms]] == 2 && $worst > $::clock_move_slew} {
       puts "eco: no larger cell for [$driver getName] at [format %.3f $worst] ns, to move after the repairs"
       lappend ::moved_clock_cells $driver
       continue
@@ -279,6 +298,10 @@ if {$eco_round == 1} {
   add_early_delay_cells
   hold_clock_trunk
 } else {
+  # The tree builder leaves most gates at sdlclkp_1 or _2. Behind a root inverter that the first round
+  # had sized up, and rerouted, a gate's output read 0.426 ns (r36), so on the first round's wires the
+  # gates over the limit take the next size.
+  size_up_clock_cells 1
   # The second round mends data nets only. Without a hold on the tree, its repairs took back the
   # first round's sizes on the clock nets.
   set tree_cells {}
@@ -322,7 +345,7 @@ set_dont_touch [get_cells presetn_removal_*]
 # Sign-off read 0.82 ns at a store address pin that the flow's timer put under 0.75 ns, on a long net.
 # In the second round a buffer beside each SRAM address or mask pin whose slew passes the margin takes
 # that wire off the pin.
-if {$eco_round == 2} {
+if {$eco_round >= 2} {
   set sram_buffers 0
   foreach pin [get_pins -quiet {*u_macro/addr* *u_macro/wmask*}] {
     if {[get_property $pin slew_max] <= $sram_pin_eco_slew} {
@@ -401,7 +424,7 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 repair_antennas_outside_clocks
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
+route_eco -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
 
 check_antennas -report_file $build_dir/eco_antenna.rpt
 

@@ -39,8 +39,7 @@ report_stage_timing
 
 # detailed route, the clock trunk ahead of the signal nets
 route_clock_trunk -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
-  {*}$::clock_trunk_route_args
+route_signals -output_drc $build_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
 check_antennas -report_file $build_dir/route_antenna.rpt
 
 save_stage route

@@ -194,6 +194,9 @@ set hold_margin 0.05
 set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
+# The signal route holds the routed trunk, except the nets with a pin in the west margin or within
+# this distance of the north row's west end, where the APB, pclk and entry-gate nets need room round it.
+set trunk_free_width 120
 
 # finishing
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
