@@ -163,6 +163,7 @@ endef
 eco: $(LAYOUT_DIR)/final.odb
 	$(call run_eco_round,1)
 	$(call run_eco_round,2)
+	$(call run_eco_round,3)
 	rm -f $(LAYOUT_DIR)/final.gds
 	$(stream_gds)
 
