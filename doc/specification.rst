@@ -223,17 +223,17 @@ Clock tree
 
 A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. The trunk check and the layout's own trunk list both follow this definition, so the nets into the gates get the non-default rule and the trunk's routing pass.
 
-The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then moves them last. The signal route may still move a trunk wire to make way, and a moved wire near crowded pins keeps only the default width and spacing. Holding the trunk through the signal route removed most of that taper, but the data nets in the west margin then took detours of up to 1 mm (r36, s6), so the flow does not hold it. The tree stage gives every clock gate the largest gate cell, since its output drives a gated tree, but the tree builder itself sizes most gates down again (52 of 324 keep sdlclkp_4 on r34 and r36).
+The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then routes round them. Only the trunk nets with a pin in the west zone, the west margin and 120 um beyond the north row's west end, are left free to move, because the APB nets, the ``pclk`` flops, the first queue SRAM's read port and the entry gates of lane 0 crowd that corner, and with the trunk held there the data nets took detours of up to 1 mm (r36, s6). A trunk wire that the signal route or the ECO moves near crowded pins keeps only the default width and spacing. The tree stage gives every clock gate the largest gate cell, since its output drives a gated tree, but the tree builder itself sizes most gates down again (52 of 324 keep sdlclkp_4 on r34 and r36). Held at the largest size, the gates got deeper subtrees below them, with 358 more trunk nets (r37), so the flow keeps the tree builder's sizes.
 
 At the aged slow corner a clock buffer stage of about 350 um of double-width met3 takes about 0.30 ns, so the 3.3 mm path needs about ten stages and 3.0 ns. The leaf levels (clock gate, leaf buffer and the last net) add about 1.0 ns, so the insertion delay is about 4.0 ns against the limit of 4.5 ns. Register clock pins must see at most 150 ps of slew at the typical corner, so a clock gate drives at most about 16 flops or is followed by a leaf buffer.
 
-Below six branch drivers the tree builder fills in the levels, through the clock gates, with clock buffers and inverters of size 4 and up. It balances on estimated wires, and once the layout is routed and extracted its leaf groups start up to 0.64 ns apart (r34). The ECO therefore balances them again on the extracted arrivals. It first sizes up tree cells whose slew passes the limits, then takes delay cells away from any group that ends later than every group without one, and puts delay cells (clkbuf_4, which drives the largest leaf inverters within the slew limit) ahead of each leaf buffer whose group starts more than 0.45 ns ahead of the latest sink. Each new cell is timed where it stands, and one that would make its group the latest is taken out again. A largest cell that still misses 0.40 ns on a single long wire moves to the middle of that wire after the repairs. On r34 this brought the skew from 0.638 to 0.493 ns, with 4.390 ns of insertion delay and 0.393 ns of worst tree slew at the slow corner (r34f).
+Below six branch drivers the tree builder fills in the levels, through the clock gates, with clock buffers and inverters of size 4 and up. It balances on estimated wires, and once the layout is routed and extracted its leaf groups start up to 0.64 ns apart (r34). The ECO therefore balances them again on the extracted arrivals. It first sizes up tree cells whose slew passes the limits, then takes delay cells away from any group that ends later than every group without one, and puts delay cells (clkbuf_4, which drives the largest leaf inverters within the slew limit) ahead of each leaf buffer whose group starts more than 0.45 ns ahead of the latest sink. Each new cell is timed where it stands, and one that would make its group the latest is taken out again. A largest cell that still misses 0.40 ns on a single long wire moves to the middle of that wire after the repairs. In its later rounds the ECO sizes up each clock gate whose output passes the limit on the extracted wires. On r34 this brought the skew from 0.638 to 0.493 ns, with 4.390 ns of insertion delay and 0.393 ns of worst tree slew at the slow corner (r34f).
 
 The ``pclk`` flops and the APB slave are placed beside the APB pins before the repairs, so that one driver and a few leaf buffers reach its 93 sinks (0.942 ns of insertion delay and 0.259 ns of slew on r34). Left free, the placer drew them 1 mm east, towards the bridge's ``clk`` half.
 
 .. image:: images/clock_tree.png
    :width: 720
-   :alt: clock nets of layout r34f (rel11) on the floorplan: trunk nets in yellow, clk leaf nets in green, pclk in cyan
+   :alt: clock nets of layout r37s (s7) on the floorplan: trunk nets in yellow, clk leaf nets in green, pclk in cyan
 
 A tree placed by script from the floorplan was built and routed as well (layout runs t6 to t12): inverters along an H-tree on the band's centre line to 16 columns, drivers for each column half and for each gap of the south row, taps over groups of at most 8 endpoints, the clock gates copied so that each drives one leaf buffer, cluster buffers at the gates' level, and leaf buffers of at most 40 clock pins. It brought the trunk exceptions to 205 on 1,376 trunk nets (t11), but missed insertion (4.658 ns), skew (0.887 ns) and the typical clock-pin slew (231 ps), because branches that end in one flop or one leaf run ahead of the rest. Its copied clock gates cannot be paired with the RTL's by the equivalence check, so it is not in the flow.
 

@@ -1,9 +1,9 @@
 Layout runs
 ===========
 
-Every run takes ``build/spf_former/synth/synth.v`` through the layout stages with ``make``, with eight router threads (r17 to r21, and r36a to r36h2, with four). The netlist is the one with the RTL timing fixes (about 87,000 cells) up to r17, and from r18 on the one with the extra candidates (93,670 cells). Runs r1 to r13 start from commit ``0644b63`` with the layout changes of the working tree at the time, and r14 on from the commit given. r8 and r9 were stopped during routing and are left out.
+Every run takes ``build/spf_former/synth/synth.v`` through the layout stages with ``make``, with eight router threads (r17 to r21, r36a to r36h2, and r37k1 to r37p2, with four). The netlist is the one with the RTL timing fixes (about 87,000 cells) up to r17, and from r18 on the one with the extra candidates (93,670 cells). Runs r1 to r13 start from commit ``0644b63`` with the layout changes of the working tree at the time, and r14 on from the commit given. r8 and r9 were stopped during routing and are left out.
 
-Setup is given at the aged slow corner and hold at the fast corner. A run that stopped at routing gives the global-route estimate after its repairs, and a run that reached ``finish`` gives timing on extracted parasitics (max rules at slow, min at fast). Overflow is the global router's count of tracks over the adjusted capacity (``GRT-9010``), and DRC is the detailed router's count after its last iteration. Area is the design area with the macros, and utilization is that of the core after detailed placement at routing.
+Setup is given at the aged slow corner and hold at the fast corner. A run that stopped at routing gives the global-route estimate after its repairs, one that reached only global routing (``groute``) the estimate before them, and a run that reached ``finish`` gives timing on extracted parasitics (max rules at slow, min at fast). Overflow is the global router's count of tracks over the adjusted capacity (``GRT-9010``), and DRC is the detailed router's count after its last iteration. Area is the design area with the macros, and utilization is that of the core after detailed placement at routing.
 
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 Run    Date        Commit       Reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm²) / util.
@@ -57,6 +57,18 @@ r36g   2026-12-25  ce2f1d0+     route       +0.037    0.000     +0.095     7,019
 r36h2  2026-12-25  ce2f1d0+     route       +0.058    0.000     +0.057     12,670    0    not read
 r36    2026-12-25  bddf017      eco         +0.180    0.000     +0.091     6,250     0    not read
 r36n   2026-12-25  bddf017+     eco         +0.180    0.000     +0.091     6,250     0    not read
+r37k1  2026-12-25  400dc30+     route       +0.286    0.000     +0.076     6,250     0    not read
+r37k2  2026-12-25  400dc30+     route       +0.286    0.000     +0.076     6,250     0    not read
+r37g1  2026-12-25  400dc30+     route       -0.577    -17.671   +0.044     12,345    0    not read
+r37o1  2026-12-25  400dc30+     groute      not run   not run   not run    not read  --   not read
+r37o2  2026-12-25  400dc30+     groute      -9.640    -482.171  -0.283     15,819    --   not read
+r37d1  2026-12-25  400dc30+     route       +0.286    0.000     +0.076     6,250     0    not read
+r37p1  2026-12-25  400dc30+     route       +0.286    0.000     +0.076     6,250     0    not read
+r37p2  2026-12-25  400dc30+     route       +0.286    0.000     +0.076     6,250     0    not read
+r37p   2026-12-25  400dc30+     eco         +0.222    0.000     +0.090     6,250     0    not read
+r37q   2026-12-25  400dc30+     eco         +0.230    0.000     +0.090     6,250     0    not read
+r37r   2026-12-25  400dc30+     eco         not run   not run   not run    6,250     3    not read
+r37s   2026-12-25  400dc30+     eco         +0.229    0.000     +0.090     6,250     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -131,4 +143,5 @@ Records
 - ``rel12.rst``: the release-bar run of release 1.2 on the layout of s5, which gave ``SIGNOFF PASS``
 - ``r36.rst``: the trunk held as special nets through the signal route (route-stage attempts a to h2, the flow r36 and its ECO without the hold, r36n), taken back after s6, and the ``presetn`` reset select as a cell of its own (p1)
 - ``s6.rst``: the whole sign-off run s6 from a clean checkout of ``bddf017``, the flow with the trunk held, which failed ``electrical``
+- ``r37.rst``: blockages beside the trunk pins, the clock gates held at size, a density cap at the west corner, and the trunk held outside the west zone with a third ECO round (r37k1 to r37s)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
