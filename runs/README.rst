@@ -144,4 +144,6 @@ Records
 - ``r36.rst``: the trunk held as special nets through the signal route (route-stage attempts a to h2, the flow r36 and its ECO without the hold, r36n), taken back after s6, and the ``presetn`` reset select as a cell of its own (p1)
 - ``s6.rst``: the whole sign-off run s6 from a clean checkout of ``bddf017``, the flow with the trunk held, which failed ``electrical``
 - ``r37.rst``: blockages beside the trunk pins, the clock gates held at size, a density cap at the west corner, and the trunk held outside the west zone with a third ECO round (r37k1 to r37s)
+- ``s7.rst``: the whole sign-off run s7 from a clean checkout of ``9616be3`` (layout r37s), which gave ``SIGNOFF PASS``
+- ``rel13.rst``: the release-bar run of release 1.3 on the layout of s7, which gave ``SIGNOFF PASS``
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

@@ -1,9 +1,9 @@
 r37: blockages at the trunk pins, gates held at size, the west corner, and a partial hold
 =======================================================================================
 
-After r36 the trunk check still read 981 exceptions on release 1.2's layout. On its route stage (934 on 1,320 nets) the exceptions are 576 tapered met3 and met4 pieces and 358 ways into pins on met1 and met2, 80% of those within 0.5 um of the cell outline. The most common pins are the outputs of the clkbuf_2 delay cells (91), the inputs of buf_4 cells (35) and the pins of sdlclkp_1 and sdlclkp_2 gates (40). A typical case is a delay cell whose output pin ends 0.12 um inside the cell's east edge: the router lands met1 on the pin, then takes the met2 track 0.23 um outside the cell for the vias to met2 and met3, although a met2 track runs 0.23 um inside it.
+After r36 the trunk check still read 981 exceptions on release 1.2's layout. On its route stage (934 on 1,320 nets) the exceptions are 576 tapered met3 and met4 pieces and 358 ways into pins on met1 and met2, about 80% of whose wires and vias lie within 0.5 um of the cell outline. The most common pins are the outputs of the clkbuf_2 delay cells (91), the inputs of buf_4 cells (35) and the pins of sdlclkp_1 and sdlclkp_2 gates (48). A typical case is a delay cell whose output pin ends 0.12 um inside the cell's east edge: the router lands met1 on the pin, then takes the met2 track 0.23 um outside the cell for the vias to met2 and met3, although a met2 track runs 0.23 um inside it.
 
-Each attempt below reran the stages named from release 1.2's database (the build of rel12, whose stages this checkout repeats exactly) with four router threads, and the trunk check read a DEF written from the routed database. Detoured nets are signal nets whose routed length exceeds 1.3 times a Steiner estimate (the half perimeter, times 0.8 times the square root of the pin count where that is larger) by more than 100 um.
+Each attempt below (r37k1 to r37p2 in the table of runs) reran the stages named from release 1.2's database (the build of rel12, whose stages this checkout repeats exactly) with four router threads, and the trunk check read a DEF written from the routed database. Detoured nets are signal nets whose routed length exceeds 1.3 times a Steiner estimate (the half perimeter, times 0.8 times the square root of the pin count where that is larger) by more than 100 um.
 
 Attempts at the route stage
 ---------------------------
