@@ -5,6 +5,8 @@ EQ_NETLIST ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),$(LAYOUT_DIR)/final.v,$(EQ_
 EQ_CLOCKS := clk pclk
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 1800
+# Registers are paired one to one with the RTL's, and each copy of a clock gate counts as the gate.
+EQ_CLAIM ?= registers=paired cloned_gates=allow
 
 # placed netlist, after the scan chains are stitched
 $(EQ_DIR)/placed.v: $(LAYOUT_DIR)/detail_place.odb scripts/write_netlist.tcl
@@ -34,7 +36,7 @@ define equivalence_inputs
 		'verilog_design1_top: $(SYNTH_TOP)' \
 		'verilog_design2_top: $(SYNTH_TOP)' \
 		"liberty_files: [$$libraries]" \
-		'mode: replace' \
+		$(foreach key,$(EQ_CLAIM),'$(subst =,: ,$(key))') \
 		'golden_x: free' \
 		'coarse_cells: true' \
 		'clock: [$(call join_commas,$(EQ_CLOCKS))]' \
@@ -47,7 +49,7 @@ define equivalence_inputs
 		'log_file: eqcheck.log' > $(1)/job.yaml
 endef
 
-.PHONY: equivalence equivalence-fault
+.PHONY: equivalence equivalence-fault equivalence-fault-gate
 equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/synth.v $(SYNTH_LIBS)
 	$(call equivalence_inputs,$(EQ_DIR)/run,$(EQ_NETLIST))
 	cd "$$(realpath $(EQ_DIR)/run)" && /usr/bin/time -f 'eqcheck %e s %M kB' -o eqcheck.time \
@@ -56,11 +58,24 @@ equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/synth.v $(SYNTH_LIBS)
 	grep -o 'Verdict: .*(exit 0)' $(EQ_DIR)/run/eqcheck.out
 	cat $(EQ_DIR)/run/eqcheck.time
 
-# one and2 of the netlist turned into an or2 must be found as a difference (exit 1)
+# Under paired registers the checker names the differing points of a fault but cannot pair every
+# register in a counterexample, so a fault ends as exit 2 with a found difference, or as exit 1.
+fault_found = { test $(1) -eq 1 || { test $(1) -eq 2 && grep -q 'Found difference: NOT VERIFIED (INCONCLUSIVE: unmatched-registers)' eqcheck.out; }; }
+
+# one and2 of the netlist turned into an or2 must be found as a difference
 equivalence-fault: $(EQ_NETLIST) $(SYNTH_DIR)/synth.v $(SYNTH_LIBS)
 	$(call equivalence_inputs,$(EQ_DIR)/fault,$(EQ_NETLIST))
 	perl -pi -e 'if (!$$swapped && s/\bsky130_fd_sc_hd__and2_(\d+) /sky130_fd_sc_hd__or2_$$1 /) { $$swapped = 1; print STDERR "swapped: $$_" } END { exit !$$swapped }' \
 		$(EQ_DIR)/fault/in/net.v
 	cd "$$(realpath $(EQ_DIR)/fault)" && { /usr/bin/time -f 'eqcheck %e s %M kB' -o eqcheck.time \
 		eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; } \
-		&& grep -E 'Found difference|Verdict' eqcheck.out && cat eqcheck.time && test $$status -eq 1
+		&& grep -E 'Found difference|Verdict' eqcheck.out && cat eqcheck.time && $(call fault_found,$$status)
+
+# one copied clock gate given another gate's enable must be found as a difference
+equivalence-fault-gate: $(EQ_NETLIST) $(SYNTH_DIR)/synth.v $(SYNTH_LIBS) scripts/gate_enable_fault.py
+	$(call equivalence_inputs,$(EQ_DIR)/fault_gate,$(EQ_NETLIST))
+	python3 scripts/gate_enable_fault.py $(EQ_DIR)/fault_gate/in/net.v > $(EQ_DIR)/fault_gate/net.v
+	mv $(EQ_DIR)/fault_gate/net.v $(EQ_DIR)/fault_gate/in/net.v
+	cd "$$(realpath $(EQ_DIR)/fault_gate)" && { /usr/bin/time -f 'eqcheck %e s %M kB' -o eqcheck.time \
+		eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; } \
+		&& grep -E 'Found difference|Verdict' eqcheck.out && cat eqcheck.time && $(call fault_found,$$status)
