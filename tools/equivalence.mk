@@ -5,8 +5,9 @@ EQ_NETLIST ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),$(LAYOUT_DIR)/final.v,$(EQ_
 EQ_CLOCKS := clk pclk
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 1800
-# Registers are paired one to one with the RTL's, and each copy of a clock gate counts as the gate.
-EQ_CLAIM ?= registers=paired cloned_gates=allow
+# Registers are paired one to one with the RTL's, each copy of a clock gate counts as the gate, and
+# a gate is compared as the enable of its flops, since copies of three sizes were left unpaired (t20).
+EQ_CLAIM ?= registers=paired cloned_gates=allow clock_gates=as_enables
 
 # placed netlist, after the scan chains are stitched
 $(EQ_DIR)/placed.v: $(LAYOUT_DIR)/detail_place.odb scripts/write_netlist.tcl
