@@ -291,71 +291,10 @@ proc add_early_delay_cells {} {
   puts [format "eco: %d delay cells added, latest sink %.3f ns" $added $latest]
 }
 
-# Leaf cells whose groups end more than the window ahead of the latest sink take the next smaller
-# size of their family, while the slew at their clock pins stays within the leaf limit. The smaller
-# cell keeps its place and its input pin's place, so only its output net is routed again, and the
-# trunk net into it keeps its wires. clkbuf_1 has its input elsewhere, so clkbuf_2 is the smallest.
-set leaf_smallest [dict create sky130_fd_sc_hd__clkbuf_ 2 sky130_fd_sc_hd__sdlclkp_ 1]
-proc leaf_cell_groups {} {
-  set groups {}
-  foreach name [clock_tree_nets clk] {
-    set net [[ord::get_db_block] findNet $name]
-    set driver [net_driver $net]
-    if {$driver eq "" || !([tree_cell $driver] || [clock_gate $driver])} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [clock_sink $iterm]} {
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    if {[llength $pins]} {
-      lappend groups [list $driver $pins $net]
-    }
-  }
-  return $groups
-}
-
-proc size_down_early_leaves {} {
-  set groups [leaf_cell_groups]
-  set latest 0
-  foreach group $groups {
-    set latest [expr {max($latest, [tcl::mathfunc::max {*}[sink_arrivals [lindex $group 1]]])}]
-  }
-  set resized 0
-  foreach group $groups {
-    lassign $group driver pins net
-    if {[tcl::mathfunc::max {*}[sink_arrivals $pins]] >= $latest - $::eco_size_window} {
-      continue
-    }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(.*_)(\d+)$} $master -> family size] || $size / 2 < [dict get $::leaf_smallest $family]
-        || [[ord::get_db] findMaster $family[expr {$size / 2}]] eq "NULL"} {
-      continue
-    }
-    replace_cell [$driver getName] $family[expr {$size / 2}]
-    set worst 0
-    foreach pin $pins {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $::clock_leaf_balance_slew || [tcl::mathfunc::max {*}[sink_arrivals $pins]] > $latest} {
-      replace_cell [$driver getName] $master
-      continue
-    }
-    dict set ::resized_clock_nets [$net getName] 1
-    incr resized
-  }
-  puts [format "eco: %d leaf cells made smaller, latest sink %.3f ns" $resized $latest]
-}
-
 # One pass only. A second one sized up the nets ahead of the first and moved the skew from 0.55 to 0.75 ns.
 if {$eco_round == 1} {
   remove_late_delay_cells
   size_up_clock_cells
-  foreach pass {1 2} {
-    size_down_early_leaves
-  }
   add_early_delay_cells
   hold_clock_trunk
 } else {
