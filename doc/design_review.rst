@@ -152,7 +152,7 @@ Second review
 Clock tree review
 -----------------
 
-The first row was found by reading the trunk check against the requirements' trunk rule. The others came from a review of the clock tree placed by script, as its plan stood before the build, by a reviewer who had only the requirements and that plan, and who worked the cases through the kit's Liberty tables. That tree was built and routed (t6 to t12) but is not in the flow, since the equivalence check cannot pair its copied clock gates.
+The first row was found by reading the trunk check against the requirements' trunk rule. The others came from a review of the clock tree placed by script, as its plan stood before the build, by a reviewer who had only the requirements and that plan, and who worked the cases through the kit's Liberty tables. That tree was built and routed (t6 to t12) and left the flow, because the equivalence job of that time could not pair its copied clock gates (the job now pairs them, see the revised review).
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,78 @@ The first row was found by reading the trunk check against the requirements' tru
      - none: the RTL is frozen, and the pins are taken by the south gap drivers' leaves
      - t9
 
+
+Revised clock tree review
+-------------------------
+
+The clock tree placed by script was planned again with the records of t6 to t12 and the equivalence job that pairs copied gates, and that plan was reviewed before its build by a reviewer who had only the requirements and the plan. The reviewer built the plan's groups from the placed sinks of release 1.3 and worked the cases through the kit's Liberty tables, with wire as a spanning tree round the macros at 0.3 fF/um. Runs t13 to t21 are recorded in ``runs/t13.rst``. No build met every clock limit, so the flow keeps release 1.3's tree, and the rows' fixes stand in commit ``7323d34``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C7
+     - Each column inverter drives 8 to 15 inverter inputs (307 to 575 fF) and 580 to 2,039 um of trunk, 481 to 1,187 fF in all, while a clkinv_16 reaches 0.40 ns at about 370 fF. All 16 column nets pass the limit (0.51 to 1.22 ns).
+     - serious
+     - one driver for each column half, taps of clkinv_8 (20 fF input), and the gap regions on column drivers of their own
+     - column nets at 0.16 to 0.27 ns on placement estimates (t16 on). The column-half nets still read 0.420 to 0.433 ns once extracted (t17, t18, t20, t21). Open.
+   * - C8
+     - Halving groups at the median gives 6,466 leaf cells with a mean of 4.1 pins, 1,041 of them with one pin, and 4,005 gate copies, 803 of which drive one flop.
+     - serious
+     - groups are cut into whole multiples of the weight limit, and a group under half the limit joins the nearest group that stays within the limit and 1.25 times the span
+     - 4,129 leaf cells and 2,172 copies on t20
+   * - C9
+     - Leaf delays of 232 to 438 ps, tap delays of 112 to 293 ps and column-half delays of 233 to 532 ps leave 1.21 ns of skew, and the ECO's delay cells serve only the ungated 38% of the leaf cells.
+     - serious
+     - equal counts at every level, the gap regions on a branch of their own, balance by size on arrivals at the tree stage, and in the ECO the leaf cells of early groups take a smaller size
+     - skew 0.556 to 0.760 ns at the slow corner on t15 to t21 (0.604 ns on t21). Open.
+   * - C10
+     - The gap regions hang from columns 3, 6, 8, 11 and 13, which then carry 12 to 15 children and up to 2,039 um and end 0.4 ns after the other columns.
+     - serious
+     - each gap region has a column driver of its own, driven with the other gaps of its half by a driver beside the quarters
+     - t16. The gap branch is then the lightest and runs ahead (t17 to t20), open under C9.
+   * - C11
+     - The east column spans 157 x 729 um and its quarter 785 um, 425 ps at the quarter's output.
+     - moderate
+     - column drivers stand 40% of the way towards their quarter's centre, which shortens the quarter nets
+     - quarter nets at 0.26 to 0.27 ns on estimates (t16)
+   * - C12
+     - Three column-half drivers and five taps fall inside queue SRAMs, table 0 and the high store, and their nets detour about 900 um.
+     - moderate
+     - a tree cell whose centre falls on a macro or its halo moves to the nearest point beside it
+     - t15 and later: no tree cell on a macro after placement
+   * - C13
+     - The gates in the netlist are sdlclkp_2, which at the leaf load passes 150 ps at typical.
+     - moderate
+     - every gate and copy starts at sdlclkp_4, and only the balance makes a light one smaller, within the leaf slew limit
+     - the clock-tree check at typical
+   * - C14
+     - The lane 0 pipeline gate becomes 428 copies over 3.9 mm, and its enable net gets 428 pins with no budget.
+     - moderate
+     - C8's grouping halves the copies, and the repairs buffer the enable like any data net
+     - setup at the tree stage met on the estimates of t14 and t16. After the ECO the worst paths run between leaf groups, not through enables (t15, t20).
+   * - C15
+     - The west zone holds 729 leaf cells, 68 taps, 18 column-half drivers and the root, at least 90 trunk nets that the plan both routes first and leaves free.
+     - moderate
+     - the west zone is decided by trial
+     - the trunk held everywhere (t15, t17b) gave about as many exceptions as the west zone left free (t14, t17). The data detours of the full hold were not measured.
+   * - C16
+     - One clkbuf_16 drives the 93 pclk flops' leaves through about 792 um of trunk, 455 ps at the slow corner.
+     - moderate
+     - two clkbuf_16 at the centres of the halves under a clkbuf_16 beside the pin. A clkinv_16 at the pin loads the port's driver past the limit.
+     - pclk at 0.26 to 0.28 ns of worst slew and 91 to 157 ps of skew (t15 to t20)
+   * - C17
+     - A delay cell's output net drives no register, so it is a trunk net, but it is made after the trunk pass.
+     - minor
+     - none in the plan: the ECO makes the leaf cells of early groups smaller before it adds any delay cell
+     - open: the 304 and 323 delay cells of t17 and t17b brought about 280 more trunk nets each and most of their exceptions
+   * - C18
+     - The plan's insertion estimate sums to 3.75 ns, it quotes rise delays only, and the unused table clock pins each take a leaf buffer.
+     - minor
+     - figures taken again on the worse edge. The unused port's clock stays tied to clk, since the RTL is frozen, and its pins are grouped with the flops beside them.
+     - t15 to t20: 4.29 to 4.42 ns of insertion delay

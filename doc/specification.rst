@@ -235,7 +235,7 @@ The ``pclk`` flops and the APB slave are placed beside the APB pins before the r
    :width: 720
    :alt: clock nets of layout r37s (s7) on the floorplan: trunk nets in yellow, clk leaf nets in green, pclk in cyan
 
-A tree placed by script from the floorplan was built and routed as well (layout runs t6 to t12): inverters along an H-tree on the band's centre line to 16 columns, drivers for each column half and for each gap of the south row, taps over groups of at most 8 endpoints, the clock gates copied so that each drives one leaf buffer, cluster buffers at the gates' level, and leaf buffers of at most 40 clock pins. It brought the trunk exceptions to 205 on 1,376 trunk nets (t11), but missed insertion (4.658 ns), skew (0.887 ns) and the typical clock-pin slew (231 ps), because branches that end in one flop or one leaf run ahead of the rest. Its copied clock gates cannot be paired with the RTL's by the equivalence check, so it is not in the flow.
+A tree placed by script from the floorplan was built and routed as well (layout runs t6 to t21). In its last form every path has eight clkinv_16 or clkinv_8 inverters (two at the root, a centre, half, quarter, column and column-half driver, and a tap) and one leaf cell, a copy of a clock gate or a leaf buffer, which drives at most 9 clock pins within 70 um itself. Columns and column halves hold equal counts of leaf cells, taps are cut at medians, and the pins under the south row hang from drivers in its gaps, on a branch of their own. The equivalence job pairs the copied gates with the RTL's gates (t12, t20). The tree brought the trunk exceptions to 81 to 139 on about 420 trunk nets, but no build met skew, tree slew and the typical clock-pin slew together. t16 read 0.572 ns of skew, 0.457 ns at the gap branch's driver and 160 ps at typical, and t21 read 0.604 ns, 0.420 ns and 161 ps, because the gap branch and the lightest leaf groups run ahead and the column-half drivers, already the largest inverter, drive up to 700 um into the north channels. The flow therefore keeps the tree builder's tree below the branch drivers.
 
 Budgets
 -------

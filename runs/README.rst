@@ -69,6 +69,17 @@ r37p   2026-12-25  400dc30+     eco         +0.222    0.000     +0.090     6,250
 r37q   2026-12-25  400dc30+     eco         +0.230    0.000     +0.090     6,250     0    not read
 r37r   2026-12-25  400dc30+     eco         not run   not run   not run    6,250     3    not read
 r37s   2026-12-25  400dc30+     eco         +0.229    0.000     +0.090     6,250     0    not read
+t13    2026-12-25  e7a8602+     finish      -0.398    -4.214    +0.037     10,109    0    not read
+t14    2026-12-25  e7a8602+     finish      -0.247    -0.504    +0.066     10,164    0    not read
+t15    2026-12-25  e7a8602+     eco         -0.466    -1.735    +0.080     10,164    0    not read
+t16    2026-12-25  e7a8602+     eco         +0.028    0.000     +0.107     10,020    0    not read
+t16b   2026-12-25  e7a8602+     eco         -0.142    not kept  +0.103     9,870     0    not read
+t17    2026-12-25  e7a8602+     eco         -0.069    not kept  +0.104     9,920     0    not read
+t17b   2026-12-25  e7a8602+     eco         -0.307    not kept  +0.104     9,920     0    not read
+t18    2026-12-25  e7a8602+     eco         -0.332    not kept  +0.110     10,070    0    not read
+t19    2026-12-25  e7a8602+     eco         -0.078    not kept  +0.104     14,147    0    not read
+t20    2026-12-25  7323d34      eco         -0.332    -0.989    +0.110     10,070    0    not read
+t21    2026-12-25  7323d34+     eco         +0.148    0.000     +0.110     9,747     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -115,6 +126,16 @@ r36g   not run    not run  not run     not run          505 (route)
 r36h2  not run    not run  not run     not run          422 (route)
 r36    4.49 ns    0.54 ns  0.397 ns    101 ps           753
 r36n   not run    not run  not run     not run          825
+t14    not run    not run  not run     not run          90 (finish)
+t15    4.39 ns    0.69 ns  0.423 ns    161 ps           110
+t16    4.29 ns    0.57 ns  0.457 ns    160 ps           81
+t16b   4.31 ns    0.56 ns  0.462 ns    153 ps           107
+t17    4.41 ns    0.70 ns  0.433 ns    150 ps           250
+t17b   4.42 ns    0.69 ns  0.432 ns    145 ps           258
+t18    4.35 ns    0.64 ns  0.426 ns    158 ps           139
+t19    4.41 ns    0.76 ns  0.460 ns    161 ps           245
+t20    4.35 ns    0.68 ns  0.427 ns    158 ps           127
+t21    4.33 ns    0.60 ns  0.420 ns    161 ps           100
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -146,4 +167,5 @@ Records
 - ``r37.rst``: blockages beside the trunk pins, the clock gates held at size, a density cap at the west corner, and the trunk held outside the west zone with a third ECO round (r37k1 to r37s)
 - ``s7.rst``: the whole sign-off run s7 from a clean checkout of ``9616be3`` (layout r37s), which gave ``SIGNOFF PASS``
 - ``rel13.rst``: the release-bar run of release 1.3 on the layout of s7, which gave ``SIGNOFF PASS``
+- ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t21), taken back after t20
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
