@@ -198,7 +198,7 @@ The first row was found by reading the trunk check against the requirements' tru
 Revised clock tree review
 -------------------------
 
-The clock tree placed by script was planned again with the records of t6 to t12 and the equivalence job that pairs copied gates, and that plan was reviewed before its build by a reviewer who had only the requirements and the plan. The reviewer built the plan's groups from the placed sinks of release 1.3 and worked the cases through the kit's Liberty tables, with wire as a spanning tree round the macros at 0.3 fF/um. Runs t13 to t21 are recorded in ``runs/t13.rst``. No build met every clock limit, so the flow keeps release 1.3's tree, and the rows' fixes stand in commit ``7323d34``.
+The clock tree placed by script was planned again with the records of t6 to t12 and the equivalence job that pairs copied gates, and that plan was reviewed by a reviewer who had only the requirements and the plan. The review ran while the first trials of the tree stage and the first build (t13) ran, and its fixes went into t14 and later builds. The reviewer built the plan's groups from the placed sinks of release 1.3 and worked the cases through the kit's Liberty tables, with wire as a spanning tree round the macros at 0.3 fF/um. Runs t13 to t23 are recorded in ``runs/t13.rst``. No build met every clock limit, so the flow keeps release 1.3's tree, and the rows' fixes stand in commit ``7323d34``.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The clock tree placed by script was planned again with the records of t6 to t12 
      - Each column inverter drives 8 to 15 inverter inputs (307 to 575 fF) and 580 to 2,039 um of trunk, 481 to 1,187 fF in all, while a clkinv_16 reaches 0.40 ns at about 370 fF. All 16 column nets pass the limit (0.51 to 1.22 ns).
      - serious
      - one driver for each column half, taps of clkinv_8 (20 fF input), and the gap regions on column drivers of their own
-     - column nets at 0.16 to 0.27 ns on placement estimates (t16 on). The column-half nets still read 0.420 to 0.433 ns once extracted (t17, t18, t20, t21). Open.
+     - column nets at 0.16 to 0.27 ns on placement estimates (t16 on). The column-half nets still read 0.420 to 0.433 ns once extracted (t17, t18, t20 to t22). Open.
    * - C8
      - Halving groups at the median gives 6,466 leaf cells with a mean of 4.1 pins, 1,041 of them with one pin, and 4,005 gate copies, 803 of which drive one flop.
      - serious
@@ -223,7 +223,7 @@ The clock tree placed by script was planned again with the records of t6 to t12 
      - Leaf delays of 232 to 438 ps, tap delays of 112 to 293 ps and column-half delays of 233 to 532 ps leave 1.21 ns of skew, and the ECO's delay cells serve only the ungated 38% of the leaf cells.
      - serious
      - equal counts at every level, the gap regions on a branch of their own, balance by size on arrivals at the tree stage, and in the ECO the leaf cells of early groups take a smaller size
-     - skew 0.556 to 0.760 ns at the slow corner on t15 to t21 (0.604 ns on t21). Open.
+     - skew 0.556 to 0.760 ns at the slow corner on t15 to t22 (0.604 ns on t21). Open.
    * - C10
      - The gap regions hang from columns 3, 6, 8, 11 and 13, which then carry 12 to 15 children and up to 2,039 um and end 0.4 ns after the other columns.
      - serious

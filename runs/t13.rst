@@ -1,7 +1,7 @@
 t13 to t20: copied clock gates proved, and the clock tree placed by script revised
 ===================================================================================
 
-The tree placed by script of t6 to t12 left the flow because the equivalence job could not pair its copied clock gates. This record covers the job that pairs them, the tree planned again from the causes that t6 to t12 left, its review, and the builds of that tree. The tree reached 81 to 139 trunk exceptions on about 420 trunk nets after the ECO (852 on release 1.3), but no build met all the clock limits and setup together (the nearest, t21, missed skew by 4 ps, tree slew on 9 pins and the typical clock-pin slew on 11), so the flow on main keeps release 1.3's tree. The tree's last flow is commit ``7323d34`` (t20), and the commit after it takes the flow back.
+The tree placed by script of t6 to t12 left the flow because the equivalence job could not pair its copied clock gates. This record covers the job that pairs them, the tree planned again from the causes that t6 to t12 left, its review, and the builds of that tree. The tree reached 81 to 147 trunk exceptions on 416 to 473 trunk nets after the ECO (852 on release 1.3), and 245 to 258 where the ECO added 143 to 323 delay cells, but no build met all the clock limits and setup together (the nearest, t21, missed skew by 4 ps, tree slew on 9 pins and the typical clock-pin slew on 11 pins), so the flow on main keeps release 1.3's tree. The tree's flow is commit ``7323d34`` (t20), t21 to t23 change its settings or steps as the table says, and the commit after it takes the flow back.
 
 Equivalence with copied gates
 -----------------------------
@@ -77,7 +77,7 @@ Sign-off's own checks were run on t12's layout with ``signoff run signoff/spf_fo
 The plan and its review
 -----------------------
 
-The plan (the tree section as it stood before the build) put one leaf cell on every path: a gate copy or a leaf buffer that drives the clock pins itself, below eight inverters. Leaf groups are bounded by pin count and span from the typical corner's 150 ps, columns and column halves hold equal counts, and the pins under the south row hang from drivers in the gaps. One reviewer, given the requirements and that plan, built its groups from the placed sinks of release 1.3 and worked five cases through the Liberty tables. The twelve faults found are rows C7 to C18 of the design review. The serious ones were the column inverters' load (481 to 1,187 fF against about 370 fF for 0.40 ns), 6,466 leaf cells from halving at medians (1,041 with one pin), 1.21 ns of skew from uneven lower levels, and the gap regions making their host columns the latest.
+The plan (the tree section as it stood before the build) put one leaf cell on every path: a gate copy or a leaf buffer that drives the clock pins itself, below eight inverters. Leaf groups are bounded by pin count and span from the typical corner's 150 ps, columns and column halves hold equal counts, and the pins under the south row hang from drivers in the gaps. One reviewer, given the requirements and that plan, built its groups from the placed sinks of release 1.3 and worked five cases through the Liberty tables. The review ran alongside the first trials of the tree stage and the build of t13, so t13 follows the plan as written, and t14 on take the review's fixes. The twelve faults found are rows C7 to C18 of the design review. The serious ones were the column inverters' load (481 to 1,187 fF against about 370 fF for 0.40 ns), 6,466 leaf cells from halving at medians (1,041 with one pin), 1.21 ns of skew from uneven lower levels, and the gap regions making their host columns the latest.
 
 Builds
 ------
@@ -159,21 +159,41 @@ All builds start from release 1.3's placed database (the same netlist and stages
      - 4.334 / 0.604 / 0.420 ns (9 pins)
      - 161 ps (11 pins)
      - +0.148 / +0.110
+   * - t22
+     - t21 with smaller taps under column-half nets over 0.33 ns on estimates (22 taps), and in the ECO larger leaf cells where the clock pins read over 0.20 ns (215 cells)
+     - 147 on 473 (88 delay cells)
+     - 4.354 / 0.644 / 0.424 ns (27 pins)
+     - 152 ps (1 pin)
+     - -0.931 / +0.108
+   * - t23
+     - t21 with clkinv_16 taps, to test the cause of the exceptions at the taps' pins
+     - 57 on 385 at finish, 90 on 429 after the ECO (44 delay cells)
+     - 4.315 / 0.634 / 0.496 ns (46 pins)
+     - 159 ps (15 pins)
+     - +0.021 / +0.111
 
-The global route left 9,747 to 10,164 tracks of overflow on every build but t19 (14,147), against 6,250 on release 1.3, and the detailed route ended with no violations on all of them. The fast corner passed the clock-tree check on t17 and t20, and pclk passed at every corner on every build that was read (1.42 to 1.45 ns of insertion delay, 91 to 157 ps of skew). The shift mode was not read.
+The global route left 9,340 to 10,164 tracks of overflow on every build but t19 (14,147), against 6,250 on release 1.3, and the detailed route ended with no violations on all of them. The fast corner passed the clock-tree check on t17 and t20, and pclk passed at every corner on every build that was read (1.42 to 1.45 ns of insertion delay, 91 to 157 ps of skew). The shift mode was not read.
 
 What is left
 ------------
 
 Skew. On t20 the clock pins' arrivals span 3.81 to 4.27 ns between the 1st and 99th percentiles, and the tails reach 3.68 and 4.35 ns. The early tail is the south gaps' branch, which is light at every level (one or two loads on its column and quarter drivers, four to eight leaf cells a tap), and leaf groups of one to three pins. The ECO's delay cells serve only leaf buffers, and every delay cell is a new trunk net that the ECO routes after the trunk pass: the 304 of t17 brought 318 more trunk nets and most of its 250 exceptions. Making early leaf cells smaller in the ECO (t19, t20) did not move the tails, and t21, without it, missed the skew limit by 4 ps. Setup follows the skew: t15's worst path runs between two column-half drivers of column 4 whose delays differ by 0.16 ns.
 
-Tree slew. The column-half nets carry eight clkinv_8 taps and up to 700 um of trunk where a column half reaches into a north channel, and read 0.420 to 0.433 ns. clkinv_16 is the largest inverter, so the ECO cannot size these drivers up.
+Tree slew. The column-half nets carry eight clkinv_8 taps and up to 700 um of trunk where a column half reaches into a north channel, and read 0.420 to 0.433 ns. clkinv_16 is the largest inverter, so the ECO cannot size these drivers up. Smaller taps under the nets that read over 0.33 ns on estimates (t22) moved the miss to another column half and cost 1.1 ns of setup.
 
-Trunk exceptions. At t14's finish, 45 of the 90 are tapered met3 and met4 pieces, all but one under 5 um. 25 of the exceptions lie more than 3 um from the net's own pins, as short jogs in the middle of a wire, and 66 lie at pins: 41 at the taps (305 cells, with an input and an output on the trunk rule), 16 at the 4,129 leaf cells and 9 at the larger drivers. At 5.98 um a clkinv_8 does not hold both via stacks with their double-spaced met3 wires, and one of them leaves through met2 into the next row. The router's own taper box, three li1 pitches (1.38 um) round a pin's access points on li1 and met1, marks only the access pieces, and ``set_routing_auto_taper -disable`` is not kept by this router (DRT-9932). Wider taps were not tried.
+Trunk exceptions. At t14's finish, 45 of the 90 are tapered met3 and met4 pieces, all but one under 5 um. 25 of the exceptions lie more than 3 um from the net's own pins, as short jogs in the middle of a wire, and 66 lie at pins: 41 at the taps (305 cells, with an input and an output on the trunk rule), 16 at the 4,129 leaf cells and 9 at the larger drivers. At 5.98 um a clkinv_8 does not hold both via stacks with their double-spaced met3 wires, and one of them leaves through met2 into the next row. The router's own taper box, three li1 pitches (1.38 um) round a pin's access points on li1 and met1, marks only the access pieces, and ``set_routing_auto_taper -disable`` is not kept by this router (DRT-9932). With clkinv_16 taps, 11.04 um wide (t23), the exceptions at finish fell from about 90 to 57, the vias outside the cells from 20 to 5 and the met1 and met2 wires from 21 to 5, which bears out that cause. But eight clkinv_16 inputs (38 fF each) took the column-half nets to 0.496 ns. The ECO then added 33 exceptions, on its 44 delay cells and the nets that it routed again.
 
 West zone. Holding the trunk in the whole signal route gave 89 exceptions against 90 at t14's finish and 258 against 250 after t17's ECO, so with this tree the west zone changes the count little. The data detours that the full hold caused in s6 were not measured on these builds.
 
 Overflow. The tree adds about 4,500 cells in the band (2,172 gate copies, 1,633 leaf buffers, 305 taps), and the overflow rose by about 3,800 tracks.
+
+Next steps
+----------
+
+- Taps as wide as clkinv_16 with a light input, or two column-half drivers for each half, so that the tap pins stay clean (t23) and the column-half nets stay within the limit.
+- Column halves cut by opening, with each north channel a region of its own, so that no column-half net reaches 700 um into a channel.
+- The south gaps' branch given the counts of a band branch, for example one south region for each quarter fed through its middle gap, so that it no longer runs ahead.
+- A balance in the ECO that needs no new trunk net, since every delay cell is routed after the trunk pass.
 
 Not run
 -------
