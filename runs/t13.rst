@@ -1,4 +1,4 @@
-t13 to t20: copied clock gates proved, and the clock tree placed by script revised
+t13 to t23: copied clock gates proved, and the clock tree placed by script revised
 ===================================================================================
 
 The tree placed by script of t6 to t12 left the flow because the equivalence job could not pair its copied clock gates. This record covers the job that pairs them, the tree planned again from the causes that t6 to t12 left, its review, and the builds of that tree. The tree reached 81 to 147 trunk exceptions on 416 to 473 trunk nets after the ECO (852 on release 1.3), and 245 to 258 where the ECO added 143 to 323 delay cells, but no build met all the clock limits and setup together (the nearest, t21, missed skew by 4 ps, tree slew on 9 pins and the typical clock-pin slew on 11 pins), so the flow on main keeps release 1.3's tree. The tree's flow is commit ``7323d34`` (t20), t21 to t23 change its settings or steps as the table says, and the commit after it takes the flow back.
@@ -72,7 +72,7 @@ Both bad inputs fail the job. The first ``and2`` of the netlist turned into an `
      - found difference, exit 2
      - 56 s
 
-Sign-off's own checks were run on t12's layout with ``signoff run signoff/spf_former.toml --only equiv,rtl`` and an output folder of their own. ``equiv`` passed 6 of 6 items in 54 s, and ``rtl`` passed 7 of 7 in 410 s, with the note that 41 of 80,088 compare points (products in the lanes' residual weights and slopes) rest on 20,000 random cycles. The run took 420 s and 4.5 GB. These checks were not run on t13 to t20.
+Sign-off's own checks were run on t12's layout with ``signoff run signoff/spf_former.toml --only equiv,rtl`` and an output folder of their own. ``equiv`` passed 6 of 6 items in 54 s, and ``rtl`` passed 7 of 7 in 410 s, with the note that 41 of 80,088 compare points (products in the lanes' residual weights and slopes) rest on 20,000 random cycles. The run took 420 s and 4.5 GB. These checks were not run on t13 to t23.
 
 The plan and its review
 -----------------------
@@ -198,4 +198,4 @@ Next steps
 Not run
 -------
 
-The sign-off command, the views and the scan shift test were not run on t13 to t20. The clock-tree check was not run in the shift mode, and at the fast corner only on t17 and t20. No clock picture was made of these trees.
+The sign-off command, the views and the scan shift test were not run on t13 to t23. The clock-tree check was not run in the shift mode, and at the fast corner only on t17 and t20. No clock picture was made of these trees.
