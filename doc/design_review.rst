@@ -198,7 +198,7 @@ The first row was found by reading the trunk check against the requirements' tru
 Revised clock tree review
 -------------------------
 
-The clock tree placed by script was planned again with the records of t6 to t12 and the equivalence job that pairs copied gates, and that plan was reviewed by a reviewer who had only the requirements and the plan. The review ran while the first trials of the tree stage and the first build (t13) ran, and its fixes went into t14 and later builds. The reviewer built the plan's groups from the placed sinks of release 1.3 and worked the cases through the kit's Liberty tables, with wire as a spanning tree round the macros at 0.3 fF/um. Runs t13 to t23 are recorded in ``runs/t13.rst``. No build met every clock limit, so the flow keeps release 1.3's tree, and the rows' fixes stand in commit ``7323d34``.
+The clock tree placed by script was planned again with the records of t6 to t12 and the equivalence job that pairs copied gates, and that plan was reviewed by a reviewer who had only the requirements and the plan. The review ran while the first trials of the tree stage and the first build (t13) ran, and its fixes went into t14 and later builds. The reviewer built the plan's groups from the placed sinks of release 1.3 and worked the cases through the kit's Liberty tables, with wire as a spanning tree round the macros at 0.3 fF/um. Runs t13 to t24 are recorded in ``runs/t13.rst``. No build met every clock limit, so the flow keeps release 1.3's tree, and the rows' fixes stand in commit ``7323d34``.
 
 .. list-table::
    :header-rows: 1

@@ -235,7 +235,7 @@ The ``pclk`` flops and the APB slave are placed beside the APB pins before the r
    :width: 720
    :alt: clock nets of layout r37s (s7) on the floorplan: trunk nets in yellow, clk leaf nets in green, pclk in cyan
 
-A tree placed by script from the floorplan was built and routed as well (layout runs t6 to t23). In its last form every path has eight clkinv_16 or clkinv_8 inverters (two at the root, a centre, half, quarter, column and column-half driver, and a tap) and one leaf cell, a copy of a clock gate or a leaf buffer, which drives at most 9 clock pins within 70 um itself. Columns and column halves hold equal counts of leaf cells, taps are cut at medians, and the pins under the south row hang from drivers in its gaps, on a branch of their own. The equivalence job pairs the copied gates with the RTL's gates (t12, t20). The tree brought the trunk exceptions to 81 to 147 on 416 to 473 trunk nets, but no build met skew, tree slew and the typical clock-pin slew together. t16 read 0.572 ns of skew, 0.457 ns at the gap branch's driver and 160 ps at typical, and t21 read 0.604 ns, 0.420 ns and 161 ps, because the gap branch and the lightest leaf groups run ahead and the column-half drivers, already the largest inverter, drive up to 700 um into the north channels. The flow therefore keeps the tree builder's tree below the branch drivers.
+A tree placed by script from the floorplan was built and routed as well (layout runs t6 to t24). In its last form every path has eight clkinv_16 or clkinv_8 inverters (two at the root, a centre, half, quarter, column and column-half driver, and a tap) and one leaf cell, a copy of a clock gate or a leaf buffer, which drives at most 9 clock pins within 70 um itself. Columns and column halves hold equal counts of leaf cells, taps are cut at medians, and the pins under the south row hang from drivers in its gaps, on a branch of their own. The equivalence job pairs the copied gates with the RTL's gates (t12, t20). The tree brought the trunk exceptions to 81 to 147 on 416 to 495 trunk nets, but no build met skew, tree slew and the typical clock-pin slew together. t16 read 0.572 ns of skew, 0.457 ns at the gap branch's driver and 160 ps at typical, and t21 read 0.604 ns, 0.420 ns and 161 ps, because the gap branch and the lightest leaf groups run ahead and the column-half drivers, already the largest inverter, drive up to 700 um into the north channels. The flow therefore keeps the tree builder's tree below the branch drivers.
 
 Budgets
 -------

@@ -82,6 +82,7 @@ t20    2026-12-25  7323d34      eco         -0.332    -0.989    +0.110     10,07
 t21    2026-12-25  7323d34+     eco         +0.148    0.000     +0.110     9,747     0    not read
 t22    2026-12-25  7323d34+     eco         -0.931    -3.565    +0.108     9,458     0    not read
 t23    2026-12-25  7323d34+     eco         +0.021    0.000     +0.111     9,340     0    not read
+t24    2026-12-25  7323d34+     eco         -0.015    -0.015    +0.111     10,174    0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -140,6 +141,7 @@ t20    4.35 ns    0.68 ns  0.427 ns    158 ps           127
 t21    4.33 ns    0.60 ns  0.420 ns    161 ps           100
 t22    4.35 ns    0.64 ns  0.424 ns    152 ps           147
 t23    4.32 ns    0.63 ns  0.496 ns    159 ps           90
+t24    4.35 ns    0.75 ns  0.446 ns    156 ps           95
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -171,5 +173,5 @@ Records
 - ``r37.rst``: blockages beside the trunk pins, the clock gates held at size, a density cap at the west corner, and the trunk held outside the west zone with a third ECO round (r37k1 to r37s)
 - ``s7.rst``: the whole sign-off run s7 from a clean checkout of ``9616be3`` (layout r37s), which gave ``SIGNOFF PASS``
 - ``rel13.rst``: the release-bar run of release 1.3 on the layout of s7, which gave ``SIGNOFF PASS``
-- ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t23), taken back after t20
+- ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

@@ -1,7 +1,7 @@
-t13 to t23: copied clock gates proved, and the clock tree placed by script revised
+t13 to t24: copied clock gates proved, and the clock tree placed by script revised
 ===================================================================================
 
-The tree placed by script of t6 to t12 left the flow because the equivalence job could not pair its copied clock gates. This record covers the job that pairs them, the tree planned again from the causes that t6 to t12 left, its review, and the builds of that tree. The tree reached 81 to 147 trunk exceptions on 416 to 473 trunk nets after the ECO (852 on release 1.3), and 245 to 258 where the ECO added 143 to 323 delay cells, but no build met all the clock limits and setup together (the nearest, t21, missed skew by 4 ps, tree slew on 9 pins and the typical clock-pin slew on 11 pins), so the flow on main keeps release 1.3's tree. The tree's flow is commit ``7323d34`` (t20), t21 to t23 change its settings or steps as the table says, and the commit after it takes the flow back.
+The tree placed by script of t6 to t12 left the flow because the equivalence job could not pair its copied clock gates. This record covers the job that pairs them, the tree planned again from the causes that t6 to t12 left, its review, and the builds of that tree. The tree reached 81 to 147 trunk exceptions on 416 to 495 trunk nets after the ECO (852 on release 1.3), and 245 to 258 where the ECO added 143 to 323 delay cells, but no build met all the clock limits and setup together (the nearest, t21, missed skew by 4 ps, tree slew on 9 pins and the typical clock-pin slew on 11 pins), so the flow on main keeps release 1.3's tree. The tree's flow is commit ``7323d34`` (t20), t21 to t24 change its settings or steps as the table says, and the commit after it takes the flow back.
 
 Equivalence with copied gates
 -----------------------------
@@ -72,7 +72,7 @@ Both bad inputs fail the job. The first ``and2`` of the netlist turned into an `
      - found difference, exit 2
      - 56 s
 
-Sign-off's own checks were run on t12's layout with ``signoff run signoff/spf_former.toml --only equiv,rtl`` and an output folder of their own. ``equiv`` passed 6 of 6 items in 54 s, and ``rtl`` passed 7 of 7 in 410 s, with the note that 41 of 80,088 compare points (products in the lanes' residual weights and slopes) rest on 20,000 random cycles. The run took 420 s and 4.5 GB. These checks were not run on t13 to t23.
+Sign-off's own checks were run on t12's layout with ``signoff run signoff/spf_former.toml --only equiv,rtl`` and an output folder of their own. ``equiv`` passed 6 of 6 items in 54 s, and ``rtl`` passed 7 of 7 in 410 s, with the note that 41 of 80,088 compare points (products in the lanes' residual weights and slopes) rest on 20,000 random cycles. The run took 420 s and 4.5 GB. These checks were not run on t13 to t24.
 
 The plan and its review
 -----------------------
@@ -171,6 +171,12 @@ All builds start from release 1.3's placed database (the same netlist and stages
      - 4.315 / 0.634 / 0.496 ns (46 pins)
      - 159 ps (15 pins)
      - +0.021 / +0.111
+   * - t24
+     - t23 with four taps to a column-half driver, two or three drivers a half
+     - 95 on 495 (73 delay cells)
+     - 4.346 / 0.747 / 0.446 ns (26 pins, at column-half driver inputs)
+     - 156 ps (24 pins)
+     - -0.015 / +0.111
 
 The global route left 9,340 to 10,164 tracks of overflow on every build but t19 (14,147), against 6,250 on release 1.3, and the detailed route ended with no violations on all of them. The fast corner passed the clock-tree check on t17 and t20, and pclk passed at every corner on every build that was read (1.42 to 1.45 ns of insertion delay, 91 to 157 ps of skew). The shift mode was not read.
 
@@ -190,7 +196,7 @@ Overflow. The tree adds about 4,500 cells in the band (2,172 gate copies, 1,633 
 Next steps
 ----------
 
-- Taps as wide as clkinv_16 with a light input, or two column-half drivers for each half, so that the tap pins stay clean (t23) and the column-half nets stay within the limit.
+- Taps as wide as clkinv_16 with a light input, so that the tap pins stay clean (t23) and the column-half nets stay within the limit. Two drivers for each half (t24) only moved the slew miss up to the column nets.
 - Column halves cut by opening, with each north channel a region of its own, so that no column-half net reaches 700 um into a channel.
 - The south gaps' branch given the counts of a band branch, for example one south region for each quarter fed through its middle gap, so that it no longer runs ahead.
 - A balance in the ECO that needs no new trunk net, since every delay cell is routed after the trunk pass.
@@ -198,4 +204,4 @@ Next steps
 Not run
 -------
 
-The sign-off command, the views and the scan shift test were not run on t13 to t23. The clock-tree check was not run in the shift mode, and at the fast corner only on t17 and t20. No clock picture was made of these trees.
+The sign-off command, the views and the scan shift test were not run on t13 to t24. The clock-tree check was not run in the shift mode, and at the fast corner only on t17 and t20. No clock picture was made of these trees.
