@@ -137,6 +137,40 @@ proc clock_tree_nets {{ports {clk pclk}}} {
   return [dict keys $nets]
 }
 
+# The repairs would buffer the tree's nets again and add stages to some branches, so the tree's nets
+# and cells are held while they run.
+proc hold_clock_tree {} {
+  set ::held_clock_nets [get_nets [clock_tree_nets]]
+  set ::held_clock_cells {}
+  foreach net $::held_clock_nets {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend ::held_clock_cells [get_cells -of_objects $pin]
+    }
+  }
+  set_dont_touch $::held_clock_nets
+  set_dont_touch $::held_clock_cells
+}
+
+proc release_clock_tree {} {
+  unset_dont_touch $::held_clock_nets
+  unset_dont_touch $::held_clock_cells
+}
+
+# Tree cells and gates keep empty sites beside them, so that the router can reach their pins from met3
+# without a jog on met1 or met2 outside the cell.
+proc pad_clock_cells {} {
+  set cells {}
+  foreach name [clock_tree_nets] {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_placement_padding -instances [get_cells $cells] -left $::clock_cell_padding -right $::clock_cell_padding
+  puts "clock cells: [llength $cells] padded by $::clock_cell_padding sites on each side"
+}
+
 # Repeaters, load gates and diodes from the antenna repair would change the tree, so the clock
 # nets are held while it runs and then get metal bridges alone.
 proc repair_antennas_outside_clocks {} {

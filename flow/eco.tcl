@@ -162,11 +162,12 @@ proc size_up_clock_cells {{gates_only 0}} {
   return $resized
 }
 
-# The tree stage adds delay cells ahead of early leaf buffers on estimated wires, and extracted,
-# the groups spread again by up to 0.5 ns. Here they are balanced once more on the extracted
-# arrivals. A group later than every group without a delay cell loses its own, nearest the leaf
-# first, while it stays no earlier than the earliest sink. Then a group that starts more than the
-# window ahead of the latest sink gets as many new ones as keep it no later than that sink.
+# The tree stage balances by size on estimated wires, and extracted, the leaf groups spread again
+# by up to 0.63 ns (t34), with copies of gates that drive one to three flops first. Here they are
+# balanced once more on the extracted arrivals. A group later than every group without a delay
+# cell loses its own, nearest the leaf first, while it stays no earlier than the earliest sink.
+# Then a group that starts more than the window ahead of the latest sink, behind a leaf buffer or a
+# gate copy, gets as many delay cells ahead of that leaf cell as keep it no later than that sink.
 proc clock_sink {iterm} {
   set inst [$iterm getInst]
   return [expr {![tree_cell $inst] && ![diode_cell $inst] && ![string match *sdlclkp* [[$inst getMaster] getName]]}]
@@ -185,6 +186,11 @@ proc sink_arrivals {pins} {
   return [lmap pin $pins {get_property $pin arrival_max_rise}]
 }
 
+# a leaf cell's clock input: a gate's CLK or a buffer's A
+proc leaf_input {inst} {
+  return [expr {[clock_gate $inst] ? "CLK" : "A"}]
+}
+
 proc leaf_delay_groups {} {
   set groups {}
   foreach name [clock_tree_nets clk] {
@@ -196,12 +202,12 @@ proc leaf_delay_groups {} {
         lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
-    if {$driver eq "" || ![tree_cell $driver] || ![llength $pins]} {
+    if {$driver eq "" || !([tree_cell $driver] || [clock_gate $driver]) || ![llength $pins]} {
       continue
     }
     set chain {}
     set cell $driver
-    while {[set input [$cell findITerm A]] ne "NULL" && [set upstream [net_driver [$input getNet]]] ne ""
+    while {[set input [$cell findITerm [leaf_input $cell]]] ne "NULL" && [set upstream [net_driver [$input getNet]]] ne ""
            && [string match clk_delay_* [$upstream getName]]} {
       lappend chain $upstream
       set cell $upstream
@@ -270,10 +276,11 @@ proc add_early_delay_cells {} {
     if {$early >= $latest - $::eco_balance_window} {
       continue
     }
-    lassign [[$driver findITerm A] getAvgXY] found x y
+    set input [leaf_input $driver]
+    lassign [[$driver findITerm $input] getAvgXY] found x y
     set count 0
     while {$early < $latest - $::eco_balance_window} {
-      set buffer [insert_buffer -buffer_cell $::eco_delay_cell -load_pins [list [get_pins "[$driver getName]/A"]] \
+      set buffer [insert_buffer -buffer_cell $::eco_delay_cell -load_pins [list [get_pins "[$driver getName]/$input"]] \
         -location [list [um $x] [um $y]] -buffer_name clk_delay_eco_$added -net_name clk_delay_eco_$added]
       set arrivals [sink_arrivals $pins]
       if {[tcl::mathfunc::max {*}$arrivals] > $latest} {

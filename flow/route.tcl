@@ -21,9 +21,12 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing
 global_route -start_incremental
+hold_clock_tree
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+release_clock_tree
+pad_clock_cells
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -34,7 +37,9 @@ check_placement
 
 # diodes load nets that were already slow
 estimate_parasitics -global_routing
+hold_clock_tree
 repair_limits
+release_clock_tree
 report_stage_timing
 
 # detailed route, the clock trunk ahead of the signal nets

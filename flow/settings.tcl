@@ -151,35 +151,39 @@ set apb_region_margin 20
 
 # clock tree
 set trunk_cell sky130_fd_sc_hd__clkinv_16
+# a tap drives a light net, and its small input keeps the column-half nets light
+set clock_tap_cell sky130_fd_sc_hd__clkinv_8
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set branch_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_repeater_distance 1000
+# close to the gate's delay and slew at the leaf load, so gated and ungated groups start together
+set leaf_cell sky130_fd_sc_hd__clkbuf_4
+set pclk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_root_offset 5
-set clock_max_skew 0.4
-set clock_sink_slew 0.18
-# the tree's own nets leave a third of the 0.40 ns limit for the trunk rule and extraction
-set clock_tree_slew 0.28
-# early leaf groups are delayed to within this window of the latest sink, in steps of one delay cell
-set clock_balance_window 0.25
-set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
-set clock_delay_step 0.3
-# Without a list the tree builder keeps to the clkbuf family, which costs about 30% of latency.
-# Size 2 is left out, so that no double-width wire hangs on the weakest cells.
-set clock_tree_cells {}
-foreach size {4 8 16} {
-  lappend clock_tree_cells sky130_fd_sc_hd__clkbuf_$size sky130_fd_sc_hd__clkinv_$size
-}
-foreach size {4 6 8 12 16} {
-  lappend clock_tree_cells sky130_fd_sc_hd__buf_$size sky130_fd_sc_hd__inv_$size
-}
+# leaf groups: weight (a flop 1, an SRAM clock pin 4) and half perimeter in um, from the typical
+# corner's 150 ps at the register clock pins
+set leaf_load 9
+set leaf_span 70
+set sram_clock_weight 4
+set clock_columns 16
+set tap_leaves 24
+set tap_span 400
+set column_pull 0.4
+set column_taps 8
+set clock_cell_padding 2
+# balance by size: a cell whose output rises more than the step ahead of its level's latest takes
+# the next smaller size, while its output slew at the slow corner stays within these (the leaf's
+# from the typical corner's 150 ps at the clock pins)
+set clock_balance_step 0.06
+set clock_leaf_balance_slew 0.22
+set clock_tap_balance_slew 0.35
 
-# the ECO delays leaf groups that start more than this ahead of the latest sink, with a cell
-# that drives the largest leaf inverters within the slew limit
+# the ECO delays leaf groups, gated or not, that start more than this ahead of the latest sink
 set eco_balance_window 0.45
 set eco_delay_cell sky130_fd_sc_hd__clkbuf_4
-# the ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins
+# The ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins.
+# The typical corner reads about 0.6 of the slow corner's slew at the clock pins, so 0.24 ns keeps
+# them under 150 ps there (161 ps at 0.27 ns, t31).
 set clock_repair_slew 0.39
-set clock_repair_sink_slew 0.27
+set clock_repair_sink_slew 0.24
 
 # timing repair
 # the ECO buffers SRAM address and mask pins whose slew passes this
