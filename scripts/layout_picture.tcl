@@ -46,7 +46,8 @@ proc clock_nets {block port} {
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
-# clock view: macros as outlines, trunk yellow, leaf nets green, pclk cyan
+# clock view: macros as outlines, the trunk above the taps yellow, the taps' nets green and pclk
+# cyan; the nets into the clock pins would hide the rest
 if {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "clock"} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Layers/*" visible false
@@ -55,10 +56,15 @@ if {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "clock"} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   foreach net [clock_nets $block clk] {
     if {[$net getNonDefaultRule] eq "NULL"} {
-      gui::highlight_net [$net getName] 5
-    } else {
-      gui::highlight_net [$net getName] 1
+      continue
     }
+    set group 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^clk_(tap|delay)_} [[$iterm getInst] getName]]} {
+        set group 5
+      }
+    }
+    gui::highlight_net [$net getName] $group
   }
   foreach net [clock_nets $block pclk] {
     gui::highlight_net [$net getName] 2
