@@ -269,3 +269,70 @@ The clock tree placed by script was planned again with the records of t6 to t12 
      - minor
      - figures taken again on the worse edge. The unused port's clock stays tied to clk, since the RTL is frozen, and its pins are grouped with the flops beside them.
      - t15 to t20: 4.29 to 4.42 ns of insertion delay
+
+North regions review
+--------------------
+
+The tree of t37, with the north regions and the ECO's delay cells ahead of gate copies, was written up as a plan and reviewed by a reviewer who had only the requirements, that plan, the placed design of release 1.3 and the kit's Liberty tables. The review ran after t37 was built, on the reviewer's own model of the tree (wire as spanning trees at 0.3 fF/um, placement estimates), so its figures are estimates; the extracted figures of t37 and s8 stand beside them. Runs t25 to t39 are recorded in ``runs/t25.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C19
+     - The half net drives two quarters and the gap branch over about 800 um, 354 fF and 0.385 ns on estimates. clkinv_16 reaches 0.40 ns at about 365 fF and has no larger size.
+     - serious
+     - none in this release. The gap branch taken from the centre inverters (a gap half-level inverter and one inverter for each pair of gaps) keeps every net under 0.36 ns in the model.
+     - 0.372 and 0.393 ns at the half inverters' outputs, 0.394 ns at a quarter input, extracted (t37). Within 0.40 ns, over the 0.36 ns aim.
+   * - C20
+     - At the leaf loads clkbuf_2 is 9 to 58 ps faster than clkbuf_4 below 20 fF, and sdlclkp_2 is no slower than sdlclkp_4 at one flop, so the balance by size speeds up most of the leaf cells it makes smaller. clkinv_4 meets 0.35 ns only below about 98 fF, so most early taps are refused.
+     - serious
+     - none at the tree stage in this release. The ECO balances on extracted arrivals with delay cells ahead of leaf buffers and gate copies alike (t37).
+     - skew 0.629 ns without the gate copies in the ECO's balance (t34), 0.454 ns with them (t37)
+   * - C21
+     - A one-flop gate copy is 0.163 ns faster than a nine-flop copy under the same tap and needs a delay cell, and every delay cell is a trunk net made after the trunk pass (C17).
+     - serious
+     - the ECO's delay cells carry the trunk rule and are counted by the trunk check. Routing them in a pass of their own found no way into their pins (t39).
+     - 177 delay cells on t37, 56 trunk exceptions at their pins. Open in ``signoff/pending``.
+   * - C22
+     - The plan gave 4 to 24 flops a gate. 320 gates have 25 flops, and the four lane-pipeline gates 1,447 to 1,455 each, so each of their enable nets reaches about 250 gate copies, each taking its clock from its own tap.
+     - minor
+     - the plan's figures corrected in the specification. The enable nets are repaired like any data net.
+     - setup +0.069 ns at the flow's report and sign-off ``slack`` on s8
+   * - C23
+     - With both channels of the die's centre on the second quarter, that quarter net has six loads, 367 fF and 0.403 ns on estimates.
+     - moderate
+     - none: the extracted quarter nets stay within the limit
+     - quarter nets at 0.33 to 0.39 ns, extracted (t31, t37)
+   * - C24
+     - From the column-half level up the cells are already the largest inverter, so the ECO cannot size them up. A column half of 771 um reads 0.419 ns on estimates.
+     - moderate
+     - none in this release. A column half over about 325 fF could be cut into two drivers of four taps.
+     - worst tree slew 0.394 ns, extracted (t37). Within 0.40 ns, over the 0.36 ns aim.
+   * - C25
+     - With the port's drive (0.31 ns) and 5% late derate the latest pin comes to 4.59 to 4.62 ns on the model, against 4.5 ns.
+     - moderate
+     - none: the extracted tree is faster than the model
+     - 4.275 ns with the port's drive, extracted (t37, clock-tree check and sign-off ``clocks``)
+   * - C26
+     - Taps of region and gap branches are cut by leaf-cell count, and a west-margin or channel tap spans up to 668 um, 238 fF and 0.434 ns on estimates.
+     - moderate
+     - the ECO sizes such taps up where their extracted slew passes 0.39 ns
+     - worst tree slew 0.394 ns, not at a tap (t37)
+   * - C27
+     - The ECO checks the clock-pin slew at the slow corner only, and a clkbuf_2 leaf at 0.233 to 0.24 ns there can read over 150 ps at typical.
+     - minor
+     - none in this release: the ECO's trigger of 0.24 ns (0.27 before, t31) is set from the typical corner's ratio of about 0.6
+     - 147 ps at the register clock pins at typical (t37). Within 150 ps, 3 ps of margin.
+   * - C28
+     - The trunk rule allows wire off met3 and met4 inside the outline of the cell whose pin it reaches, and the exit criterion allows no exception. Every trunk net ends on an li1 pin, so a via stack through met1 and met2 cannot be avoided.
+     - minor
+     - the specification states that the way into a pin inside its own cell belongs to the cell, and the trunk check counts every shape outside it
+     - the trunk check's bad case ``tests/cases/trunk_gate_bad.def``
+
+The reviewer's cases that held: the root and centre nets (0.305 to 0.350 ns on estimates), eight inverters and a non-inverting leaf cell on every band, north and gap path, the pclk tree, the west margin's arrival (not early), the SRAM clock pins at typical (41 to 141 ps on estimates), hold across the ECO's delay cells on the 24,531 scan links at the fast corner (at most 0.160 ns of skew against a 0.19 ns budget), and the scan shift mode, whose chains hold one clock each and whose tree is the same as in the functional mode.

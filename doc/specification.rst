@@ -223,19 +223,25 @@ Clock tree
 
 A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. The trunk check and the layout's own trunk list both follow this definition, so the nets into the gates get the non-default rule and the trunk's routing pass.
 
-The clock enters at the west edge at the middle band's height. A trunk on met3 runs to the centre of the band and branches there, east and west on met3, and north into the queue channels and south between the tables on met4. The farthest sink lies about 1.7 mm from the branch point, so the longest root-to-leaf wire is about 3.3 mm. Trunk nets, from the root to the last level before the leaf buffers, carry a non-default rule of twice the minimum width and spacing on met3 and met4 only. They are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then routes round them. Only the trunk nets with a pin in the west zone, the west margin and 120 um beyond the north row's west end, are left free to move, because the APB nets, the ``pclk`` flops, the first queue SRAM's read port and the entry gates of lane 0 crowd that corner, and with the trunk held there the data nets took detours of up to 1 mm (r36, s6). A trunk wire that the signal route or the ECO moves near crowded pins keeps only the default width and spacing. The tree stage gives every clock gate the largest gate cell, since its output drives a gated tree, but the tree builder itself sizes most gates down again (52 of 324 keep sdlclkp_4 on r34 and r36). Held at the largest size, the gates got deeper subtrees below them, with 358 more trunk nets (r37), so the flow keeps the tree builder's sizes.
+The clock enters at the west edge at the middle band's height, and the tree is placed by the tree stage's own script from the floorplan and the placed sinks. Every path from the port to a clock pin has eight inverters and one leaf cell that does not invert. Two root inverters (clkinv_16) stand beside the pin and halfway to the band's centre. At the centre one inverter per half drives that half's inverter, which drives two quarter inverters, all on the band's centre line. The band is cut at x medians into sixteen columns of equal leaf-cell count, and each quarter inverter drives the column inverters of its four columns, each standing 40% of the way from its column's centre towards its quarter's centre. Each column is cut at its own y median into two halves. A half's leaf cells are cut at medians into eight taps (clkinv_8, about 13 leaf cells each), and each group of eight taps hangs from one column-half inverter at their centre.
 
-At the aged slow corner a clock buffer stage of about 350 um of double-width met3 takes about 0.30 ns, so the 3.3 mm path needs about ten stages and 3.0 ns. The leaf levels (clock gate, leaf buffer and the last net) add about 1.0 ns, so the insertion delay is about 4.0 ns against the limit of 4.5 ns. Register clock pins must see at most 150 ps of slew at the typical corner, so a clock gate drives at most about 16 flops or is followed by a leaf buffer.
+Leaf cells above the band, in the five channels of the north row, the west margin and the east strip, form seven north regions. Each has its own taps, as many as keep them near the band's count, and its own region and column inverters, and hangs from the quarter whose centre lies nearest, as a further column of that quarter. Column halves that reached up to 700 um into a channel had read 0.42 ns at their taps (t21, t29). Leaf cells under the south row belong to the nearest gap between its macros, and each gap is a region of the same kind, whose column inverters hang from one inverter per half beside the quarters. A region hung from a band column instead made that column the latest (review case C10, t33).
 
-Below six branch drivers the tree builder fills in the levels, through the clock gates, with clock buffers and inverters of size 4 and up. It balances on estimated wires, and once the layout is routed and extracted its leaf groups start up to 0.64 ns apart (r34). The ECO therefore balances them again on the extracted arrivals. It first sizes up tree cells whose slew passes the limits, then takes delay cells away from any group that ends later than every group without one, and puts delay cells (clkbuf_4, which drives the largest leaf inverters within the slew limit) ahead of each leaf buffer whose group starts more than 0.45 ns ahead of the latest sink. Each new cell is timed where it stands, and one that would make its group the latest is taken out again. A largest cell that still misses 0.40 ns on a single long wire moves to the middle of that wire after the repairs. In its later rounds the ECO sizes up each clock gate whose output passes the limit on the extracted wires. On r34 this brought the skew from 0.638 to 0.493 ns, with 4.390 ns of insertion delay and 0.393 ns of worst tree slew at the slow corner (r34f).
+The leaf cells drive the clock pins themselves. Each clock gate is copied once for every leaf group of its own flops, and the copies take the gate's enable and test enable nets and their clock from their own taps. Of the 324 gates, 320 gate an x or v array entry of 25 flops, and the four lane-pipeline gates hold 1,447 to 1,455 flops each, so they take about half of the copies and each of their enable nets reaches about 250 copies, which the repairs buffer like any data net (review case C22). The equivalence job pairs every copy with its gate in the RTL. Ungated clock pins, the SRAM clock pins among them, get clkbuf_4 leaf buffers. A leaf group holds at most 9 weight units (a flop 1, an SRAM clock pin 4, since the pin takes 6.9 fF) within a half perimeter of 70 um, cut at medians, and a group under half that joins the nearest group that stays within the limit and 1.25 times the span. The counts follow from the typical corner's 150 ps at the register clock pins, about 0.6 of the slow corner's slew there. Tree cells that fall on a macro or its halo move beside it, and tree cells are padded by two sites. On t37 the tree has 4,567 cells placed by script, 2,172 of them gate copies and 333 taps, and 602 trunk nets after the ECO.
 
-The ``pclk`` flops and the APB slave are placed beside the APB pins before the repairs, so that one driver and a few leaf buffers reach its 93 sinks (0.942 ns of insertion delay and 0.259 ns of slew on r34). Left free, the placer drew them 1 mm east, towards the bridge's ``clk`` half.
+The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.35 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.39 ns, or 0.24 ns on nets into clock pins, takes delay cells away from any group that ends later than every group without one, and puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would make its group the latest is taken out again. The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t37 the ECO adds 177.
+
+On the extracted layout of t37 at the aged slow corner, the clock reaches the root pair's output at 1.09 ns (about 1.6 mm from the pin), the half inverters' outputs at 1.94 to 2.05 ns, the column inverters' at 2.68 to 2.90 ns, the taps' at 3.31 to 3.70 ns and the clock pins at 3.82 to 4.28 ns. That is 4.275 ns of insertion delay against the limit of 4.5 ns and 0.454 ns of skew against 0.6 ns. The worst tree slew is 0.394 ns, at the input of a quarter inverter, and the register clock pins read at most 147 ps at typical. The clock-tree check passed at every corner in both modes on t37.
+
+The trunk nets are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then holds them as special nets and routes round them. Only the trunk nets with a pin in the west zone, the west margin and 120 um beyond the north row's west end, are left free to move, because the APB nets, the ``pclk`` flops, the first queue SRAM's read port and the entry gates of lane 0 crowd that corner, and with the trunk held there the data nets took detours of up to 1 mm (r36, s6). The router writes a trunk wire at the default width where it cannot keep the rule away from a pin, and it cannot be told not to (DRT-9932). It keeps no way into a pin that it did not draw itself, so via stacks drawn ahead of the trunk pass were routed anew (t28a). On t37 the trunk check reads 204 exceptions on 602 nets: 56 at the ECO's delay cells, 23 at taps that the balance made clkinv_4, 23 at leaf-buffer inputs, and 66 pieces away from any pin, half of them beside the met4 straps of the power grid, whose met3 via pads at every row edge leave no met3 track under a strap with the rule's double spacing.
+
+The ``pclk`` flops and the APB slave are placed beside the APB pins before the repairs, so that two clkbuf_16 drivers under one beside the pin, and clkbuf_4 leaf buffers, reach its 93 sinks (1.436 ns of insertion delay, 0.131 ns of skew and 0.292 ns of worst slew on t37). Left free, the placer drew them 1 mm east, towards the bridge's ``clk`` half.
 
 .. image:: images/clock_tree.png
    :width: 720
-   :alt: clock nets of layout r37s (s7) on the floorplan: trunk nets in yellow, clk leaf nets in green, pclk in cyan
+   :alt: clock nets of the final layout on the floorplan: trunk nets in yellow, clk leaf nets in green, pclk in cyan
 
-A tree placed by script from the floorplan was built and routed as well (layout runs t6 to t24). In its last form every path has eight clkinv_16 or clkinv_8 inverters (two at the root, a centre, half, quarter, column and column-half driver, and a tap) and one leaf cell, a copy of a clock gate or a leaf buffer, which drives at most 9 clock pins within 70 um itself. Columns and column halves hold equal counts of leaf cells, taps are cut at medians, and the pins under the south row hang from drivers in its gaps, on a branch of their own. The equivalence job pairs the copied gates with the RTL's gates (t12, t20). The tree brought the trunk exceptions to 81 to 147 on 416 to 495 trunk nets, but no build met skew, tree slew and the typical clock-pin slew together. t16 read 0.572 ns of skew, 0.457 ns at the gap branch's driver and 160 ps at typical, and t21 read 0.604 ns, 0.420 ns and 161 ps, because the gap branch and the lightest leaf groups run ahead and the column-half drivers, already the largest inverter, drive up to 700 um into the north channels. The flow therefore keeps the tree builder's tree below the branch drivers.
+Release 1.3 and earlier kept the tree builder's tree below six branch drivers, with about 1,400 trunk nets between small cells. Its last form read 4.457 ns, 0.529 ns and 0.396 ns at the slow corner and 852 trunk exceptions (s7). Its trunk pass alone left 511 exceptions, most of them at narrow cells whose input and output both carry the rule (t25). Wider cells there cut that to 319, but made the tree 0.18 ns later and the ECO's delay cells brought it to 1,004 (t26, t27).
 
 Budgets
 -------

@@ -83,6 +83,29 @@ t21    2026-12-25  7323d34+     eco         +0.148    0.000     +0.110     9,747
 t22    2026-12-25  7323d34+     eco         -0.931    -3.565    +0.108     9,458     0    not read
 t23    2026-12-25  7323d34+     eco         +0.021    0.000     +0.111     9,340     0    not read
 t24    2026-12-25  7323d34+     eco         -0.015    -0.015    +0.111     10,174    0    not read
+t25a   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    6,250     --   not read
+t25b   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    6,250     --   not read
+t25c   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    6,250     --   not read
+t25d   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    6,956     --   not read
+t26a   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    5,997     --   not read
+t26b   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    12,840    --   not read
+t26c   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    7,723     --   not read
+t26d   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    6,970     --   not read
+t27    2026-12-25  285a8d0+     eco         -0.355    -3.264    +0.105     12,840    0    not read
+t28    2026-12-25  285a8d0+     eco         -0.373    -3.928    +0.100     12,840    0    not read
+t28a   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    6,250     --   not read
+t28b   2026-12-25  285a8d0+     trunk pass  not run   not run   not run    6,250     --   not read
+t29    2026-12-25  7323d34+     eco         +0.148    0.000     +0.110     9,747     0    not read
+t30    2026-12-25  7323d34+     eco         -0.541    -1.300    +0.102     9,930     0    not read
+t31    2026-12-25  7323d34+     eco         +0.078    0.000     +0.105     9,669     0    not read
+t32    2026-12-25  7323d34+     eco         -0.373    -0.446    +0.100     10,370    0    not read
+t33    2026-12-25  7323d34+     eco         -0.157    -0.627    +0.103     9,396     0    not read
+t34    2026-12-25  7323d34+     eco         +0.069    0.000     +0.105     9,669     0    not read
+t35    2026-12-25  7323d34+     eco         -0.057    -0.261    +0.105     9,558     0    not read
+t36    2026-12-25  7323d34+     eco         +0.433    0.000     +0.106     9,873     0    not read
+t37    2026-12-25  f42387a      eco         +0.069    0.000     +0.105     9,669     0    not read
+t38    2026-12-25  f42387a+     eco         +0.069    0.000     +0.105     9,669     0    not read
+t39    2026-12-25  f42387a+     eco         not run   not run   not run    9,669     --   not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -142,6 +165,28 @@ t21    4.33 ns    0.60 ns  0.420 ns    161 ps           100
 t22    4.35 ns    0.64 ns  0.424 ns    152 ps           147
 t23    4.32 ns    0.63 ns  0.496 ns    159 ps           90
 t24    4.35 ns    0.75 ns  0.446 ns    156 ps           95
+t25a   not run    not run  not run     not run          511 (trunk pass)
+t25b   not run    not run  not run     not run          525 (trunk pass)
+t25c   not run    not run  not run     not run          511 (trunk pass)
+t25d   not run    not run  not run     not run          321 (trunk pass)
+t26a   not run    not run  not run     not run          402 (trunk pass)
+t26b   not run    not run  not run     not run          319 (trunk pass)
+t26c   not run    not run  not run     not run          435 (trunk pass)
+t26d   not run    not run  not run     not run          367 (trunk pass)
+t27    4.54 ns    0.47 ns  0.413 ns    108 ps           1,004
+t28    4.59 ns    0.50 ns  0.419 ns    104 ps           810
+t28a   not run    not run  not run     not run          521 (trunk pass)
+t28b   not run    not run  not run     not run          1,781 (trunk pass)
+t29    4.33 ns    0.60 ns  0.420 ns    161 ps           100
+t30    4.49 ns    0.76 ns  0.486 ns    161 ps           360
+t31    4.28 ns    0.63 ns  0.394 ns    161 ps           132
+t32    4.35 ns    0.67 ns  0.409 ns    170 ps           187
+t33    4.33 ns    0.71 ns  0.422 ns    161 ps           353
+t34    4.27 ns    0.63 ns  0.394 ns    143 ps           142
+t35    4.29 ns    0.62 ns  0.389 ns    156 ps           122
+t36    4.29 ns    0.69 ns  0.395 ns    147 ps           134
+t37    4.28 ns    0.45 ns  0.394 ns    147 ps           204
+t38    4.28 ns    0.45 ns  0.396 ns    144 ps           223
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -174,4 +219,5 @@ Records
 - ``s7.rst``: the whole sign-off run s7 from a clean checkout of ``9616be3`` (layout r37s), which gave ``SIGNOFF PASS``
 - ``rel13.rst``: the release-bar run of release 1.3 on the layout of s7, which gave ``SIGNOFF PASS``
 - ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
+- ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
