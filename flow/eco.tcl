@@ -402,7 +402,17 @@ if {$eco_round >= 2} {
   puts "eco: $port_buffers buffers after weak input buffers"
 }
 
-repair_limits
+# Sign-off's extraction put 0.172 pF on a 440 um scan net where the flow's put 0.148 pF, and read
+# 0.752 ns at its end against 0.649 ns (s8). The later rounds' repairs therefore keep 15% of the data
+# limit in hand. The tighter limits of the clock paths and the SRAM pins keep theirs, and the tree
+# is held in those rounds.
+if {$eco_round >= 2} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 15 -spare_tight_limits
+  hold_test_mode
+} else {
+  repair_limits
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 foreach inst $moved_clock_cells {
