@@ -106,6 +106,7 @@ t36    2026-12-25  7323d34+     eco         +0.433    0.000     +0.106     9,873
 t37    2026-12-25  f42387a      eco         +0.069    0.000     +0.105     9,669     0    not read
 t38    2026-12-25  f42387a+     eco         +0.069    0.000     +0.105     9,669     0    not read
 t39    2026-12-25  f42387a+     eco         not run   not run   not run    9,669     --   not read
+t40    2026-12-25  db7cff4      eco         +0.119    0.000     +0.105     9,669     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -187,6 +188,7 @@ t35    4.29 ns    0.62 ns  0.389 ns    156 ps           122
 t36    4.29 ns    0.69 ns  0.395 ns    147 ps           134
 t37    4.28 ns    0.45 ns  0.394 ns    147 ps           204
 t38    4.28 ns    0.45 ns  0.396 ns    144 ps           223
+t40    4.28 ns    0.45 ns  0.394 ns    147 ps           201
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -218,6 +220,7 @@ Records
 - ``r37.rst``: blockages beside the trunk pins, the clock gates held at size, a density cap at the west corner, and the trunk held outside the west zone with a third ECO round (r37k1 to r37s)
 - ``s7.rst``: the whole sign-off run s7 from a clean checkout of ``9616be3`` (layout r37s), which gave ``SIGNOFF PASS``
 - ``rel13.rst``: the release-bar run of release 1.3 on the layout of s7, which gave ``SIGNOFF PASS``
+- ``s8.rst``: the whole sign-off run s8 from a clean checkout of ``f42387a``, the tree placed by script, which failed ``electrical`` on one scan input by 1.7 ps
 - ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
-- ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37
+- ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37, and the ECO's slew margin after s8 (t40)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

@@ -1,4 +1,4 @@
-t25 to t39: the trunk's ways into pins, and the clock tree placed by script closed at the clock limits
+t25 to t40: the trunk's ways into pins, and the clock tree placed by script closed at the clock limits
 ======================================================================================================
 
 Release 1.3's tree left 852 trunk exceptions, and the tree placed by script of t21 missed skew, tree slew and the typical clock-pin slew. This record covers two lines of work. The first (t25 to t28) probed where the router leaves the trunk rule on release 1.3's tree and tried to cure it there. The second (t29 to t39) rebuilt t21 and fixed its three misses at their causes. t37 met every clock limit at every corner and mode with 204 trunk exceptions on 602 trunk nets, and its flow is commit ``f42387a``. All runs start from release 1.3's placed database (s7, the same netlist and stages up to ``detail_place``), with four to seven router threads, and were read with the trunk check and the clock-tree check on the extracted final layout.
@@ -149,7 +149,12 @@ t37 at every corner and mode (own clock-tree check on the extracted layout):
 
 Global-route overflow is 9,669 tracks (6,250 on s7): 4,536 on met2, 3,405 on met1, 1,319 on met3 and 409 on met4. By the congestion report, the middle band carries 6,825 (4,516 on s7), the south row 765 (426), the 40 um under the north row 1,047 (831) and the north row 871 (854). The tree adds about 4,500 cells in the band and the south channel. Detailed routing ended with no violations on every run.
 
+The slew margin of the ECO (t40)
+--------------------------------
+
+The whole sign-off run s8 of ``f42387a`` (``runs/s8.rst``), whose layout equals t37, failed ``electrical`` on one pin: sign-off read 0.752 ns at the scan input of ``gen_lane[0].u_lane.origin3[0][10]``, at the end of a 440 um net from an inv_4 in the south channel, where the flow's timer read 0.649 ns. Sign-off's extraction put 0.172 pF on that net and the flow's 0.148 pF. In t40 the ECO's second and third rounds repair the data nets with 15% of the limit in hand (``repair_design -slew_margin 15 -spare_tight_limits``), so that the clock paths' 0.40 ns and the SRAM pins' limits keep no margin. On s8's finished layout the ECO then put in 11 buffers, the flow's timer read 2 pins over 0.64 ns (both at 0.74 to 0.75 ns, at ECO buffers that sign-off had passed), and ``signoff run --only electrical`` gave 19 of 19 items. The clock figures stayed (4.275 ns, 0.453 ns, 0.394 ns, 147 ps), setup rose to +0.119 ns, and the trunk check read 201 exceptions. Its flow is commit ``db7cff4``.
+
 Not run
 -------
 
-The sign-off command, the views and the scan shift test were not run on t25 to t39. The clock-tree check ran in the shift mode and at the fast corner on t37 only. The trunk-pass runs (t25, t26) did not reach timing.
+The sign-off command, the views and the scan shift test were not run on t25 to t40, except ``electrical`` on t40. The clock-tree check ran in the shift mode and at the fast corner on t37 only. The trunk-pass runs (t25, t26) did not reach timing.
