@@ -221,6 +221,8 @@ Records
 - ``s7.rst``: the whole sign-off run s7 from a clean checkout of ``9616be3`` (layout r37s), which gave ``SIGNOFF PASS``
 - ``rel13.rst``: the release-bar run of release 1.3 on the layout of s7, which gave ``SIGNOFF PASS``
 - ``s8.rst``: the whole sign-off run s8 from a clean checkout of ``f42387a``, the tree placed by script, which failed ``electrical`` on one scan input by 1.7 ps
+- ``s9.rst``: the whole sign-off run s9 from a clean checkout of ``db7cff4`` (release 1.4), which gave ``SIGNOFF PASS``
+- ``rel14.rst``: the release-bar run of release 1.4 on the layout of s9
 - ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
 - ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37, and the ECO's slew margin after s8 (t40)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
