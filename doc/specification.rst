@@ -209,7 +209,7 @@ Placement
 
 Global placement runs twice. Partial blockages cap the density of the queue channels at 35%, of the table and store channels at 15%, of the west margin at 25% and of the east strip at 50%. Lane logic that spilled into the south channels and the west margin overflowed their vertical tracks, which the tables' side pins, the clock branches and the APB wires already take, while the east strip has room. The first pass packs the v array and the lanes' select trees behind it into one block of about 400 x 400 um, whose wires overflowed the band around it. The second pass caps the density at 45% over that block, widened by 60 um, and spreads it in place.
 
-Before the repairs, each unit's reset stage (``spf_reset_stage``) and its test bypass are moved to the centre of the flops that they reset, and the ``clk`` reset synchronizer to the centre of the band. A stage left where the placer put it sat 1.5 mm from the arbiter, and its reset net became a chain of 30 buffers that missed recovery by 0.32 ns.
+Before the repairs, each unit's reset stage (``spf_reset_stage``) and its test bypass are moved to the centre of the flops that they reset, and the ``clk`` reset synchronizer to the centre of the band. A stage left where the placer put it sat 1.5 mm from the arbiter, and its reset net became a chain of 30 buffers that missed recovery by 0.32 ns. A unit reset net of 200 loads or more, the arbiter's (926) and the ranker's (1,179), also gets a buf_16 at the centre of mass of the loads in each 200 um square. The repairs buffer the net from the stage to those buffers, and fill in below them. Without them the arbiter's net became a chain of 35 buffers, 9 ns long after routing, which missed recovery at the free map by 0.67 ns (t44).
 
 Power grid
 ^^^^^^^^^^
@@ -223,9 +223,9 @@ Clock tree
 
 A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. The trunk check and the layout's own trunk list both follow this definition, so the nets into the gates get the non-default rule and the trunk's routing pass.
 
-The clock enters at the west edge at the middle band's height, and the tree is placed by the tree stage's own script from the floorplan and the placed sinks. Every path from the port to a clock pin has eight inverters and one leaf cell that does not invert. Two root inverters (clkinv_16) stand beside the pin and halfway to the band's centre. At the centre one inverter per half drives that half's inverter, which drives two quarter inverters, all on the band's centre line. The band is cut at x medians into sixteen columns of equal leaf-cell count, and each quarter inverter drives the column inverters of its four columns, each standing 40% of the way from its column's centre towards its quarter's centre. Each column is cut at its own y median into two halves. A half's leaf cells are cut at medians into eight taps (clkinv_8, about 13 leaf cells each), and each group of eight taps hangs from one column-half inverter at their centre.
+The clock enters at the west edge at the middle band's height, and the tree is placed by the tree stage's own script from the floorplan and the placed sinks. Every path from the port to a clock pin has eight inverters and one leaf cell that does not invert. Two root inverters (clkinv_16) stand beside the pin and halfway to the band's centre. The second drives one inverter per half on the band's centre line. The east half's stands at the band's centre. The west half's centre lies 975 um west of the band's, so its inverter stands halfway between the two, on the root's own wire. Each of these drives one inverter per quarter at its half's centre, and each of those two inverters at its quarter's centre, one for the columns on either side. One inverter for a half's three quarter loads, and one for a quarter's six columns, had read 0.393 ns and 0.39 ns on their nets (s9). The band is cut at x medians into sixteen columns of equal leaf-cell count, and each column inverter stands 40% of the way from its column's centre towards its quarter's centre. Each column is cut at its own y median into two halves. A half's leaf cells are cut at medians into eight taps (clkinv_8, about 13 leaf cells each), and each group of eight taps hangs from one column-half inverter at their centre.
 
-Leaf cells above the band, in the five channels of the north row, the west margin and the east strip, form seven north regions. Each has its own taps, as many as keep them near the band's count, and its own region and column inverters, and hangs from the quarter whose centre lies nearest, as a further column of that quarter. Column halves that reached up to 700 um into a channel had read 0.42 ns at their taps (t21, t29). Leaf cells under the south row belong to the nearest gap between its macros, and each gap is a region of the same kind, whose column inverters hang from one inverter per half beside the quarters. A region hung from a band column instead made that column the latest (review case C10, t33).
+Leaf cells above the band, in the five channels of the north row, the west margin and the east strip, form seven north regions. Each has its own taps, as many as keep them near the band's count, and its own region and column inverters, and hangs from the quarter whose centre lies nearest, as a further column of that quarter. Column halves that reached up to 700 um into a channel had read 0.42 ns at their taps (t21, t29). Leaf cells under the south row belong to the nearest gap between its macros, and each gap is a region of the same kind, whose column inverter hangs from the quarter of the nearest band column. A region hung from a band column instead made that column the latest (review case C10, t33). On one inverter of their own in each half, beside the quarters, the gap regions came 0.4 ns after the band's columns once the quarter nets were split, and the ECO then put 1,562 delay cells ahead of the early groups (t41).
 
 The leaf cells drive the clock pins themselves. Each clock gate is copied once for every leaf group of its own flops, and the copies take the gate's enable and test enable nets and their clock from their own taps. Of the 324 gates, 320 gate an x or v array entry of 25 flops, and the four lane-pipeline gates hold 1,447 to 1,455 flops each, so they take about half of the copies and each of their enable nets reaches about 250 copies, which the repairs buffer like any data net (review case C22). The equivalence job pairs every copy with its gate in the RTL. Ungated clock pins, the SRAM clock pins among them, get clkbuf_4 leaf buffers. A leaf group holds at most 9 weight units (a flop 1, an SRAM clock pin 4, since the pin takes 6.9 fF) within a half perimeter of 70 um, cut at medians, and a group under half that joins the nearest group that stays within the limit and 1.25 times the span. The counts follow from the typical corner's 150 ps at the register clock pins, about 0.6 of the slow corner's slew there. Tree cells that fall on a macro or its halo move beside it, and tree cells are padded by two sites. On t37 the tree has 4,567 cells placed by script, 2,172 of them gate copies and 333 taps, and 602 trunk nets after the ECO.
 

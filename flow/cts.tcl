@@ -434,28 +434,16 @@ dict for {region items} $north_items {
 }
 
 # Above the columns the tree is an H-tree on the band's centre line: an inverter at each column,
-# at each quarter for its four columns, at each half and at the centre. With the root's two there
-# are eight inverters on every path, ahead of a leaf cell that does not invert.
-# A column driver stands part of the way from its column's centre towards its quarter's centre
-# (a gap's, towards the middle of its half's gaps), which shortens the quarter's wire at the cost
-# of the column's. The gap regions' column drivers
-# hang from a driver of their own in each half, beside the quarters, since the quarter nets had
-# no load to spare for them.
+# two at each quarter, one at each half for each of its quarters, and one for each half at the
+# centre. With the root's two there are eight inverters on every path, ahead of a leaf cell that
+# does not invert. A column driver stands part of the way from its column's centre towards its
+# quarter's centre, which shortens the quarter's wire at the cost of the column's. The gap regions'
+# column drivers hang from the quarter of the nearest column like the band's own. On a quarter
+# driver of their own in each half they came 0.4 ns after the band's columns once the quarter nets
+# were split.
 set quarter_x {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   lappend quarter_x [expr {([lindex $column_x [expr {$quarter * 4 + 1}]] + [lindex $column_x [expr {$quarter * 4 + 2}]]) / 2}]
-}
-set gap_centre [dict create]
-foreach half {0 1} {
-  set xs {}
-  dict for {column entry} $gap_columns {
-    if {[lindex $entry 1] / 2 == $half} {
-      lappend xs [lindex $entry 0]
-    }
-  }
-  if {[llength $xs]} {
-    dict set gap_centre $half [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  }
 }
 set quarter_loads [dict create]
 dict for {column inputs} $column_loads {
@@ -474,10 +462,9 @@ dict for {column inputs} $column_loads {
     dict lappend quarter_loads $quarter [$driver findITerm A]
   } elseif {[dict exists $gap_columns $column]} {
     lassign [dict get $gap_columns $column] x quarter
-    set half [expr {$quarter / 2}]
-    set x [expr {$x + $column_pull * ([dict get $gap_centre $half] - $x)}]
+    set x [expr {$x + $column_pull * ([lindex $quarter_x $quarter] - $x)}]
     set driver [drive $trunk_cell clk_column_$column $inputs $x $band_y]
-    dict lappend quarter_loads gap_$half [$driver findITerm A]
+    dict lappend quarter_loads $quarter [$driver findITerm A]
   } else {
     set quarter [expr {$column * 4 / $clock_columns}]
     set x [expr {[lindex $column_x $column] + $column_pull * ([lindex $quarter_x $quarter] - [lindex $column_x $column])}]
@@ -485,23 +472,37 @@ dict for {column inputs} $column_loads {
     dict lappend quarter_loads $quarter [$driver findITerm A]
   }
 }
+# Each quarter has two inverters at its centre, one for the columns on either side, and each half
+# one inverter at its centre for each of its quarters. One inverter for all six loads of a quarter
+# read 0.39 ns on its net, and one for a half's three quarters 0.393 ns (s9).
 set half_loads [dict create]
 dict for {quarter inputs} $quarter_loads {
-  if {[string match gap_* $quarter]} {
-    set half [string range $quarter 4 end]
-    set x [dict get $gap_centre $half]
-  } else {
-    set half [expr {$quarter / 2}]
-    set x [lindex $quarter_x $quarter]
+  set x [lindex $quarter_x $quarter]
+  set sides [dict create]
+  foreach iterm $inputs {
+    dict lappend sides [expr {[lindex [pin_xy $iterm] 0] < $x ? "west" : "east"}] $iterm
   }
-  set driver [drive $trunk_cell clk_quarter_$quarter $inputs $x $band_y]
-  dict lappend half_loads $half [$driver findITerm A]
+  set quarter_inputs {}
+  dict for {side loads} $sides {
+    set driver [drive $trunk_cell clk_quarter_${quarter}_$side $loads $x $band_y]
+    lappend quarter_inputs [$driver findITerm A]
+  }
+  dict lappend half_loads [expr {$quarter / 2}] $quarter_inputs
 }
+
+# The west half's centre is 975 um from the band's centre, so its inverter on the centre line stands
+# partway along the root's wire towards it, which leaves the root's net as long as before.
 set centre_loads {}
-dict for {half inputs} $half_loads {
+dict for {half groups} $half_loads {
   set x [expr {([lindex $column_x [expr {$half * 8 + 3}]] + [lindex $column_x [expr {$half * 8 + 4}]]) / 2}]
-  set driver [drive $trunk_cell clk_half_$half $inputs $x $band_y]
-  set driver [drive $trunk_cell clk_centre_$half [list [$driver findITerm A]] $centre_x $band_y]
+  set inputs {}
+  set part 0
+  foreach group $groups {
+    set driver [drive $trunk_cell clk_half_${half}_[incr part] $group $x $band_y]
+    lappend inputs [$driver findITerm A]
+  }
+  set pull [expr {$x < $centre_x ? $centre_pull : 0}]
+  set driver [drive $trunk_cell clk_centre_$half $inputs [expr {$centre_x + $pull * ($x - $centre_x)}] $band_y]
   lappend centre_loads [$driver findITerm A]
 }
 

@@ -155,6 +155,38 @@ set raw_near [insert_buffer -buffer_cell $reset_buffer -load_pins [list "[get_fu
 lappend reset_tree $raw_far $raw_near
 puts [format "raw reset: %d loads, repeaters at %.0f %.0f and halfway from the pin" [llength $raw_pins] $raw_x $raw_y]
 
+# A unit's reset net of many loads gets a buffer at the centre of mass of each square region of its
+# loads. Left to repair_design, the arbiter's net of 926 loads became a chain of 35 buffers, 9 ns
+# after routing, and missed recovery at the free map by 0.67 ns.
+foreach stage [find_insts "*u_reset_*.released*"] {
+  set unit_net ""
+  foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+      set unit_net [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  set unit_regions [dict create]
+  set loads 0
+  foreach iterm [$unit_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set key [list [expr {int([um $x] / $unit_reset_region)}] [expr {int([um $y] / $unit_reset_region)}]]
+      dict lappend unit_regions $key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr loads
+    }
+  }
+  if {$loads < $unit_reset_tree_loads} {
+    continue
+  }
+  regexp {u_reset_(\w+)} [$stage getName] -> unit
+  set part 0
+  dict for {key pins} $unit_regions {
+    lappend reset_tree [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
+      -buffer_name reset_${unit}_region_[incr part] -net_name reset_${unit}_region_$part]
+  }
+  puts "reset tree of $unit: $loads loads under $part region buffers"
+}
+
 # the repairs would take the tree apart again
 set_dont_touch $reset_tree
 puts "reset tree: [dict size $groups] groups, [dict size $regions] regions"

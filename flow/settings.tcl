@@ -136,6 +136,9 @@ set reset_columns 6
 set reset_rows 3
 set reset_groups 3
 set reset_buffer sky130_fd_sc_hd__buf_16
+# and the unit reset nets of at least this many loads, by regions of this size (um)
+set unit_reset_tree_loads 200
+set unit_reset_region 200
 
 # scan
 set scan_chain_count 8
@@ -167,6 +170,7 @@ set clock_columns 16
 set tap_leaves 24
 set tap_span 400
 set column_pull 0.4
+set centre_pull 0.5
 set column_taps 8
 set clock_cell_padding 2
 # balance by size: a cell whose output rises more than the step ahead of its level's latest takes
