@@ -336,3 +336,40 @@ The tree of t37, with the north regions and the ECO's delay cells ahead of gate 
      - the trunk check's bad case ``tests/cases/trunk_gate_bad.def``
 
 The reviewer's cases that held: the root and centre nets (0.305 to 0.350 ns on estimates), eight inverters and a non-inverting leaf cell on every band, north and gap path, the pclk tree, the west margin's arrival (not early), the SRAM clock pins at typical (41 to 141 ps on estimates), hold across the ECO's delay cells on the 24,531 scan links at the fast corner (at most 0.160 ns of skew against a 0.19 ns budget), and the scan shift mode, whose chains hold one clock each and whose tree is the same as in the functional mode.
+
+Upper tree and unit reset trees review
+--------------------------------------
+
+The tree's levels above the columns were split, the gap regions moved onto the quarters and the large unit reset nets given region buffers (t41 to t46). That revision of the specification was reviewed by a reviewer who had only the requirements, the revised floorplan and clock sections, the kit's Liberty tables and the flow scripts. The review ran after t46 was built, on the reviewer's own model of the revised tree on the placement of release 1.4 (wire at 0.3 fF/um on the trunk and 0.172 fF/um on signal nets, aged slow tables), so its figures are estimates. Runs t41 to t49 are recorded in ``runs/t41.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C29
+     - No buffer stands above a unit's region buffers, so the unit's bypass mux (mux2, limit 0.187 pF) drives them all and the repairs build that net. The ranker's 21 regions over 1,716 x 878 um load it with about 1.04 pF, and the arbiter's 16 with about 0.71 pF, the farthest buffer 1.1 to 1.3 mm away.
+     - moderate
+     - none in this release. A buffer for each 600 um column of regions, with regions of under 20 loads merged into the nearest larger one (t49), gave at least +1.38 ns of recovery slack, but t49 missed setup by 0.175 ns at the pair generator's mask loop, so the flow keeps t46's form.
+     - the arbiter's reset reaches the free map through 7 repair buffers and a region buffer, 8.55 ns after the clock edge, with +4.44 ns of recovery slack (t46, the flow's extraction)
+   * - C30
+     - Every 200 um square gets a buf_16 however few loads it holds. Six of the ranker's serve one to three loads, and two of them stretch its net from about 700 to 1,322 um.
+     - minor
+     - none in this release, for the reason of C29 (t49)
+     - as C29
+   * - C31
+     - The specification's figures for the tree were t37's, and the runs that the revision cites had no record.
+     - minor
+     - the specification gives the figures of the revised tree, and ``runs/t41.rst`` records t41 to t49
+     - ``runs/t41.rst``
+   * - C32
+     - The four lanes' reset stages would all name their region buffers ``reset_lane_region_N``.
+     - minor
+     - none needed: a lane's net has 92 loads, under the tree's 200. The form of t49 names the buffers by the stage's full path.
+     - the tree stage's log lists trees for the arbiter and the ranker only (t46)
+
+The reviewer's cases that held: the root's second net, whose length and two loads the west half's inverter leaves as they were (816 um, about 0.354 ns on estimates); the west half's centre net, from 977 um and one load to 489 um and two (about 0.26 ns); the east half's (617 um, about 0.30 ns); the half-level nets (317 to 502 um, 0.21 to 0.26 ns); the quarter-side nets with their gap and north columns (at most about 0.26 ns); the gap regions' column nets (at most about 0.27 ns and 0.05 ns after a band column's); eight inverters and a non-inverting leaf cell on every band, north and gap path; the trunk rule on every new net; the unchanged ``pclk`` tree; and the region buffers' place after the test bypass, so that scan shift and ``test_mode`` see the same reset tree. The reviewer did not check extracted figures, the repaired net above the region buffers, or the router's exceptions at the new pairs of inverters. The region drivers of gaps 0 and 4 read about 0.40 ns on the model, outside the revision.

@@ -107,6 +107,15 @@ t37    2026-12-25  f42387a      eco         +0.069    0.000     +0.105     9,669
 t38    2026-12-25  f42387a+     eco         +0.069    0.000     +0.105     9,669     0    not read
 t39    2026-12-25  f42387a+     eco         not run   not run   not run    9,669     --   not read
 t40    2026-12-25  db7cff4      eco         +0.119    0.000     +0.105     9,669     0    not read
+t41    2026-12-25  a3c080e+     eco         -0.122    -0.281    +0.098     9,752     0    not read
+t42    2026-12-25  a3c080e+     eco         -0.142    -0.578    +0.097     7,939     0    not read
+t43    2026-12-25  a3c080e+     eco         not run   not run   not run    not read  --   not read
+t44    2026-12-25  a3c080e+     eco         -0.666    -5.076    +0.104     9,302     0    not read
+t45    2026-12-25  a3c080e+     eco         -0.717    -4.411    +0.116     9,302     0    not read
+t46    2026-12-25  42f45f4      eco         +0.138    0.000     +0.106     9,788     0    not read
+t47    2026-12-25  42f45f4+     eco         +0.081    0.000     +0.106     9,788     0    not read
+t48    2026-12-25  42f45f4+     eco         +0.079    0.000     +0.106     9,788     0    not read
+t49    2026-12-25  42f45f4+     eco         -0.175    -0.303    +0.116     13,227    0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -189,6 +198,14 @@ t36    4.29 ns    0.69 ns  0.395 ns    147 ps           134
 t37    4.28 ns    0.45 ns  0.394 ns    147 ps           204
 t38    4.28 ns    0.45 ns  0.396 ns    144 ps           223
 t40    4.28 ns    0.45 ns  0.394 ns    147 ps           201
+t41    4.02 ns    0.50 ns  0.421 ns    153 ps           1,568
+t42    4.02 ns    0.51 ns  0.390 ns    144 ps           2,381
+t44    3.85 ns    0.48 ns  0.387 ns    144 ps           209
+t45    3.85 ns    0.48 ns  0.387 ns    144 ps           194
+t46    3.86 ns    0.46 ns  0.386 ns    150 ps           241
+t47    3.88 ns    0.47 ns  0.391 ns    150 ps           465
+t48    3.88 ns    0.47 ns  0.363 ns    150 ps           314
+t49    3.86 ns    0.46 ns  0.389 ns    143 ps           144
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -225,4 +242,5 @@ Records
 - ``rel14.rst``: the release-bar run of release 1.4 on the layout of s9
 - ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
 - ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37, and the ECO's slew margin after s8 (t40)
+- ``t41.rst``: the tree's half and quarter levels split, the gap regions hung from the quarters, and region buffers on the arbiter's and ranker's reset nets (t41 to t49), in the flow from t46
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
