@@ -227,15 +227,15 @@ The clock enters at the west edge at the middle band's height, and the tree is p
 
 Leaf cells above the band, in the five channels of the north row, the west margin and the east strip, form seven north regions. Each has its own taps, as many as keep them near the band's count, and its own region and column inverters, and hangs from the quarter whose centre lies nearest, as a further column of that quarter. Column halves that reached up to 700 um into a channel had read 0.42 ns at their taps (t21, t29). Leaf cells under the south row belong to the nearest gap between its macros, and each gap is a region of the same kind, whose column inverter hangs from the quarter of the nearest band column. A region hung from a band column instead made that column the latest (review case C10, t33). On one inverter of their own in each half, beside the quarters, the gap regions came 0.4 ns after the band's columns once the quarter nets were split, and the ECO then put 1,562 delay cells ahead of the early groups (t41).
 
-The leaf cells drive the clock pins themselves. Each clock gate is copied once for every leaf group of its own flops, and the copies take the gate's enable and test enable nets and their clock from their own taps. Of the 324 gates, 320 gate an x or v array entry of 25 flops, and the four lane-pipeline gates hold 1,447 to 1,455 flops each, so they take about half of the copies and each of their enable nets reaches about 250 copies, which the repairs buffer like any data net (review case C22). The equivalence job pairs every copy with its gate in the RTL. Ungated clock pins, the SRAM clock pins among them, get clkbuf_4 leaf buffers. A leaf group holds at most 9 weight units (a flop 1, an SRAM clock pin 4, since the pin takes 6.9 fF) within a half perimeter of 70 um, cut at medians, and a group under half that joins the nearest group that stays within the limit and 1.25 times the span. The counts follow from the typical corner's 150 ps at the register clock pins, about 0.6 of the slow corner's slew there. Tree cells that fall on a macro or its halo move beside it, and tree cells are padded by two sites. On t37 the tree has 4,567 cells placed by script, 2,172 of them gate copies and 333 taps, and 602 trunk nets after the ECO.
+The leaf cells drive the clock pins themselves. Each clock gate is copied once for every leaf group of its own flops, and the copies take the gate's enable and test enable nets and their clock from their own taps. Of the 324 gates, 320 gate an x or v array entry of 25 flops, and the four lane-pipeline gates hold 1,447 to 1,455 flops each, so they take about half of the copies and each of their enable nets reaches about 250 copies, which the repairs buffer like any data net (review case C22). The equivalence job pairs every copy with its gate in the RTL. Ungated clock pins, the SRAM clock pins among them, get clkbuf_4 leaf buffers. A leaf group holds at most 9 weight units (a flop 1, an SRAM clock pin 4, since the pin takes 6.9 fF) within a half perimeter of 70 um, cut at medians, and a group under half that joins the nearest group that stays within the limit and 1.25 times the span. The counts follow from the typical corner's 150 ps at the register clock pins, about 0.6 of the slow corner's slew there. Tree cells that fall on a macro or its halo move beside it, and tree cells are padded by two sites. On t46 the tree has 4,541 cells placed by script, 2,145 of them gate copies and 337 taps, and 620 trunk nets after the ECO.
 
-The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.35 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.39 ns, or 0.24 ns on nets into clock pins, takes delay cells away from any group that ends later than every group without one, and puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would make its group the latest is taken out again. The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t37 the ECO adds 177.
+The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.35 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.39 ns, or 0.24 ns on nets into clock pins, takes delay cells away from any group that ends later than every group without one, and puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would make its group the latest is taken out again. The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t46 the ECO adds 186.
 
-On the extracted layout of t37 at the aged slow corner, the clock reaches the root pair's output at 1.09 ns (about 1.6 mm from the pin), the half inverters' outputs at 1.94 to 2.05 ns, the column inverters' at 2.68 to 2.90 ns, the taps' at 3.31 to 3.70 ns and the clock pins at 3.82 to 4.28 ns. That is 4.275 ns of insertion delay against the limit of 4.5 ns and 0.454 ns of skew against 0.6 ns. The worst tree slew is 0.394 ns, at the input of a quarter inverter, and the register clock pins read at most 147 ps at typical. The clock-tree check passed at every corner in both modes on t37.
+On the extracted layout of t46 at the aged slow corner, the clock reaches the root pair's output at 1.09 ns (about 1.6 mm from the pin), the half-level inverters' outputs at 1.79 to 1.87 ns, the column inverters' at 2.27 to 2.51 ns and the clock pins at 3.39 to 3.86 ns. That is 3.856 ns of insertion delay against the limit of 4.5 ns and 0.463 ns of skew against 0.6 ns. Every net above the column halves reads 0.33 ns or less. The worst tree slew is 0.386 ns, at a leaf buffer's input on a tap net, and the register clock pins read at most 150 ps at typical, at one gate of eight flops that is already the largest size. The clock-tree check passed at every corner in both modes on t46. Release 1.4's tree (s9) read 4.275 ns, 0.453 ns and 0.394 ns, with 147 ps at typical.
 
-The trunk nets are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then holds them as special nets and routes round them. Only the trunk nets with a pin in the west zone, the west margin and 120 um beyond the north row's west end, are left free to move, because the APB nets, the ``pclk`` flops, the first queue SRAM's read port and the entry gates of lane 0 crowd that corner, and with the trunk held there the data nets took detours of up to 1 mm (r36, s6). The router writes a trunk wire at the default width where it cannot keep the rule away from a pin, and it cannot be told not to (DRT-9932). It keeps no way into a pin that it did not draw itself, so via stacks drawn ahead of the trunk pass were routed anew (t28a). On t37 the trunk check reads 204 exceptions on 602 nets: 56 at the ECO's delay cells, 23 at taps that the balance made clkinv_4, 23 at leaf-buffer inputs, and 66 pieces away from any pin, half of them beside the met4 straps of the power grid, whose met3 via pads at every row edge leave no met3 track under a strap with the rule's double spacing.
+The trunk nets are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then holds them as special nets and routes round them. Only the trunk nets with a pin in the west zone, the west margin and 120 um beyond the north row's west end, are left free to move, because the APB nets, the ``pclk`` flops, the first queue SRAM's read port and the entry gates of lane 0 crowd that corner, and with the trunk held there the data nets took detours of up to 1 mm (r36, s6). The router writes a trunk wire at the default width where it cannot keep the rule away from a pin, and it cannot be told not to (DRT-9932). It keeps no way into a pin that it did not draw itself, so via stacks drawn ahead of the trunk pass were routed anew (t28a). On t46 the trunk check reads 241 exceptions on 620 nets (88 tapered pieces, 83 wires and 66 vias off met3 and met4, and 4 patches). By place, 93 lie at the ECO's 186 delay cells, 37 at taps that the balance made clkinv_4, 11 at leaf-cell inputs, and 82 are pieces more than 1 um from any pin of their net. Nine tapered pieces lie on the east half's centre net, which drives the two half-level inverters at that half's centre.
 
-The ``pclk`` flops and the APB slave are placed beside the APB pins before the repairs, so that two clkbuf_16 drivers under one beside the pin, and clkbuf_4 leaf buffers, reach its 93 sinks (1.436 ns of insertion delay, 0.131 ns of skew and 0.292 ns of worst slew on t37). Left free, the placer drew them 1 mm east, towards the bridge's ``clk`` half.
+The ``pclk`` flops and the APB slave are placed beside the APB pins before the repairs, so that two clkbuf_16 drivers under one beside the pin, and clkbuf_4 leaf buffers, reach its 93 sinks (1.445 ns of insertion delay, 0.132 ns of skew and 0.283 ns of worst slew on t46). Left free, the placer drew them 1 mm east, towards the bridge's ``clk`` half.
 
 .. image:: images/clock_tree.png
    :width: 720
