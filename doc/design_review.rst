@@ -340,7 +340,7 @@ The reviewer's cases that held: the root and centre nets (0.305 to 0.350 ns on e
 Upper tree and unit reset trees review
 --------------------------------------
 
-The tree's levels above the columns were split, the gap regions moved onto the quarters and the large unit reset nets given region buffers (t41 to t46). That revision of the specification was reviewed by a reviewer who had only the requirements, the revised floorplan and clock sections, the kit's Liberty tables and the flow scripts. The review ran after t46 was built, on the reviewer's own model of the revised tree on the placement of release 1.4 (wire at 0.3 fF/um on the trunk and 0.172 fF/um on signal nets, aged slow tables), so its figures are estimates. Runs t41 to t51 are recorded in ``runs/t41.rst``.
+The tree's levels above the columns were split, the gap regions moved onto the quarters and the large unit reset nets given region buffers (t41 to t46). That revision of the specification was reviewed by a reviewer who had only the requirements, the revised floorplan and clock sections, the kit's Liberty tables and the flow scripts. The review ran after t46 was built, on the reviewer's own model of the revised tree on the placement of release 1.4 (wire at 0.3 fF/um on the trunk and 0.172 fF/um on signal nets, aged slow tables), so its figures are estimates. Runs t41 to t52 are recorded in ``runs/t41.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ The tree's levels above the columns were split, the gap regions moved onto the q
    * - C31
      - The specification's figures for the tree were t37's, and the runs that the revision cites had no record.
      - minor
-     - the specification gives the figures of the revised tree, and ``runs/t41.rst`` records t41 to t51
+     - the specification gives the figures of the revised tree, and ``runs/t41.rst`` records t41 to t52
      - ``runs/t41.rst``
    * - C32
      - The four lanes' reset stages would all name their region buffers ``reset_lane_region_N``.

@@ -1,4 +1,4 @@
-t41 to t51: the tree's upper levels split, the gap regions on the quarters, and unit reset trees
+t41 to t52: the tree's upper levels split, the gap regions on the quarters, and unit reset trees
 =================================================================================================
 
 Release 1.4's tree (s9) met the clock limits with 4.275 ns of insertion delay, 0.453 ns of skew and 0.394 ns of tree slew at the slow corner, against the aims of 4.2 ns and 0.36 ns. Its slowest nets were above the columns. One inverter at each half's centre drove three quarter inverters over 693 and 844 um (0.371 and 0.393 ns at the quarter inputs), and one inverter at each quarter drove five or six column inverters (0.33 to 0.39 ns). The west half's centre inverter drove a single wire of 977 um. Every later stage started from those slews. All runs start from s9's placed database up to ``scan_stitch`` or ``detail_place``, with four layout threads (t46 and t49 with seven), and were read with the trunk check and the clock-tree check on the extracted final layout. t44 was built again with seven threads instead of four and gave the same figures.
@@ -108,6 +108,12 @@ The review of the revision (``doc/design_review.rst``, C29 and C30) found that t
      - 148 ps
      - 964 on 1,322
      - -0.441 ns
+   * - t52
+     - t46, taps balanced within 0.31 ns, four taps per column-half inverter
+     - 3.774 / 0.449 / 0.361 ns
+     - 146 ps
+     - 112 on 557
+     - -0.366 ns
 
 The flow takes t46's form. Against s9 it meets the insertion aim and keeps the skew aim, and it reads 0.386 ns of tree slew against the 0.36 ns aim, at a leaf-buffer input on a tap net. On t46 the trunk check's 237 classified exceptions are 93 at the ECO's 186 delay cells (clkbuf_4), 37 at the 208 taps that the balance made clkinv_4, 7 at the 129 clkinv_8 taps, 11 at leaf cells, 5 at the ``pclk`` root, 2 at a centre inverter and 82 pieces more than 1 um from any pin. The global route read 9,788 tracks of overflow (9,669 on s9), and across these runs it moved between 7,939 (t42) and 13,227 (t49) with no change to the routing settings.
 
@@ -115,4 +121,6 @@ t50 took t46's finished layout through the ECO with clkbuf_8 delay cells instead
 
 t51 tried to keep t49's failing loop within one half. It built t49's reset trees and cut the band into its two halves beside the leaf cells of the pair generator's mask registers instead of at the median, then each half into eight columns. Those leaf cells span 1,210 to 1,828 um, so the cut moved from the median to 1,210 um, the west half's columns came out lighter and earlier, and the ECO added 889 delay cells. A first form with all of the pair generator's leaf cells, which span 689 to 2,202 um, was stopped at the tree stage. It gave 964 exceptions on 1,322 trunk nets and -0.441 ns of setup. This is not in the flow.
 
-What was not done: the column-half nets that t45 and t47 overloaded were not split.
+t52 keeps t46's flow with two changes at the tree stage: the taps' balance slew is 0.31 ns, so fewer taps are made clkinv_4, and each column-half inverter drives four taps instead of eight, so the heavier taps do not overload the column-half nets as in t42 and t45. The ECO added 83 delay cells. It gave the best clock and trunk figures of these runs: 112 exceptions on 557 trunk nets, 0.361 ns of tree slew, 3.774 ns of insertion delay, 0.449 ns of skew and 146 ps at typical. But setup failed by 0.366 ns on one lane path (into ``gen_lane[3].u_lane.key6[4][1]``), with two more paths within 0.010 ns, and the global route read 11,625 tracks of overflow. A third ECO round run for setup alone on t52's layout took it only to -0.361 ns. t52 is not in the flow, and it is the lead for the tree's next revision.
+
+What was not done: the column-half nets that t45 and t47 overloaded were not split in the ECO.
