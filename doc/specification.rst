@@ -231,7 +231,7 @@ The leaf cells drive the clock pins themselves. Each clock gate is copied once f
 
 The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.35 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.39 ns, or 0.24 ns on nets into clock pins, takes delay cells away from any group that ends later than every group without one, and puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would make its group the latest is taken out again. The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t46 the ECO adds 186.
 
-On the extracted layout of t46 at the aged slow corner, the clock reaches the root pair's output at 1.09 ns (about 1.6 mm from the pin), the half-level inverters' outputs at 1.79 to 1.87 ns, the column inverters' at 2.27 to 2.51 ns and the clock pins at 3.39 to 3.86 ns. That is 3.856 ns of insertion delay against the limit of 4.5 ns and 0.463 ns of skew against 0.6 ns. Every net above the column halves reads 0.33 ns or less. The worst tree slew is 0.386 ns, at a leaf buffer's input on a tap net, and the register clock pins read at most 150 ps at typical, at one gate of eight flops that is already the largest size. The clock-tree check passed at every corner in both modes on t46. Release 1.4's tree (s9) read 4.275 ns, 0.453 ns and 0.394 ns, with 147 ps at typical.
+On the extracted layout of t46 at the aged slow corner, the clock reaches the root pair's output at 1.09 ns (about 1.6 mm from the pin), the half-level inverters' outputs at 1.79 to 1.87 ns, the column inverters' at 2.27 to 2.51 ns and the clock pins at 3.39 to 3.86 ns. That is 3.856 ns of insertion delay against the limit of 4.5 ns and 0.463 ns of skew against 0.6 ns. Every net above the column halves reads 0.34 ns or less. The worst tree slew is 0.386 ns, at a leaf buffer's input on a tap net, and the register clock pins read at most 150 ps at typical, at one gate of eight flops that is already the largest size. The clock-tree check passed at every corner in both modes on t46. Release 1.4's tree (s9) read 4.275 ns, 0.453 ns and 0.394 ns, with 147 ps at typical.
 
 The trunk nets are routed in a pass of their own before the signal nets, while the space beside their pins is still free for the double spacing, and the signal route then holds them as special nets and routes round them. Only the trunk nets with a pin in the west zone, the west margin and 120 um beyond the north row's west end, are left free to move, because the APB nets, the ``pclk`` flops, the first queue SRAM's read port and the entry gates of lane 0 crowd that corner, and with the trunk held there the data nets took detours of up to 1 mm (r36, s6). The router writes a trunk wire at the default width where it cannot keep the rule away from a pin, and it cannot be told not to (DRT-9932). It keeps no way into a pin that it did not draw itself, so via stacks drawn ahead of the trunk pass were routed anew (t28a). On t46 the trunk check reads 241 exceptions on 620 nets (88 tapered pieces, 83 wires and 66 vias off met3 and met4, and 4 patches). By place, 93 lie at the ECO's 186 delay cells, 37 at taps that the balance made clkinv_4, 11 at leaf-cell inputs, and 82 are pieces more than 1 um from any pin of their net. Nine tapered pieces lie on the east half's centre net, which drives the two half-level inverters at that half's centre.
 
