@@ -14,7 +14,7 @@ t41 gives each half one inverter per quarter at the half's centre, and each quar
    clk_quarter_0_west/Y  out 6.658 ns (fall)  slew 0.178
    eco: 1562 delay cells added, latest sink 4.009 ns
 
-t42 lowered the taps' balance slew from 0.35 to 0.31 ns, and t43 kept every tap at clkinv_8. Neither cured the gap branch, and t43's second ECO round stopped on an extraction fault (three nets touching another net's metal, RCX-0577). t44 hangs each gap region's column inverter from the quarter-side net of its nearest band column, like the north regions. Insertion fell to 3.847 ns with 0.482 ns of skew and 155 delay cells, but setup failed by 0.666 ns. The worst path was the arbiter's reset, recovery at the free map, through a chain of 35 buffers that the repairs had built on the unit's reset net of 926 loads (13.686 ns at the pin against 11.85 ns on s9). The next paths were lane paths launched through delay cells (-0.332 ns).
+t42 lowered the taps' balance slew from 0.35 to 0.31 ns, and t43 kept every tap at clkinv_8. Neither cured the gap branch, and t43's second ECO round stopped on an extraction fault (three nets touching another net's metal). t44 hangs each gap region's column inverter from the quarter-side net of its nearest band column, like the north regions. Insertion fell to 3.847 ns with 0.482 ns of skew and 155 delay cells, but setup failed by 0.666 ns. The worst path was the arbiter's reset, recovery at the free map, through a chain of 35 buffers that the repairs had built on the unit's reset net of 926 loads (13.686 ns at the pin against 11.85 ns on s9). The next paths were lane paths launched through delay cells (-0.332 ns).
 
 t45 took t44's finished layout through the ECO with the inner trunk nets sized up from 0.35 ns instead of 0.39 ns. The taps came within 0.36 ns, but the column-half nets into the taps it had sized up read 0.386 ns, and their drivers are already the largest inverter.
 
@@ -56,7 +56,7 @@ The review of the revision (``doc/design_review.rst``, C29 and C30) found that t
      - -0.142 ns
    * - t43
      - t41, taps held at clkinv_8
-     - not read (ECO round 2 stopped on RCX-0577)
+     - not read (the second ECO round stopped on an extraction fault)
      - not read
      - not read
      - not read
@@ -121,6 +121,6 @@ t50 took t46's finished layout through the ECO with clkbuf_8 delay cells instead
 
 t51 tried to keep t49's failing loop within one half. It built t49's reset trees and cut the band into its two halves beside the leaf cells of the pair generator's mask registers instead of at the median, then each half into eight columns. Those leaf cells span 1,210 to 1,828 um, so the cut moved from the median to 1,210 um, the west half's columns came out lighter and earlier, and the ECO added 889 delay cells. A first form with all of the pair generator's leaf cells, which span 689 to 2,202 um, was stopped at the tree stage. It gave 964 exceptions on 1,322 trunk nets and -0.441 ns of setup. This is not in the flow.
 
-t52 keeps t46's flow with two changes at the tree stage: the taps' balance slew is 0.31 ns, so fewer taps are made clkinv_4, and each column-half inverter drives four taps instead of eight, so the heavier taps do not overload the column-half nets as in t42 and t45. The ECO added 83 delay cells. It gave the best clock and trunk figures of these runs: 112 exceptions on 557 trunk nets, 0.361 ns of tree slew, 3.774 ns of insertion delay, 0.449 ns of skew and 146 ps at typical. But setup failed by 0.366 ns on one lane path (into ``gen_lane[3].u_lane.key6[4][1]``), with two more paths within 0.010 ns, and the global route read 11,625 tracks of overflow. A third ECO round run for setup alone on t52's layout took it only to -0.361 ns. t52 is not in the flow, and it is the lead for the tree's next revision.
+t52 keeps t46's flow with two changes at the tree stage: the taps' balance slew is 0.31 ns, so fewer taps are made clkinv_4, and each column-half inverter drives four taps instead of eight, so the heavier taps do not overload the column-half nets as in t42 and t45. The ECO added 83 delay cells. It gave the best clock and trunk figures of these runs: 112 exceptions on 557 trunk nets, 0.361 ns of tree slew, 3.774 ns of insertion delay, 0.449 ns of skew and 146 ps at typical. But setup failed by 0.366 ns on one lane path (into ``gen_lane[3].u_lane.key6[4][1]``), with two more paths within 0.010 ns, and the global route read 11,625 tracks of overflow. A third ECO round run for setup alone on t52's layout took it only to -0.361 ns. t52 is not in the flow, and it is the starting point for the tree's next revision.
 
 What was not done: the column-half nets that t45 and t47 overloaded were not split in the ECO.
