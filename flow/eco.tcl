@@ -32,16 +32,16 @@ remove_fillers
 read_corner_spefs [expr {$eco_round == 1 ? "finish" : "final"}]
 report_stage_timing
 
-# A third round runs only where the second left a slew or load over its limit. The second round's
-# repairs can land in the crowded west margin, where the router took one new net 1.2 mm round it
-# and left 0.85 ns at its load (r37).
+# A third round runs only where the second left a slew or load over its limit, or a setup miss. The
+# second round's repairs can land in the crowded west margin, where the router took one new net
+# 1.2 mm round it and left 0.85 ns at its load (r37).
 if {$eco_round >= 3} {
   set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$left == 0} {
+  if {$left == 0 && [sta::worst_slack_cmd max] >= 0} {
     puts "eco: round $eco_round not needed"
     exit
   }
-  puts "eco: round $eco_round for $left slew and load violations"
+  puts "eco: round $eco_round for $left slew and load violations, setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 }
 set before [net_pins]
 
@@ -68,7 +68,7 @@ proc larger_master {name} {
   }
   return ""
 }
-set resized_clock_nets [dict create]
+set rerouted_nets [dict create]
 set moved_clock_cells {}
 # a move shifts every sink below the cell, so only a miss of the clock limit itself is worth one
 set clock_move_slew 0.40
@@ -107,7 +107,7 @@ proc move_to_midpoint {inst} {
   $inst setLocation $x $y
   puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f" [$inst getName] [um $old_x] [um $old_y] [um $x] [um $y]]
   foreach net [list $input_net $output_net] {
-    dict set ::resized_clock_nets [$net getName] 1
+    dict set ::rerouted_nets [$net getName] 1
   }
 }
 
@@ -154,7 +154,7 @@ proc size_up_clock_cells {{gates_only 0}} {
     $driver setPlacementStatus PLACED
     foreach iterm [$driver getITerms] {
       if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
-        dict set ::resized_clock_nets [[$iterm getNet] getName] 1
+        dict set ::rerouted_nets [[$iterm getNet] getName] 1
       }
     }
     incr resized
@@ -232,7 +232,7 @@ proc remove_delay_cell {inst} {
     $iterm connect $input_net
   }
   odb::dbNet_destroy $output_net
-  dict set ::resized_clock_nets [$input_net getName] 1
+  dict set ::rerouted_nets [$input_net getName] 1
 }
 
 proc remove_late_delay_cells {} {
@@ -265,8 +265,24 @@ proc remove_late_delay_cells {} {
   puts "eco: [llength $removed] delay cells removed, latest group without one at [format %.3f $reference] ns"
 }
 
-# Each new delay cell is timed where it stands, and one that would make its group the latest
-# is taken out again.
+# worst setup slack of the paths that a group's registers launch
+proc launch_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Each new delay cell is timed where it stands, and one that would make its group the latest, or
+# leave a path that the group launches short of the margin, is taken out again. On t52 the delay cells
+# left two paths short, and the first round's repair of them on estimates put inverter pairs behind
+# weak gates on a lane path, which missed setup by 0.366 ns once routed.
 proc add_early_delay_cells {} {
   set groups [leaf_delay_groups]
   set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
@@ -283,7 +299,7 @@ proc add_early_delay_cells {} {
       set buffer [insert_buffer -buffer_cell $::eco_delay_cell -load_pins [list [get_pins "[$driver getName]/$input"]] \
         -location [list [um $x] [um $y]] -buffer_name clk_delay_eco_$added -net_name clk_delay_eco_$added]
       set arrivals [sink_arrivals $pins]
-      if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
+      if {[tcl::mathfunc::max {*}$arrivals] > $latest || [launch_slack $pins] < $::eco_delay_setup_margin} {
         remove_delay_cell [[ord::get_db_block] findInst [get_full_name $buffer]]
         break
       }
@@ -296,6 +312,114 @@ proc add_early_delay_cells {} {
     }
   }
   puts [format "eco: %d delay cells added, latest sink %.3f ns" $added $latest]
+}
+
+# The first round repairs on estimates, and the setup margin that sign-off and the late-only ageing
+# need is taken on the extracted wires of the later rounds. Each cell on a path under the margin
+# takes the next size where that gains slack at the endpoint and costs none elsewhere, and only if
+# it fits beside its neighbours: moved 20 to 30 um by the legalizer in the lanes, such cells lost
+# 0.9 ns once routed again (t54).
+proc data_path_drivers {path_end} {
+  set start [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+  set drivers {}
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] eq $start} {
+      break
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers [get_full_name $cell]
+    }
+  }
+  return $drivers
+}
+
+proc row_cells {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  dict for {y cells} $rows {
+    dict set rows $y [lsort -integer -index 0 $cells]
+  }
+  return $rows
+}
+
+# new lower left corner for a cell that grows by the given width within its row, or "" if it cannot
+proc grow_in_row {rows inst extra} {
+  set box [$inst getBBox]
+  set cells [dict get $rows [$box yMin]]
+  set index [lsearch -exact -index 2 $cells [$inst getName]]
+  set left [expr {$index > 0 ? [lindex $cells $index-1 1] : -1e12}]
+  set right [expr {$index < [llength $cells] - 1 ? [lindex $cells $index+1 0] : 1e12}]
+  if {[$box xMax] + $extra <= $right} {
+    return [list [$box xMin] [$box yMin]]
+  }
+  if {[$box xMin] - $extra >= $left} {
+    return [list [expr {[$box xMin] - $extra}] [$box yMin]]
+  }
+  return ""
+}
+
+proc move_held {inst corner} {
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$corner
+  $inst setPlacementStatus $status
+}
+
+proc size_up_short_paths {} {
+  set block [ord::get_db_block]
+  set rows [row_cells]
+  set resized 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+      -slack_max $::eco_sizing_slack] {
+    set endpoint [get_property $path_end endpoint]
+    foreach name [data_path_drivers $path_end] {
+      if {[get_property $endpoint slack_max] >= $::eco_sizing_slack} {
+        break
+      }
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set bigger [larger_master $master]
+      if {$bigger eq "" || [string match clk_* $name]} {
+        continue
+      }
+      set extra [expr {[[[ord::get_db] findMaster $bigger] getWidth] - [[$inst getMaster] getWidth]}]
+      set corner [grow_in_row $rows $inst $extra]
+      if {$corner eq ""} {
+        continue
+      }
+      set slack [get_property $endpoint slack_max]
+      set setup [sta::worst_slack_cmd max]
+      set hold [sta::worst_slack_cmd min]
+      set old_corner [$inst getLocation]
+      replace_cell $name $bigger
+      move_held $inst $corner
+      if {[get_property $endpoint slack_max] < $slack + 0.001 || [sta::worst_slack_cmd max] < $setup - 1e-12
+          || [sta::worst_slack_cmd min] < min($hold, $::hold_margin * 1e-9)} {
+        replace_cell $name $master
+        move_held $inst $old_corner
+        continue
+      }
+      puts [format "eco: %s from %s to %s, %s from %.3f to %.3f ns" $name $master $bigger [get_full_name $endpoint] \
+        $slack [get_property $endpoint slack_max]]
+      set box [$inst getBBox]
+      set y [$box yMin]
+      set cells [dict get $rows $y]
+      set index [lsearch -exact -index 2 $cells $name]
+      dict set rows $y [lreplace $cells $index $index [list [$box xMin] [$box xMax] $name]]
+      foreach iterm [$inst getITerms] {
+        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+          dict set ::rerouted_nets [[$iterm getNet] getName] 1
+        }
+      }
+      incr resized
+    }
+  }
+  puts [format "eco: %d cells sized up in place on paths under %.2f ns, setup %.3f ns" $resized $::eco_sizing_slack \
+    [expr {[sta::worst_slack_cmd max] * 1e9}]]
 }
 
 # One pass only. A second one sized up the nets ahead of the first and moved the skew from 0.55 to 0.75 ns.
@@ -414,6 +538,9 @@ if {$eco_round >= 2} {
   repair_limits
 }
 repair_timing -setup -setup_margin $setup_margin
+if {$eco_round >= 2} {
+  size_up_short_paths
+}
 repair_timing -hold -hold_margin $hold_margin
 foreach inst $moved_clock_cells {
   move_to_midpoint $inst
@@ -431,7 +558,7 @@ set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]
-      || [dict exists $resized_clock_nets $name]} {
+      || [dict exists $rerouted_nets $name]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

@@ -171,18 +171,21 @@ set tap_leaves 24
 set tap_span 400
 set column_pull 0.4
 set centre_pull 0.5
-set column_taps 8
+# taps under one column-half inverter, few enough that the taps the balance keeps large leave its net light
+set column_taps 4
 set clock_cell_padding 2
 # balance by size: a cell whose output rises more than the step ahead of its level's latest takes
 # the next smaller size, while its output slew at the slow corner stays within these (the leaf's
 # from the typical corner's 150 ps at the clock pins)
 set clock_balance_step 0.06
 set clock_leaf_balance_slew 0.22
-set clock_tap_balance_slew 0.35
+set clock_tap_balance_slew 0.31
 
 # the ECO delays leaf groups, gated or not, that start more than this ahead of the latest sink
 set eco_balance_window 0.45
 set eco_delay_cell sky130_fd_sc_hd__clkbuf_4
+# and adds none that leaves a path launched from the group with less setup slack than this
+set eco_delay_setup_margin 0.05
 # The ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins.
 # The typical corner reads about 0.6 of the slow corner's slew at the clock pins, so 0.24 ns keeps
 # them under 150 ps there (161 ps at 0.27 ns, t31).
@@ -196,6 +199,8 @@ set sram_pin_eco_slew 0.55
 set port_buffer_eco_slew 0.65
 set sram_pin_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.0
+# the ECO's later rounds size up cells in place on paths with less setup slack than this
+set eco_sizing_slack 0.15
 set hold_margin 0.05
 
 # routing
