@@ -187,9 +187,11 @@ set eco_delay_cell sky130_fd_sc_hd__clkbuf_4
 # and adds none that leaves a path launched from the group with less setup slack than this
 set eco_delay_setup_margin 0.05
 # The ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins.
+# Inner nets are held to 0.36 ns, which sized up one tap on t58. Under eight taps to a column-half
+# inverter, the taps sized up from 0.35 ns overloaded the column-half nets (t45, t47).
 # The typical corner reads about 0.6 of the slow corner's slew at the clock pins, so 0.24 ns keeps
 # them under 150 ps there (161 ps at 0.27 ns, t31).
-set clock_repair_slew 0.39
+set clock_repair_slew 0.36
 set clock_repair_sink_slew 0.24
 
 # timing repair
