@@ -334,14 +334,42 @@ proc data_path_drivers {path_end} {
   return $drivers
 }
 
+# occupied spans of each row: cells, conb_1 with its padding, hard blockages, and the row's own ends
 proc row_cells {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSpacing]
   set rows [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    set pad [expr {[string match *conb_1 [[$inst getMaster] getName]] ? $site : 0}]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] [$inst getName]]
+  }
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  dict for {y spans} $segments {
+    set edge -1e12
+    foreach span [lsort -integer -index 0 $spans] {
+      dict lappend rows $y [list $edge [lindex $span 0] ""]
+      set edge [lindex $span 1]
+    }
+    dict lappend rows $y [list $edge 1e12 ""]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    dict for {y spans} $segments {
+      if {$y >= [$box yMin] && $y < [$box yMax]} {
+        dict lappend rows $y [list [$box xMin] [$box xMax] ""]
+      }
+    }
   }
   dict for {y cells} $rows {
-    dict set rows $y [lsort -integer -index 0 $cells]
+    dict set rows $y [lsort -real -index 0 $cells]
   }
   return $rows
 }
@@ -351,8 +379,8 @@ proc grow_in_row {rows inst extra} {
   set box [$inst getBBox]
   set cells [dict get $rows [$box yMin]]
   set index [lsearch -exact -index 2 $cells [$inst getName]]
-  set left [expr {$index > 0 ? [lindex $cells $index-1 1] : -1e12}]
-  set right [expr {$index < [llength $cells] - 1 ? [lindex $cells $index+1 0] : 1e12}]
+  set left [tcl::mathfunc::max {*}[lmap span [lrange $cells 0 $index-1] {lindex $span 1}]]
+  set right [lindex $cells $index+1 0]
   if {[$box xMax] + $extra <= $right} {
     return [list [$box xMin] [$box yMin]]
   }
