@@ -1,5 +1,5 @@
-t53 to t59: setup margin in the ECO for t52's tree, and the inner tree nets held to 0.36 ns
-===========================================================================================
+t53 to t61: setup margin in the ECO for t52's tree, the inner tree nets held to 0.36 ns, and the west zone
+==========================================================================================================
 
 t52 (``runs/t41.rst``) gave the best tree of the earlier runs, but missed setup by 0.366 ns on one lane path. t53 to t58 start from t52's finished layout, so they share its placement, tree and global route, and differ only in the ECO. They ran with four layout threads and were read with the trunk check and the clock-tree check on the extracted final layout.
 
@@ -97,6 +97,11 @@ t59 builds t58's flow from detailed placement with t49's reset trees: a buffer f
 
 t59's third round also stopped at the placement check with two cells outside their rows. The sizing in place had let a cell at a row's end grow past it. The check of free room now takes the row's ends, hard blockages and the padding of conb_1 cells into account (commit ``9ec0a3b``), t59's third round then passed the check, and t58's ECO built again with it gave the same DEF.
 
+West zone (t60, t61)
+--------------------
+
+The signal route holds the routed trunk as special nets, except the nets with a pin in the west zone, which reaches 120 um east of the north row's west end (r37). The zone had not been tried again on the tree placed by script. t60 and t61 route t58's tree with the zone ending at the north row's west end (0 um) and 60 um beyond it. They gave 108 and 118 trunk exceptions on 567 and 561 nets, against 90 on 555, with setup +0.127 and +0.140 ns, 0.357 and 0.359 ns of tree slew, and the same global route. Both lie at or above the spread of 90 to 112 that the ECO's changes alone gave on one route, so the zone stays at 120 um.
+
 Overflow of this route
 ----------------------
 
@@ -109,4 +114,4 @@ All these runs share t52's global route, which left 11,625 tracks over the adjus
 
 Lanes 0 to 2 sit between x = 0 and 1,100 um (their registers' medians at 202, 517 and 863 um), while their tables start at x = 30, 581 and 1,133 um, and the pair generator lies between x = 1,117 and 1,759 um, above table 2. The lanes' rows are 84 to 91% full there. Lane 3, between x = 1,808 and 2,173 um, is as full, and its columns carry a tenth of the overflow. The pair generator's columns carry about a quarter of it at 44 to 66% of their rows, where the v array's words fan out to every lane. Placing each lane above its own table was tried on r17 (``runs/r17.rst``) and raised the overflow. It was not tried again here.
 
-What was not done: t59's layout was not run through sign-off, the ``clocks`` group of sign-off was not run to its end on t57, the detailed router's violation count was not read on t53 to t56, and the ECO's data sizing was tried only on t52's placement and route.
+What was not done: the router violation counts of t60 and t61 were not read, t59's layout was not run through sign-off, the ``clocks`` group of sign-off was not run to its end on t57, the detailed router's violation count was not read on t53 to t56, and the ECO's data sizing was tried only on t52's placement and route.
