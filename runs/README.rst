@@ -3,7 +3,7 @@ Layout runs
 
 Every run takes ``build/spf_former/synth/synth.v`` through the layout stages with ``make``, with eight router threads (r17 to r21, r36a to r36h2, and r37k1 to r37p2, with four). The netlist is the one with the RTL timing fixes (about 87,000 cells) up to r17, and from r18 on the one with the extra candidates (93,670 cells). Runs r1 to r13 start from commit ``0644b63`` with the layout changes of the working tree at the time, and r14 on from the commit given. r8 and r9 were stopped during routing and are left out.
 
-Setup is given at the aged slow corner and hold at the fast corner. A run that stopped at routing gives the global-route estimate after its repairs, one that reached only global routing (``groute``) the estimate before them, and a run that reached ``finish`` gives timing on extracted parasitics (max rules at slow, min at fast). Overflow is the global router's count of tracks over the adjusted capacity (``GRT-9010``), and DRC is the detailed router's count after its last iteration. Area is the design area with the macros, and utilization is that of the core after detailed placement at routing.
+Setup is given at the aged slow corner and hold at the fast corner. A run that stopped at routing gives the global-route estimate after its repairs, one that reached only global routing (``groute``) the estimate before them, and a run that reached ``finish`` gives timing on extracted parasitics (max rules at slow, min at fast). Overflow is the global router's count of tracks over the adjusted capacity, and DRC is the detailed router's count after its last iteration. Area is the design area with the macros, and utilization is that of the core after detailed placement at routing.
 
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 Run    Date        Commit       Reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm²) / util.

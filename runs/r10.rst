@@ -3,7 +3,7 @@ r10: hand-split reset tree, balanced leaves, ECO
 
 r10 is the first run through every stage to the GDS and the picture. It adds three things to r7.
 
-The reset net of ``clk`` is split by hand before ``repair_design``: 18 regions of the core (6 columns, 3 rows) each get a ``buf_16`` at the centre of mass of their reset pins, and the regions of each third of the core are driven by one more ``buf_16``. The buffers are held with ``dont_touch``, since the repairs otherwise took them out again (``RSZ-0059 Removed 6910 buffers``) and rebuilt the chains. ``test_mode`` is held at 0 in detailed placement too. With the synchronizer at the centre, that stage had timed the bypass from the ``test_mode`` pin over 1.6 mm:
+The reset net of ``clk`` is split by hand before ``repair_design``: 18 regions of the core (6 columns, 3 rows) each get a ``buf_16`` at the centre of mass of their reset pins, and the regions of each third of the core are driven by one more ``buf_16``. The buffers are held with ``dont_touch``, since the repairs otherwise took them out again (6,910 buffers removed) and rebuilt the chains. ``test_mode`` is held at 0 in detailed placement too. With the synchronizer at the centre, that stage had timed the bypass from the ``test_mode`` pin over 1.6 mm:
 
 .. code-block:: text
 
@@ -26,11 +26,7 @@ worst tree slew               0.44 ns         0.56 ns
 clock pins at typical         140 ps          164 ps
 ============================  ==============  =============
 
-Routing ended with no violations and no antenna fault, in the route stage and in the ECO. The global router still reported overflow against the adjusted capacity:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 5125 gcell edges exceed the adjusted capacity by 7603 tracks; all have free tracks.
+Routing ended with no violations and no antenna fault, in the route stage and in the ECO. The global router still reported 7,603 tracks over the adjusted capacity on 5,125 edges, each of which still had free tracks.
 
 Most of it is vertical, in the 72 um channels between the south row's SRAMs (x 2718 to 2790 um and 1614 to 1686 um). The row fills the core from edge to edge, so the channels cannot be widened in this floorplan. Smaller layer adjustments (0.2 on met1, 0.1 on met2) left 1,284 tracks.
 

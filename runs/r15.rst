@@ -13,18 +13,18 @@ The arbiter and ranker paths of s1 and s2 ran through the head sets' lookup mux.
 
 One reset net reached about 24,000 flops, and the repairs had built it from chains of ``clkbuf_1`` and ``buf_2`` cells between the hand-placed region buffers. Each unit now takes the release through a register of its own (``spf_reset_stage``), which the placer puts with the unit, so the long net has fifteen loads. Units leave reset one edge later, which the interface specification now states.
 
-=================================  ============  ============
-Extracted, flow's rules            r14           r15
-=================================  ============  ============
+=================================  =============  ============
+Extracted, flow's rules            r14            r15
+=================================  =============  ============
 setup WNS / TNS, slow, after ECO   -0.536 / -2.0  +0.111 / 0
-hold WNS, fast                     +0.112        +0.097
-router violations, antennas        0, 0          0, 0
-overflow after routing (tracks)    6,386         7,087
-insertion delay, slow              4.29 ns       4.13 ns
-skew, slow (SRAM pins included)    0.68 ns       0.62 ns
-worst tree slew, slow              0.49 ns       0.44 ns
-trunk exceptions                   959           1,505
-=================================  ============  ============
+hold WNS, fast                     +0.112         +0.097
+router violations, antennas        0, 0           0, 0
+overflow after routing (tracks)    6,386          7,087
+insertion delay, slow              4.29 ns        4.13 ns
+skew, slow (SRAM pins included)    0.68 ns        0.62 ns
+worst tree slew, slow              0.49 ns        0.44 ns
+trunk exceptions                   959            1,505
+=================================  =============  ============
 
 The whole sign-off run on r15 (s3, ``build/signoff/full_f2``) passed slack in every mode and corner. It failed ``electrical`` on eleven data pins at the slow corner, up to 0.976 ns against 0.75 (``load_slew37638/A``), which the flow's extraction had read under the limit. An ECO with a 20% slew margin (r16, sign-off run ``build/signoff/part_f3``) left 14 pins over, up to 0.951 ns, and lost the removal margin of ``presetn`` in shift mode (-0.227 ns), so it was not kept and r15 stands as the final layout. DRC and LVS passed on r15, and ``record`` failed because ``runs/signoff.csv`` is not written yet.
 

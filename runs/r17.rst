@@ -6,13 +6,9 @@ The locked limits set the die to at most 5,490,000 um², the 3,300 x 1,662 um ou
 r17: the goal outline with the frozen netlist
 ---------------------------------------------
 
-At 1,662 um the floorplan check read 56.3% at the start of placement. Global routing stopped with an error:
+At 1,662 um the floorplan check read 56.3% at the start of placement. Global routing stopped with an error. By its log, 1,442 nets had to cross the edge of the area from (0.0, 462.3) to (696.9, 1662.0) um, where it counted 1,340 tracks at these settings.
 
 .. code-block:: text
-
-   [WARNING GRT-1285] 1442 nets must cross the edge of the area from (0.0, 462.3) to (696.9, 1662.0) um,
-   but at these settings the router counts 1340 tracks across it, so the route can't finish.
-   [ERROR GRT-0116] Global routing finished with congestion.
 
    met1  7171   met2  3956   met3  1582   met4  428   total 13,137 tracks over the adjusted capacity
 
@@ -25,11 +21,7 @@ r18: the extra candidates at 1,662 um
 
 The netlist with the extra candidates has 93,670 cells and 26,432 registers (86,380 and 24,219 before). After the scan swap the cells take 1,255,383 um², 61.9% of the rows at 1,662 um, and the floorplan check fails its 56% ± 3% target. With the channel caps raised to 50% global routing stopped again, now at the south row, where lane logic had spread into the table channels:
 
-.. code-block:: text
-
-   [WARNING GRT-1285] 1536 nets must cross the edge of the area from (496.8, 0.0) to (3300.0, 462.3) um,
-   but at these settings the router counts 1083 tracks across it, so the route can't finish.
-   total 29,673 tracks over the adjusted capacity
+Global routing stopped as before: 1,536 nets had to cross the edge of the area from (496.8, 0.0) to (3300.0, 462.3) um, across 1,083 tracks, and 29,673 tracks were over the adjusted capacity.
 
 Two more balances of the channel and margin caps gave 30,719 and 26,243 tracks. The die was then fixed again from the new area, as the specification's floorplan section derives: 1,728 um high, 5,702,400 um², 56.2% by the floorplan check. That is over the locked goal of 5,490,000 um², which was derived before the change, and ``goals`` stays open.
 

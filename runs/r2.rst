@@ -19,10 +19,6 @@ tapered met3, met4       186    617
 total                    9,269  883
 =======================  =====  =====
 
-The tapered wires that remain are where the router could not keep the double spacing:
-
-.. code-block:: text
-
-   [WARNING DRT-9919] 1638.5 um of wire of 121 nets could not keep their non-default rule away from pins and are written as taper.
+The tapered wires that remain are where the router could not keep the double spacing. Its log counted 1,638.5 um of wire on 121 nets that could not keep the non-default rule away from pins and was written at the default width.
 
 Most of them lay around the west branch drivers and in the lane area of the band (x 900 to 1200 um, y 600 to 900 um). Rerouting only the trunk nets with tapering disabled, or routing them first, gave the same wires.

@@ -52,7 +52,7 @@ r23 met setup (+0.079 ns after the ECO) and hold (+0.100 ns), and sign-off's ``s
 
 The ECO's own report after its routing showed the same pins (1.11 ns). The ECO's repair had put a ``buf_2`` 230 um from the capture register in the west margin, and the new wire took a detour there. The ECO now runs a second round on the first one's wires and parasitics.
 
-Two changes meant for the clock tree were tried on the way and taken back. r24 narrowed the tree builder's balance window from 0.25 to 0.15 ns, which put 178 delay cells ahead of early leaf buffers instead of 56. Its detailed route ended with 374 violations and the extraction refused the layout (``RCX-0577``). r25 aimed the ECO's clock sizing at 0.36 and 0.25 ns instead of 0.39 and 0.27, and the sizing moved the latencies: insertion 4.57 ns and skew 0.78 ns at the slow corner, against 4.50 and 0.61 on r23. In r26 the second round took back the first round's clock sizes (``clkbuf_0__000969_`` returned to ``inv_8`` at 0.48 ns), so the second round now holds the tree cells.
+Two changes meant for the clock tree were tried on the way and taken back. r24 narrowed the tree builder's balance window from 0.25 to 0.15 ns, which put 178 delay cells ahead of early leaf buffers instead of 56. Its detailed route ended with 374 violations and the extraction refused the layout. r25 aimed the ECO's clock sizing at 0.36 and 0.25 ns instead of 0.39 and 0.27, and the sizing moved the latencies: insertion 4.57 ns and skew 0.78 ns at the slow corner, against 4.50 and 0.61 on r23. In r26 the second round took back the first round's clock sizes (``clkbuf_0__000969_`` returned to ``inv_8`` at 0.48 ns), so the second round now holds the tree cells.
 
 .. list-table::
    :header-rows: 1

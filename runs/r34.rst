@@ -1,5 +1,5 @@
 r34: the trunk rule in the layout's own list, and the clock balanced again in the ECO
-====================================================================================
+=====================================================================================
 
 r34 is the layout of commit ``41e8ccd`` through ``finish``, and its ECO attempts end with that of ``3b97829``. It starts from release 1.0's tree (the tree builder below six branch drivers) with three changes in the layout:
 

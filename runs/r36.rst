@@ -3,11 +3,7 @@ r36: the trunk held through the signal route
 
 On r35 the trunk check found 981 exceptions on 1,393 trunk nets, 607 of them tapered met3 and met4 wire. The router's log showed where the taper came from. The trunk's own routing pass wrote 115.5 um of trunk wire as taper, and the full route that followed wrote 1,944 um:
 
-.. code-block:: text
-
-   [WARNING DRT-9919] 115.5 um of wire of 33 nets could not keep their non-default rule away from pins and are written as taper.
-   router: trunk routed ahead of 126834 signal nets
-   [WARNING DRT-9919] 1944.2 um of wire of 76 nets could not keep their non-default rule away from pins and are written as taper.
+By the router's log, the trunk's own pass, ahead of 126,834 signal nets, left 115.5 um of wire on 33 nets at the default width near pins, and the full route afterwards 1,944.2 um on 76 nets.
 
 The full route loads the trunk's wires but moves them to make way for signal nets, and a moved trunk wire near crowded pins keeps only the default width and spacing. Of the 650 tapered pieces outside the cells at the route stage, 206 lay more than 20 um from any pin of their net, most of them in the west margin (x 100 to 180 um, y 830 to 1,010 um), where the APB logic, the pclk flops and the gates of the lanes' entry arrays meet.
 
@@ -69,8 +65,8 @@ The flow with the trunk held
 
 c went into the flow (commits ``e6274e9``, ``005f2cd`` and ``bddf017``): the route stage's full route, and the ECO's, held every trunk net that had wires as a special net. The ECO needed three changes before it closed.
 
-- A pass of its own for the trunk nets whose pins the ECO changed stopped with ``DRT-0073``: the signal nets, held for that pass, already covered the ways into the moved pins. Those nets were routed with the signal nets instead.
-- With the trunk held, the ECO's route left four shorts between signal nets in the west margin (x 136 to 155 um, y 987 to 999 um), which ``finish_route`` did not mend, and extraction stopped on them (``RCX-0577``). The router then counted what was left once the hold was off, and routed once more with the trunk free to move, which closed the route.
+- A pass of its own for the trunk nets whose pins the ECO changed stopped on pins without a way in: the signal nets, held for that pass, already covered the ways into the moved pins. Those nets were routed with the signal nets instead.
+- With the trunk held, the ECO's route left four shorts between signal nets in the west margin (x 136 to 155 um, y 987 to 999 um), which ``finish_route`` did not mend, and extraction stopped on them. The router then counted what was left once the hold was off, and routed once more with the trunk free to move, which closed the route.
 - The first round sized the root inverter below two x-array entry gates of lane 1 from inv_8 to inv_16, and rerouted its input net among the signal nets. The gates, which the tree builder had left at sdlclkp_2, then read 0.426 and 0.403 ns at their outputs, and the subtree behind them 4.519 ns of insertion delay. The second round then sized up each gate whose output passed the tree's limit on the first round's wires.
 
 .. list-table::
@@ -115,7 +111,7 @@ The ``presetn`` crossing entry rests on synthesis having merged the bridge's res
 
 - Both mux cells came through synthesis and layout. The layout's repairs sized them to ``mux2_4`` and ``mux2_1``.
 - Synthesis gave 93,203 cells against 93,670. The netlist changed well beyond the two cells, and the same synthesis without the hold gave the same netlist, so the cell itself moved it.
-- The first placement put the pair generator at the west edge (its median x at 251 um against 1,426 um). The box that ``flow/place.tcl`` derives for the v array's second pass then reached past the die, and the flow stopped with ``ODB-1014``.
+- The first placement put the pair generator at the west edge (its median x at 251 um against 1,426 um). The box that ``flow/place.tcl`` derives for the v array's second pass then reached past the die, and the flow stopped with an error.
 - With the box clipped to the core (a scratch copy of the stage), global routing overflowed by 8,639 tracks, the estimate after the repairs gave -1.305 ns of setup, detailed routing left 300 violations around the v array in the west margin (x 490 to 527, y 599 to 639 um), and extraction stopped on them.
 - On a DEF of that unfinished layout, sign-off's ``crossings`` passed 7 of 7 items without the entry, and ``rtl`` and ``equiv`` passed. The bench and the lock, design and bench groups of sign-off passed on the new RTL, and the equivalence check of CI proved the placed netlist equal to the RTL.
 

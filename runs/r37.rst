@@ -1,5 +1,5 @@
 r37: blockages at the trunk pins, gates held at size, the west corner, and a partial hold
-=======================================================================================
+=========================================================================================
 
 After r36 the trunk check still read 981 exceptions on release 1.2's layout. On its route stage (934 on 1,320 nets) the exceptions are 576 tapered met3 and met4 pieces and 358 ways into pins on met1 and met2, about 80% of whose wires and vias lie within 0.5 um of the cell outline. The most common pins are the outputs of the clkbuf_2 delay cells (91), the inputs of buf_4 cells (35) and the pins of sdlclkp_1 and sdlclkp_2 gates (48). A typical case is a delay cell whose output pin ends 0.12 um inside the cell's east edge: the router lands met1 on the pin, then takes the met2 track 0.23 um outside the cell for the vias to met2 and met3, although a met2 track runs 0.23 um inside it.
 
@@ -111,7 +111,7 @@ P1 went into the flow, and the ECO was taken through four versions on its route.
      - one data pin at 0.85 ns, one gate output and the inverter behind it at 0.44 ns
    * - r37r
      - r37q, with gates over the limit sized up in the second round and a third round for what is left
-     - stopped: the second round's route left three shorts after ten rounds, and extraction stopped on them (``RCX-0577``)
+     - stopped: the second round's route left three shorts after ten rounds, and extraction stopped on them
      - not read
    * - r37s
      - r37r, with a second router call where violations are left

@@ -5,9 +5,7 @@ Two faults of the flow, not of the design, set the worst slack of r1 to r3.
 
 The layout reads the functional SDC with the scan pins free, so that shift paths get hold repair. That leaves ``test_mode`` free as well, and the reset bypass in ``spf_reset_sync`` was then timed as a one-cycle path from ``test_mode`` and ``rst_n`` into every reset pin of the block:
 
-.. code-block:: text
-
-   [INFO LPN-0116] The worst path runs from test_mode to u_arbiter.u_head_sets.filled\[178\]$_DFFE_PP0P_/RESET_B, with slack -2.713. It needs a period of 12.236 of clk.
+The layout's worst path ran from ``test_mode`` to the reset pin of ``u_arbiter.u_head_sets.filled[178]``, with -2.713 ns of slack, which would need a ``clk`` period of 12.236 ns.
 
 Both modes of the constraints hold ``test_mode`` by case analysis, so the layout now sets it to 0 as well (``hold_test_mode`` in ``flow/procs.tcl``). The constraints themselves are unchanged. In r3 a false path from the pin was used first, which left the ``rst_n`` paths through the bypass in place.
 

@@ -20,7 +20,7 @@ Sorting r15's exceptions
    * - patch on met1 or met2 outside the cells
      - 16
 
-By tree level, 1,203 lay in the gated subtrees (the 320 array-entry gates' output nets and the 414 nets under the tree builder's root inverter below each gate), 315 in the upper tree, and 15 on the 71 nets of the balancing chains. The main cause was the global router, which gave up the non-default rule on 334 trunk nets to relieve its overflow (``GRT-0273``). Those 164 nets carry 1,150 exceptions, mostly taper along the whole net. The router also wrote 6,157 um of trunk wire of 207 nets as taper where it could not keep the double spacing near pins (``DRT-9919``). The rest is the way into a pin: a met1 or met2 jog or a via 0.2 to 0.5 um outside the cell outline, at ``buf_2`` and ``clkbuf_8`` inputs and ``sdlclkp`` outputs.
+By tree level, 1,203 lay in the gated subtrees (the 320 array-entry gates' output nets and the 414 nets under the tree builder's root inverter below each gate), 315 in the upper tree, and 15 on the 71 nets of the balancing chains. The main cause was the global router, which gave up the non-default rule on 334 trunk nets to relieve its overflow. Those 164 nets carry 1,150 exceptions, mostly taper along the whole net. The router also wrote 6,157 um of trunk wire of 207 nets as taper where it could not keep the double spacing near pins. The rest is the way into a pin: a met1 or met2 jog or a via 0.2 to 0.5 um outside the cell outline, at ``buf_2`` and ``clkbuf_8`` inputs and ``sdlclkp`` outputs.
 
 Attempts
 --------
@@ -74,6 +74,6 @@ Attempts
      - 0.440 ns / 0.614 / 4.495
      - +0.079 / +0.100
 
-On the final floorplan the global router kept the rule on every trunk net (no ``GRT-0273``), which halved the count by itself (r21). Routing the trunk first (a pass of its own, through the router's hook in ``tools/trunk_layers.tcl``) took most of the taper away. The leaf cells under each gate (t3 to t5) cut the trunk nets of the gated subtrees, but without the balancing chains the skew rose to 0.8 ns, and a version that slowed the SRAM clock pins instead (not in the table) added about 2,400 hold buffers and did not route clean. They were not taken into the flow.
+On the final floorplan the global router kept the rule on every trunk net (no trunk net lost it), which halved the count by itself (r21). Routing the trunk first (a pass of its own, through the router's hook in ``tools/trunk_layers.tcl``) took most of the taper away. The leaf cells under each gate (t3 to t5) cut the trunk nets of the gated subtrees, but without the balancing chains the skew rose to 0.8 ns, and a version that slowed the SRAM clock pins instead (not in the table) added about 2,400 hold buffers and did not route clean. They were not taken into the flow.
 
 What remains on r23 is the way into the pins (160 wires and 126 vias on met1 and met2 just outside the cells) and 237 tapered wires where signal nets crowd a trunk near its pins. Padding round the trunk cells, routing guides and blockages were not tried. The rule stays open in ``signoff/pending`` with the best figure.

@@ -187,7 +187,7 @@ Skew. On t20 the clock pins' arrivals span 3.81 to 4.27 ns between the 1st and 9
 
 Tree slew. The column-half nets carry eight clkinv_8 taps and up to 700 um of trunk where a column half reaches into a north channel, and read 0.420 to 0.433 ns. clkinv_16 is the largest inverter, so the ECO cannot size these drivers up. Smaller taps under the nets that read over 0.33 ns on estimates (t22) moved the miss to another column half and cost 1.1 ns of setup.
 
-Trunk exceptions. At t14's finish, 45 of the 90 are tapered met3 and met4 pieces, all but one under 5 um. 25 of the exceptions lie more than 3 um from the net's own pins, as short jogs in the middle of a wire, and 66 lie at pins: 41 at the taps (305 cells, with an input and an output on the trunk rule), 16 at the 4,129 leaf cells and 9 at the larger drivers. At 5.98 um a clkinv_8 does not hold both via stacks with their double-spaced met3 wires, and one of them leaves through met2 into the next row. The router's own taper box, three li1 pitches (1.38 um) round a pin's access points on li1 and met1, marks only the access pieces, and ``set_routing_auto_taper -disable`` is not kept by this router (DRT-9932). With clkinv_16 taps, 11.04 um wide (t23), the exceptions at finish fell from about 90 to 57, the vias outside the cells from 20 to 5 and the met1 and met2 wires from 21 to 5, which bears out that cause. But eight clkinv_16 inputs (38 fF each) took the column-half nets to 0.496 ns. The ECO then added 33 exceptions, on its 44 delay cells and the nets that it routed again.
+Trunk exceptions. At t14's finish, 45 of the 90 are tapered met3 and met4 pieces, all but one under 5 um. 25 of the exceptions lie more than 3 um from the net's own pins, as short jogs in the middle of a wire, and 66 lie at pins: 41 at the taps (305 cells, with an input and an output on the trunk rule), 16 at the 4,129 leaf cells and 9 at the larger drivers. At 5.98 um a clkinv_8 does not hold both via stacks with their double-spaced met3 wires, and one of them leaves through met2 into the next row. The router's own taper box, three li1 pitches (1.38 um) round a pin's access points on li1 and met1, marks only the access pieces, and the router's own setting that turns the taper off is not kept. With clkinv_16 taps, 11.04 um wide (t23), the exceptions at finish fell from about 90 to 57, the vias outside the cells from 20 to 5 and the met1 and met2 wires from 21 to 5, which bears out that cause. But eight clkinv_16 inputs (38 fF each) took the column-half nets to 0.496 ns. The ECO then added 33 exceptions, on its 44 delay cells and the nets that it routed again.
 
 West zone. Holding the trunk in the whole signal route gave 89 exceptions against 90 at t14's finish and 258 against 250 after t17's ECO, so with this tree the west zone changes the count little. The data detours that the full hold caused in s6 were not measured on these builds.
 

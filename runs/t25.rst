@@ -22,7 +22,7 @@ The trunk pass alone, on release 1.3's tree, already leaves 511 exceptions on 1,
      - 525
    * - t25c
      - the trunk pass with wires off the tracks
-     - 511 (the router's wires are already 98.6% off the tracks, DRT-9921)
+     - 511 (the router's wires are already 98.6% off the tracks, by its own count)
    * - t25d
      - met3 tracks moved by half a pitch, so that one lies on each row's centre (on t26b's tree)
      - 321 against 319
@@ -49,9 +49,9 @@ The trunk pass alone, on release 1.3's tree, already leaves 511 exceptions on 1,
      - 521: the router took the stacks up and routed the nets anew
    * - t28b
      - the same stacks as special wires of the nets
-     - the router found no way into 150 pins (DRT-0073); on single-pin cells only, 4,012 violations
+     - the router found no way into 150 pins; on single-pin cells only, 4,012 violations
 
-Wider tree cells cut the trunk pass's exceptions from 511 to 319 (t26b), but the tree builder's tree came out 0.18 ns later at its latest sink, the ECO added 181 delay cells, and t27 ended with 1,004 exceptions, 4.540 ns of insertion delay (over 4.5) and 16 tree pins at 0.413 ns. Holding the trunk everywhere (t28) cut the exceptions to 810, with setup at -0.373 ns against -0.355 ns on t27 and 4.591 ns of insertion delay. The router keeps no way into a pin that it did not draw itself, and its taper near the pins cannot be turned off (DRT-9932). This line was therefore left for the tree placed by script, which has about a third as many trunk nets, nearly all of them between wide inverters and leaf cells.
+Wider tree cells cut the trunk pass's exceptions from 511 to 319 (t26b), but the tree builder's tree came out 0.18 ns later at its latest sink, the ECO added 181 delay cells, and t27 ended with 1,004 exceptions, 4.540 ns of insertion delay (over 4.5) and 16 tree pins at 0.413 ns. Holding the trunk everywhere (t28) cut the exceptions to 810, with setup at -0.373 ns against -0.355 ns on t27 and 4.591 ns of insertion delay. The router keeps no way into a pin that it did not draw itself, and its taper near the pins cannot be turned off. This line was therefore left for the tree placed by script, which has about a third as many trunk nets, nearly all of them between wide inverters and leaf cells.
 
 The tree placed by script (t29 to t39)
 --------------------------------------
@@ -129,7 +129,7 @@ t29 is t21 built again from the same inputs, and it gave t21's figures exactly. 
      - +0.069 / +0.105
    * - t39
      - t37 with the ECO's new trunk nets routed in a pass of their own
-     - the ECO's route stopped: no way into 13 delay-cell pins among the routed signal nets (DRT-0073)
+     - the ECO's route stopped: no way into 13 delay-cell pins among the routed signal nets
      - not run
      - not run
      - not run

@@ -1,5 +1,5 @@
 r32 and t6 to t12: nets into clock gates, and the clock tree placed by script
-============================================================================
+=============================================================================
 
 The trunk check counted a net only when every load was a buffer or an inverter, so the nets that feed clock gates were never checked, and the layout gave them no non-default rule. The rule is now the specification's: a trunk net is every clock net from the port down that drives no register or SRAM clock pin. ``tests/cases/trunk_gate_bad.def`` (a net into one gate, on met2) passes the old check and fails the new one.
 
