@@ -354,12 +354,12 @@ The tree's levels above the columns were split, the gap regions moved onto the q
    * - C29
      - No buffer stands above a unit's region buffers, so the unit's bypass mux (mux2, limit 0.187 pF) drives them all and the repairs build that net. The ranker's 21 regions over 1,716 x 878 um load it with about 1.04 pF, and the arbiter's 16 with about 0.71 pF, the farthest buffer 1.1 to 1.3 mm away.
      - moderate
-     - none in this release. A buffer for each 600 um column of regions, with regions of under 20 loads merged into the nearest larger one (t49), gave at least +1.38 ns of recovery slack, but t49 missed setup by 0.175 ns at the pair generator's mask loop, so the flow keeps t46's form.
+     - none in this release. A buffer for each 600 um column of regions, with regions of under 20 loads merged into the nearest larger one (t49), gave at least +1.38 ns of recovery slack, but t49 missed setup by 0.175 ns at the pair generator's mask loop, and t59 (``runs/t53.rst``), with the tree and ECO of release 1.6, by 0.433 ns there, so the flow keeps t46's region buffers.
      - the arbiter's reset reaches the free map through 7 repair buffers and a region buffer, 8.55 ns after the clock edge, with +4.44 ns of recovery slack (t46, the flow's extraction)
    * - C30
      - Every 200 um square gets a buf_16 however few loads it holds. Six of the ranker's serve one to three loads, and two of them stretch its net from about 700 to 1,322 um.
      - minor
-     - none in this release, for the reason of C29 (t49)
+     - none in this release, for the reason of C29 (t49, t59)
      - as C29
    * - C31
      - The specification's figures for the tree were t37's, and the runs that the revision cites had no record.
