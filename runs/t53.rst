@@ -1,5 +1,5 @@
-t53 to t61: setup margin in the ECO for t52's tree, the inner tree nets held to 0.36 ns, and the west zone
-==========================================================================================================
+t53 to t62: setup margin in the ECO for t52's tree, the inner tree nets held to 0.36 ns, the west zone, and taps held at size
+=============================================================================================================================
 
 t52 (``runs/t41.rst``) gave the best tree of the earlier runs, but missed setup by 0.366 ns on one lane path. t53 to t58 start from t52's finished layout, so they share its placement, tree and global route, and differ only in the ECO. They ran with four layout threads and were read with the trunk check and the clock-tree check on the extracted final layout.
 
@@ -80,15 +80,20 @@ t58 adds one change to t57. The ECO sizes up inner tree cells whose extracted sl
      - 146 ps
      - 90 on 555
      - +0.110 ns
-
    * - t59
      - t58 with t49's reset trees (review C29, C30)
      - 3.782 / 0.487 / 0.358 ns
      - 143 ps
      - 170 on 581
      - -0.433 ns
+   * - t62
+     - t58 with every tap held at clkinv_8
+     - 3.794 / 0.454 / 0.359 ns
+     - 141 ps
+     - 298 on 724
+     - +0.081 ns
 
-Hold stayed at +0.106 or +0.107 ns in the flow. The exceptions moved between 90 and 112 with changes that touched only data nets or one tap, through the nets that the ECO routes again.
+Hold stayed between +0.106 and +0.111 ns in the flow. The exceptions moved between 90 and 112 with changes that touched only data nets or one tap, through the nets that the ECO routes again.
 
 Reset trees of review C29 and C30 (t59)
 ---------------------------------------
@@ -101,6 +106,11 @@ West zone (t60, t61)
 --------------------
 
 The signal route holds the routed trunk as special nets, except the nets with a pin in the west zone, which reaches 120 um east of the north row's west end (r37). The zone had not been tried again on the tree placed by script. t60 and t61 route t58's tree with the zone ending at the north row's west end (0 um) and 60 um beyond it. They gave 108 and 118 trunk exceptions on 567 and 561 nets, against 90 on 555, with setup +0.127 and +0.140 ns, 0.357 and 0.359 ns of tree slew, and the same global route. Both lie at or above the spread of 90 to 112 that the ECO's changes alone gave on one route, so the zone stays at 120 um.
+
+Taps held at clkinv_8 (t62)
+---------------------------
+
+t62 builds t58's flow from detailed placement with every tap held at clkinv_8, so the tree stage makes no tap smaller (taps' balance slew 0). On t58, 26 of the 90 exceptions lay at tap outputs, at 12% of the clkinv_4 taps' pins against 5% of the clkinv_8 taps'. With no tap slowed, the leaf groups spread further, the ECO added 250 delay cells instead of 81, and the exceptions rose to 298 on 724 trunk nets. Setup was +0.081 ns, the tree slew 0.359 ns, and the global route 10,211 tracks over. The taps' balance stays at 0.31 ns.
 
 Overflow of this route
 ----------------------
