@@ -316,9 +316,10 @@ proc add_early_delay_cells {} {
 
 # The first round repairs on estimates, and the setup margin that sign-off and the late-only ageing
 # need is taken on the extracted wires of the later rounds. Each cell on a path under the margin
-# takes the next size where that gains slack at the endpoint and costs none elsewhere, and only if
-# it fits beside its neighbours: moved 20 to 30 um by the legalizer in the lanes, such cells lost
-# 0.9 ns once routed again (t54).
+# takes the next size where that gains slack at the endpoint, costs no other short endpoint any,
+# keeps the nets into it within the later rounds' data slew margin, and adds no slew or load miss.
+# A placed cell grows only where it fits beside its neighbours: moved 20 to 30 um by the legalizer
+# in the lanes, such cells lost 0.9 ns once routed again (t54). New cells are left to the repairs.
 proc data_path_drivers {path_end} {
   set start [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
   set drivers {}
@@ -377,8 +378,14 @@ proc row_cells {} {
 # new lower left corner for a cell that grows by the given width within its row, or "" if it cannot
 proc grow_in_row {rows inst extra} {
   set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $rows [$box yMin]]} {
+    return ""
+  }
   set cells [dict get $rows [$box yMin]]
   set index [lsearch -exact -index 2 $cells [$inst getName]]
+  if {$index < 1} {
+    return ""
+  }
   set left [tcl::mathfunc::max {*}[lmap span [lrange $cells 0 $index-1] {lindex $span 1}]]
   set right [lindex $cells $index+1 0]
   if {[$box xMax] + $extra <= $right} {
@@ -388,6 +395,25 @@ proc grow_in_row {rows inst extra} {
     return [list [expr {[$box xMin] - $extra}] [$box yMin]]
   }
   return ""
+}
+
+# worst slew over the loads of the nets into a cell
+proc input_net_slew {inst} {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[llength $pin]} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+  }
+  return $worst
 }
 
 proc move_held {inst corner} {
@@ -401,8 +427,10 @@ proc size_up_short_paths {} {
   set block [ord::get_db_block]
   set rows [row_cells]
   set resized 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-      -slack_max $::eco_sizing_slack] {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $::eco_sizing_slack]
+  set endpoints [lmap path_end $path_ends {get_property $path_end endpoint}]
+  foreach path_end $path_ends {
     set endpoint [get_property $path_end endpoint]
     foreach name [data_path_drivers $path_end] {
       if {[get_property $endpoint slack_max] >= $::eco_sizing_slack} {
@@ -420,13 +448,24 @@ proc size_up_short_paths {} {
         continue
       }
       set slack [get_property $endpoint slack_max]
+      set slacks [lmap pin $endpoints {get_property $pin slack_max}]
       set setup [sta::worst_slack_cmd max]
       set hold [sta::worst_slack_cmd min]
+      set input_slew [input_net_slew $inst]
+      set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
       set old_corner [$inst getLocation]
       replace_cell $name $bigger
       move_held $inst $corner
-      if {[get_property $endpoint slack_max] < $slack + 0.001 || [sta::worst_slack_cmd max] < $setup - 1e-12
-          || [sta::worst_slack_cmd min] < min($hold, $::hold_margin * 1e-9)} {
+      set lost 0
+      foreach pin $endpoints before $slacks {
+        if {$before < $::eco_sizing_slack && [get_property $pin slack_max] < $before - 0.001} {
+          set lost 1
+        }
+      }
+      if {[get_property $endpoint slack_max] < $slack + 0.001 || $lost || [sta::worst_slack_cmd max] < $setup - 1e-12
+          || [sta::worst_slack_cmd min] < min($hold, $::hold_margin * 1e-9)
+          || [input_net_slew $inst] > max($input_slew, $::eco_sizing_data_slew)
+          || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > $limit_misses} {
         replace_cell $name $master
         move_held $inst $old_corner
         continue

@@ -167,7 +167,8 @@ set leaf_load 9
 set leaf_span 70
 set sram_clock_weight 4
 set clock_columns 16
-set tap_leaves 24
+# leaf cells under one tap at most, so that a column half of 65 to 128 keeps its eight taps of about 13
+set tap_leaves 16
 set tap_span 400
 set column_pull 0.4
 set centre_pull 0.5
@@ -201,8 +202,10 @@ set sram_pin_eco_slew 0.55
 set port_buffer_eco_slew 0.65
 set sram_pin_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.0
-# the ECO's later rounds size up cells in place on paths with less setup slack than this
+# the ECO's later rounds size up cells in place on paths with less setup slack than this, while the
+# nets into them keep 15% of the data slew limit in hand
 set eco_sizing_slack 0.15
+set eco_sizing_data_slew 0.6375
 set hold_margin 0.05
 
 # routing
