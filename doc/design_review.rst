@@ -373,3 +373,45 @@ The tree's levels above the columns were split, the gap regions moved onto the q
      - the tree stage's log lists trees for the arbiter and the ranker only (t46)
 
 The reviewer's cases that held: the root's second net, whose length and two loads the west half's inverter leaves as they were (816 um, about 0.354 ns on estimates); the west half's centre net, from 977 um and one load to 489 um and two (about 0.26 ns); the east half's (617 um, about 0.30 ns); the half-level nets (317 to 502 um, 0.21 to 0.26 ns); the quarter-side nets with their gap and north columns (at most about 0.26 ns); the gap regions' column nets (at most about 0.27 ns and 0.05 ns after a band column's); eight inverters and a non-inverting leaf cell on every band, north and gap path; the trunk rule on every new net; the unchanged ``pclk`` tree; and the region buffers' place after the test bypass, so that scan shift and ``test_mode`` see the same reset tree. The reviewer did not check extracted figures, the repaired net above the region buffers, or the router's exceptions at the new pairs of inverters. The region drivers of gaps 0 and 4 read about 0.40 ns on the model, outside the revision.
+
+Tap groups and ECO margins review
+---------------------------------
+
+Release 1.6 hangs four taps from each column-half inverter, keeps the taps' balance within 0.31 ns, sizes up inner tree cells from 0.36 ns, adds no ECO delay cell that leaves a launched path under 0.05 ns of setup slack, and sizes up cells in place on paths under 0.15 ns in the ECO's later rounds (t52 to t58, ``runs/t53.rst``). That revision was reviewed by a reviewer who had only the requirements, the revised clock-tree and budget sections, the flow scripts and the kit's Liberty tables. The review ran after s11 was built, on the reviewer's own hand estimates from the tables (aged as cell delays times 1.06, lumped loads), so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C33
+     - The sizing in place checks neither the nets into the sized cell nor the other short endpoints. An a21oi_1 at 0.60 ns on 16.4 fF reads 0.726 ns once one load goes from nand2_2 to nand2_4, and about 0.84 ns at sign-off's extraction. The same load slows the a21oi_1's other paths by about 0.10 ns, so an endpoint can fall from 0.14 to 0.03 ns while the worst slack holds.
+     - serious
+     - a change stands only if the nets into the cell stay within 0.6375 ns or no worse than before, no slew or load miss is added, and no endpoint under 0.15 ns loses slack (commit ``f959e4b``)
+     - t63: release 1.6's flow with the checks, rebuilt from detailed placement, sized the same 11 cells and gave the same DEF; sign-off's ``electrical`` on s11 (19 of 19)
+   * - C34
+     - The row test fails on a cell that is not yet on a row. The later rounds place new buffers at pins before the detailed placement, a new buffer on a path under 0.15 ns is looked up in a row list of its own, and the script stops on an empty maximum, which ends the round. The reviewer reproduced the stop with the procedure alone.
+     - serious
+     - only held cells on a row grow, and new cells are left to the repairs (commit ``f959e4b``)
+     - t63
+   * - C35
+     - The hold repair after the sizing may take setup slack down to zero. A dlygate4sd1_1 at a D pin that a long path at 0.62 ns and a short one that misses hold at ff share costs about 0.62 ns at the aged corner, and the late-only ageing check would then read -0.03 to -0.13 ns.
+     - moderate
+     - none in this release. Hold repair with a setup margin of 0.15 ns, together with C36's margin, gave 97 trunk exceptions against 90 and the same setup (t64). On s11 the later rounds' hold repair added 2 buffers, and the late-only check read +0.184 ns.
+     - late-only ageing check in ``make signoff`` (s11, +0.184 ns)
+   * - C36
+     - The delay cells' margin of 0.05 ns does not cover the late-only ageing check, which leaves the capture clock unaged. Below the point where two clock paths part, the check loses 0.95 x 0.06 of the capture path's cell delay, so a launch path left at 0.05 ns reads from +0.022 ns (same tap) down to about -0.10 ns (other half of the band).
+     - moderate
+     - none in this release, for the reason of C35 (t64, with a margin of 0.15 ns)
+     - as C35. On the flow's own extraction the late-only check of s11 reads +0.004 ns, on a pair generator path launched in the east half and captured in the west half, against +0.184 ns on sign-off's.
+   * - C37
+     - Taps per column half come in groups of four of at most 24 leaf cells, so a half of 96 leaf cells gets four taps of 24, and a clkinv_8 tap at about 190 fF reads about 0.36 ns. The band's halves hold 104 and 105 leaf cells, 9% above that step.
+     - moderate
+     - a tap takes at most 16 leaf cells, so a half of 65 to 128 leaf cells keeps eight taps (commit ``f959e4b``)
+     - the tree stage's log of t63 (8 taps in every band half) and its DEF, equal to s11's
+
+The reviewer's cases that held: the column-half net under four clkinv_8 taps (about 0.21 ns, 0.27 to 0.28 ns if the ECO sized all four to clkinv_16), the taps' balance at 0.31 ns against the ECO's 0.36 ns, the column net under four column-half inverters (0.40 ns only at about 370 fF), a loop inside one leaf group, whose delay cell is common to launch and capture, the row test for held cells, hold at ff under the sizing, the clock nets, which the sizing leaves alone, and shift mode. The reviewer did not check more than 50 endpoints under 0.15 ns, removal on the ``rst_n`` bypass in shift mode after the sizing, router violations where a cell grows under existing wires, or late-only hold at the slow corner.

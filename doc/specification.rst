@@ -223,13 +223,13 @@ Clock tree
 
 A trunk net is every clock net, from the port down, that drives no register or SRAM clock pin. The nets into the clock gates are therefore trunk nets, as are those into buffers, and only the nets from the last cells to the clock pins are not. The trunk check and the layout's own trunk list both follow this definition, so the nets into the gates get the non-default rule and the trunk's routing pass.
 
-The clock enters at the west edge at the middle band's height, and the tree is placed by the tree stage's own script from the floorplan and the placed sinks. Every path from the port to a clock pin has eight inverters and one leaf cell that does not invert. Two root inverters (clkinv_16) stand beside the pin and halfway to the band's centre. The second drives one inverter per half on the band's centre line. The east half's stands at the band's centre. The west half's centre lies 975 um west of the band's, so its inverter stands halfway between the two, on the root's own wire. Each of these drives one inverter per quarter at its half's centre, and each of those two inverters at its quarter's centre, one for the columns on either side. One inverter for a half's three quarter loads, and one for a quarter's six columns, had read 0.393 ns and 0.39 ns on their nets (s9). The band is cut at x medians into sixteen columns of equal leaf-cell count, and each column inverter stands 40% of the way from its column's centre towards its quarter's centre. Each column is cut at its own y median into two halves. A half's leaf cells are cut at medians into eight taps (clkinv_8, about 13 leaf cells each), and each group of four taps hangs from one column-half inverter at their centre. Under eight taps, a column-half net had read 0.386 ns once the ECO sized its taps up (t45).
+The clock enters at the west edge at the middle band's height, and the tree is placed by the tree stage's own script from the floorplan and the placed sinks. Every path from the port to a clock pin has eight inverters and one leaf cell that does not invert. Two root inverters (clkinv_16) stand beside the pin and halfway to the band's centre. The second drives one inverter per half on the band's centre line. The east half's stands at the band's centre. The west half's centre lies 975 um west of the band's, so its inverter stands halfway between the two, on the root's own wire. Each of these drives one inverter per quarter at its half's centre, and each of those two inverters at its quarter's centre, one for the columns on either side. One inverter for a half's three quarter loads, and one for a quarter's six columns, had read 0.393 ns and 0.39 ns on their nets (s9). The band is cut at x medians into sixteen columns of equal leaf-cell count, and each column inverter stands 40% of the way from its column's centre towards its quarter's centre. Each column is cut at its own y median into two halves. A half's leaf cells are cut at medians into eight taps (clkinv_8, about 13 leaf cells each and at most 16), and each group of four taps hangs from one column-half inverter at their centre. Under eight taps, a column-half net had read 0.386 ns once the ECO sized its taps up (t45).
 
 Leaf cells above the band, in the five channels of the north row, the west margin and the east strip, form seven north regions. Each has its own taps, as many as keep them near the band's count, and its own region and column inverters, and hangs from the quarter whose centre lies nearest, as a further column of that quarter. Column halves that reached up to 700 um into a channel had read 0.42 ns at their taps (t21, t29). Leaf cells under the south row belong to the nearest gap between its macros, and each gap is a region of the same kind, whose column inverter hangs from the quarter of the nearest band column. A region hung from a band column instead made that column the latest (review case C10, t33). On one inverter of their own in each half, beside the quarters, the gap regions came 0.4 ns after the band's columns once the quarter nets were split, and the ECO then put 1,562 delay cells ahead of the early groups (t41).
 
 The leaf cells drive the clock pins themselves. Each clock gate is copied once for every leaf group of its own flops, and the copies take the gate's enable and test enable nets and their clock from their own taps. Of the 324 gates, 320 gate an x or v array entry of 25 flops, and the four lane-pipeline gates hold 1,447 to 1,455 flops each, so they take about half of the copies and each of their enable nets reaches about 250 copies, which the repairs buffer like any data net (review case C22). The equivalence job pairs every copy with its gate in the RTL. Ungated clock pins, the SRAM clock pins among them, get clkbuf_4 leaf buffers. A leaf group holds at most 9 weight units (a flop 1, an SRAM clock pin 4, since the pin takes 6.9 fF) within a half perimeter of 70 um, cut at medians, and a group under half that joins the nearest group that stays within the limit and 1.25 times the span. The counts follow from the typical corner's 150 ps at the register clock pins, about 0.6 of the slow corner's slew there. Tree cells that fall on a macro or its halo move beside it, and tree cells are padded by two sites. On t58 the tree has 4,581 cells placed by script, 2,145 of them gate copies and 337 taps, and 555 trunk nets after the ECO.
 
-The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.31 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.36 ns, or 0.24 ns on nets into clock pins, takes delay cells away from any group that ends later than every group without one, and puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would make its group the latest, or leave a path that the group launches with less than 0.05 ns of setup slack, is taken out again. Delay cells that left two paths short on t52 were mended by the ECO's repairs on estimated wires, and once routed a lane path missed setup by 0.366 ns (t52, t56). The ECO's later rounds then size up, in place, the cells on paths with less than 0.15 ns of setup slack, on the extracted wires, for the margin that sign-off and the late-only ageing check need (t57). The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t58 the ECO adds 81.
+The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.31 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.36 ns, or 0.24 ns on nets into clock pins, takes delay cells away from any group that ends later than every group without one, and puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would make its group the latest, or leave a path that the group launches with less than 0.05 ns of setup slack, is taken out again. Delay cells that left two paths short on t52 were mended by the ECO's repairs on estimated wires, and once routed a lane path missed setup by 0.366 ns (t52, t56). The ECO's later rounds then size up, in place, the cells on paths with less than 0.15 ns of setup slack, on the extracted wires, for the margin that sign-off and the late-only ageing check need (t57). A change stands only where the larger cell fits beside its neighbours, the nets into it keep 15% of the data slew limit in hand, and no other path under the margin loses slack (review C33, C34). The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t58 the ECO adds 81.
 
 On the extracted layout of t58 at the aged slow corner, the clock reaches the root pair's output at 1.08 ns (about 1.6 mm from the pin), the half-level inverters' outputs at 1.79 to 1.88 ns, the column inverters' at 2.37 to 2.61 ns and the clock pins at 3.31 to 3.77 ns. That is 3.773 ns of insertion delay against the limit of 4.5 ns and 0.461 ns of skew against 0.6 ns. Every net above the column halves reads 0.333 ns or less, and the nets from the column-half inverters to their four taps 0.20 ns or less. The worst tree slew is 0.358 ns, at a gate copy's input on a tap net, and the register clock pins read at most 146 ps at typical. The clock-tree check passed at every corner in both modes on s11, whose layout is t58's. Release 1.5's tree (t46, s10) read 3.856 ns, 0.463 ns and 0.386 ns, with 150 ps at typical.
 

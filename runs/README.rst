@@ -129,6 +129,8 @@ t59    2026-12-25  23ef9c6+     eco         -0.433    -1.881    +0.111     9,857
 t60    2026-12-25  9ec0a3b+     eco         +0.127    0.000     +0.107     11,625    --   not read
 t61    2026-12-25  9ec0a3b+     eco         +0.140    0.000     +0.107     11,625    --   not read
 t62    2026-12-25  691522b+     eco         +0.081    0.000     +0.109     10,211    0    not read
+t63    2026-12-26  f959e4b      eco         +0.110    0.000     +0.106     11,625    0    not read
+t64    2026-12-26  f959e4b+     eco         +0.111    0.000     +0.106     11,625    --   not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -232,6 +234,8 @@ t59    3.78 ns    0.49 ns  0.358 ns    143 ps           170
 t60    3.78 ns    0.45 ns  0.357 ns    144 ps           108
 t61    3.77 ns    0.45 ns  0.359 ns    145 ps           118
 t62    3.79 ns    0.45 ns  0.359 ns    141 ps           298
+t63    3.77 ns    0.46 ns  0.358 ns    146 ps           90
+t64    3.77 ns    0.46 ns  0.358 ns    146 ps           97
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -273,5 +277,5 @@ Records
 - ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
 - ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37, and the ECO's slew margin after s8 (t40)
 - ``t41.rst``: the tree's half and quarter levels split, the gap regions hung from the quarters, and region buffers on the arbiter's and ranker's reset nets (t41 to t52), in the flow from t46
-- ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), and taps held at size (t62)
+- ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), taps held at size (t62), and the review's fixes (t63, t64)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

@@ -1,5 +1,5 @@
-t53 to t62: setup margin in the ECO for t52's tree, the inner tree nets held to 0.36 ns, the west zone, and taps held at size
-=============================================================================================================================
+t53 to t64: setup margin in the ECO for t52's tree, the inner tree nets held to 0.36 ns, the west zone, taps held at size, and the review's fixes
+=================================================================================================================================================
 
 t52 (``runs/t41.rst``) gave the best tree of the earlier runs, but missed setup by 0.366 ns on one lane path. t53 to t58 start from t52's finished layout, so they share its placement, tree and global route, and differ only in the ECO. They ran with four layout threads and were read with the trunk check and the clock-tree check on the extracted final layout.
 
@@ -92,6 +92,18 @@ t58 adds one change to t57. The ECO sizes up inner tree cells whose extracted sl
      - 141 ps
      - 298 on 724
      - +0.081 ns
+   * - t63
+     - t58's flow with review C33, C34 and C37 fixed, from detailed placement
+     - 3.773 / 0.461 / 0.358 ns
+     - 146 ps
+     - 90 on 555
+     - +0.110 ns
+   * - t64
+     - t58, delay cells and hold repair with 0.15 ns of setup margin
+     - 3.774 / 0.461 / 0.358 ns
+     - 146 ps
+     - 97 on 554
+     - +0.111 ns
 
 Hold stayed between +0.106 and +0.111 ns in the flow. The exceptions moved between 90 and 112 with changes that touched only data nets or one tap, through the nets that the ECO routes again.
 
@@ -112,6 +124,11 @@ Taps held at clkinv_8 (t62)
 
 t62 builds t58's flow from detailed placement with every tap held at clkinv_8, so the tree stage makes no tap smaller (taps' balance slew 0). On t58, 26 of the 90 exceptions lay at tap outputs, at 12% of the clkinv_4 taps' pins against 5% of the clkinv_8 taps'. With no tap slowed, the leaf groups spread further, the ECO added 250 delay cells instead of 81, and the exceptions rose to 298 on 724 trunk nets. Setup was +0.081 ns, the tree slew 0.359 ns, and the global route 10,211 tracks over. The taps' balance stays at 0.31 ns.
 
+Review of the revision (t63, t64)
+---------------------------------
+
+A fresh review of the revision after s11 (``doc/design_review.rst``, C33 to C37) found that the sizing in place checked neither the nets into the sized cell nor other short endpoints, that its row test stopped the round on a new cell not yet on a row, that taps per half would halve at 96 leaf cells, and that the margins of the delay cells and the hold repair do not cover the late-only ageing check. t63 is the flow with the first three fixed (commit ``f959e4b``), built from detailed placement with seven threads. It sized the same 11 cells, and its tree stage log and its final DEF equal s11's, so release 1.6's layout stands for it. t64 took s11's finished layout through the ECO with the delay cells' margin at 0.15 ns and a setup margin of 0.15 ns on the hold repair. It gave 97 trunk exceptions on 554 nets, setup +0.111 ns and the same clock figures, and the late-only check on the flow's own extraction read +0.005 ns against +0.004 ns on s11, on a pair generator path launched in the east half of the band and captured in the west half. On sign-off's extraction the same check reads +0.184 ns on s11. t64 is not in the flow.
+
 Overflow of this route
 ----------------------
 
@@ -124,4 +141,4 @@ All these runs share t52's global route, which left 11,625 tracks over the adjus
 
 Lanes 0 to 2 sit between x = 0 and 1,100 um (their registers' medians at 202, 517 and 863 um), while their tables start at x = 30, 581 and 1,133 um, and the pair generator lies between x = 1,117 and 1,759 um, above table 2. The lanes' rows are 84 to 91% full there. Lane 3, between x = 1,808 and 2,173 um, is as full, and its columns carry a tenth of the overflow. The pair generator's columns carry about a quarter of it at 44 to 66% of their rows, where the v array's words fan out to every lane. Placing each lane above its own table was tried on r17 (``runs/r17.rst``) and raised the overflow. It was not tried again here.
 
-What was not done: the router violation counts of t60 and t61 were not read, t59's layout was not run through sign-off, the ``clocks`` group of sign-off was not run to its end on t57, the detailed router's violation count was not read on t53 to t56, and the ECO's data sizing was tried only on t52's placement and route.
+What was not done: the router violation counts of t60, t61 and t64 were not read, the layouts of t59 and t64 were not run through sign-off, the ``clocks`` group of sign-off was not run to its end on t57, the detailed router's violation count was not read on t53 to t56, and the ECO's data sizing was tried only on t52's placement and route.
