@@ -14,6 +14,6 @@ rel16 is ``signoff run signoff/spf_former.toml --release --out build/signoff/rel
 
 The record check compared the run's figures with those that s11 wrote into ``runs/signoff.csv``. The views were made from the same layout alongside this run, with the recipes of the Makefile run one by one, and ``accept views: PASS``: the LEF is 3,300 x 1,728 um with 371 signal pins, setup and hold at the link inputs equal the routed block's flat timing, and clock to output agrees within 0.118 ns (``sp_data[41]``). The mean ``clk`` arrival of the slow view is 2.813 ns (2.887 ns on s10). Each corner's view was written in a session of its own.
 
-CI's ``.ci/run`` passed in a clean clone of ``691522b`` (the flow of ``9ec0a3b`` with records and documents after it) with HOME empty, in 18 minutes, and the equivalence job gave ``EQUIVALENT`` in 47 s.
+CI's ``.ci/run`` passed in a clean clone of ``691522b`` (the flow of ``9ec0a3b`` with records and documents after it) with HOME empty, in 18 minutes, and the equivalence job gave ``EQUIVALENT`` in 47 s. It passed again in a clean clone of ``7d0ba66``, whose flow carries the review's fixes after the release (``f959e4b``), in 11 minutes, with ``EQUIVALENT`` in 30 s.
 
 The project's own checks are those of s11. The trunk check fails with 90 exceptions and global routing leaves 11,625 tracks of overflow, so release 1.6 is not signed off.
