@@ -274,6 +274,7 @@ Records
 - ``rel15.rst``: the release-bar run of release 1.5 on the layout of s10
 - ``s11.rst``: the whole sign-off run s11 from a clean checkout of ``9ec0a3b`` (release 1.6, layout t58), which gave ``SIGNOFF PASS``
 - ``rel16.rst``: the release-bar run of release 1.6 on the layout of s11
+- ``s12.rst``: the whole sign-off run s12 from a clean checkout of ``728259e``, main's flow after the review of release 1.6, whose layout equals s11's
 - ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
 - ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37, and the ECO's slew margin after s8 (t40)
 - ``t41.rst``: the tree's half and quarter levels split, the gap regions hung from the quarters, and region buffers on the arbiter's and ranker's reset nets (t41 to t52), in the flow from t46
