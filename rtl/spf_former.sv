@@ -156,7 +156,8 @@ module spf_former
   );
 
   // ingress and queues
-  logic [4:0]  closed_slots [3];
+  logic [4:0]  waiting_slots [3];
+  logic        load_start;
   logic [2:0]  oldest_valid;
   logic [3:0]  oldest_slot [3];
   logic [3:0]  oldest_tag [3];
@@ -191,15 +192,16 @@ module spf_former
     .wr_en_b           (queue_wr_en_b[U]),
     .wr_addr_b         (queue_wr_addr_b[U]),
     .wr_data_b         (queue_wr_data_b[U]),
-    .closed_slots      (closed_slots[U]),
-    .peer_closed_a     (closed_slots[V]),
-    .peer_closed_b     (closed_slots[X]),
+    .waiting_slots     (waiting_slots[U]),
+    .peer_waiting_a    (waiting_slots[V]),
+    .peer_waiting_b    (waiting_slots[X]),
     .oldest_valid      (oldest_valid[U]),
     .oldest_slot       (oldest_slot[U]),
     .oldest_tag        (oldest_tag[U]),
     .oldest_count      (oldest_count[U]),
     .oldest_overflow   (oldest_overflow[U]),
     .oldest_tag_change (oldest_tag_change[U]),
+    .start             (load_start),
     .free              (slot_free[U]),
     .tag_change_closed (tag_change_closed[U])
   );
@@ -216,15 +218,16 @@ module spf_former
     .wr_en_b           (queue_wr_en_b[V]),
     .wr_addr_b         (queue_wr_addr_b[V]),
     .wr_data_b         (queue_wr_data_b[V]),
-    .closed_slots      (closed_slots[V]),
-    .peer_closed_a     (closed_slots[U]),
-    .peer_closed_b     (closed_slots[X]),
+    .waiting_slots     (waiting_slots[V]),
+    .peer_waiting_a    (waiting_slots[U]),
+    .peer_waiting_b    (waiting_slots[X]),
     .oldest_valid      (oldest_valid[V]),
     .oldest_slot       (oldest_slot[V]),
     .oldest_tag        (oldest_tag[V]),
     .oldest_count      (oldest_count[V]),
     .oldest_overflow   (oldest_overflow[V]),
     .oldest_tag_change (oldest_tag_change[V]),
+    .start             (load_start),
     .free              (slot_free[V]),
     .tag_change_closed (tag_change_closed[V])
   );
@@ -241,15 +244,16 @@ module spf_former
     .wr_en_b           (queue_wr_en_b[X]),
     .wr_addr_b         (queue_wr_addr_b[X]),
     .wr_data_b         (queue_wr_data_b[X]),
-    .closed_slots      (closed_slots[X]),
-    .peer_closed_a     (closed_slots[U]),
-    .peer_closed_b     (closed_slots[V]),
+    .waiting_slots     (waiting_slots[X]),
+    .peer_waiting_a    (waiting_slots[U]),
+    .peer_waiting_b    (waiting_slots[V]),
     .oldest_valid      (oldest_valid[X]),
     .oldest_slot       (oldest_slot[X]),
     .oldest_tag        (oldest_tag[X]),
     .oldest_count      (oldest_count[X]),
     .oldest_overflow   (oldest_overflow[X]),
     .oldest_tag_change (oldest_tag_change[X]),
+    .start             (load_start),
     .free              (slot_free[X]),
     .tag_change_closed (tag_change_closed[X])
   );
@@ -305,7 +309,6 @@ module spf_former
   // slice sequencing
   logic        enable;
   logic        slice_room;
-  logic        load_start;
   logic [3:0]  load_v_slot;
   logic [6:0]  load_v_count;
   logic [3:0]  load_x_slot;

@@ -15,9 +15,9 @@ module spf_ingress
   output logic [8:0]  wr_addr_b,
   output logic [31:0] wr_data_b,
 
-  output logic [4:0]  closed_slots,
-  input  logic [4:0]  peer_closed_a,
-  input  logic [4:0]  peer_closed_b,
+  output logic [4:0]  waiting_slots,
+  input  logic [4:0]  peer_waiting_a,
+  input  logic [4:0]  peer_waiting_b,
 
   output logic        oldest_valid,
   output logic [3:0]  oldest_slot,
@@ -25,12 +25,13 @@ module spf_ingress
   output logic [6:0]  oldest_count,
   output logic        oldest_overflow,
   output logic        oldest_tag_change,
+  input  logic        start,
   input  logic        free,
 
   output logic        tag_change_closed
 );
 
-  localparam int LEAD_LIMIT = 5;
+  localparam int LEAD_LIMIT = 6;
   localparam logic [10:0] END_CODE = 11'd1;
 
   typedef struct packed {
@@ -48,7 +49,8 @@ module spf_ingress
   logic        push;
   logic        pop;
   logic [1:0]  beat_count_next;
-  logic        lead_exceeded;
+  logic [1:0]  beat_ends [2];
+  logic [1:0]  push_ends;
 
   // slot state
   logic        dropping;
@@ -59,6 +61,8 @@ module spf_ingress
   logic [3:0]  fill_slot;
   logic [3:0]  head_slot;
   logic [4:0]  closed_count;
+  logic        head_started;
+  logic [2:0]  pending_ends;
   slot_info_t  slot_info [SLOTS];
   logic        second_word;
 
@@ -149,12 +153,6 @@ module spf_ingress
         a_closed_info = '{tag: word_a.tag, count: 7'd0, overflow: 1'b0, tag_change: 1'b0};
       end
     end
-
-    // ready reacts a cycle late and the skid buffer may hold markers, so
-    // closing is held here as well to keep the lead bounded
-    if (a_close && lead_exceeded) begin
-      a_stall = 1'b1;
-    end
   end
 
   always_comb begin
@@ -185,8 +183,22 @@ module spf_ingress
 
   assign beat_count_next = beat_count + {1'b0, push} - {1'b0, pop};
 
-  assign lead_exceeded = (closed_count > peer_closed_a + 5'(LEAD_LIMIT))
-                      || (closed_count > peer_closed_b + 5'(LEAD_LIMIT));
+  // lead limit
+  // ready reacts a cycle late, so it falls while one more beat of two end
+  // markers could take the view more than LEAD_LIMIT slices ahead
+  logic [4:0] peer_waiting_min;
+  logic [4:0] lead_count;
+  logic       lead_room;
+
+  function automatic logic is_end(input cluster_t word);
+    return (word.width == 4'd0) && (word.charge == END_CODE);
+  endfunction
+
+  assign push_ends = {1'b0, is_end(link_data[31:0])} + {1'b0, is_end(link_data[63:32])};
+
+  assign peer_waiting_min = (peer_waiting_a < peer_waiting_b) ? peer_waiting_a : peer_waiting_b;
+  assign lead_count = waiting_slots + {2'd0, pending_ends} + (push ? {3'd0, push_ends} : 5'd0);
+  assign lead_room = ({1'b0, lead_count} + 6'd2) <= ({1'b0, peer_waiting_min} + 6'(LEAD_LIMIT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,13 +214,14 @@ module spf_ingress
         beat_read_ptr <= !beat_read_ptr;
       end
       beat_count <= beat_count_next;
-      link_ready <= (beat_count_next < 2'd2) && !lead_exceeded;
+      link_ready <= (beat_count_next < 2'd2) && lead_room;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
       beat[beat_write_ptr] <= link_data;
+      beat_ends[beat_write_ptr] <= {is_end(link_data[63:32]), is_end(link_data[31:0])};
     end
   end
 
@@ -227,6 +240,8 @@ module spf_ingress
       fill_slot <= 4'd0;
       head_slot <= 4'd0;
       closed_count <= 5'd0;
+      head_started <= 1'b0;
+      pending_ends <= 3'd0;
       second_word <= 1'b0;
       tag_change_closed <= 1'b0;
     end else begin
@@ -255,6 +270,17 @@ module spf_ingress
         head_slot <= head_slot + 4'd1;
       end
       closed_count <= closed_count + {4'd0, word_taken && a_close} - {4'd0, free};
+
+      // the oldest slot counts for the lead limit until a start takes it
+      if (start) begin
+        head_started <= 1'b1;
+      end else if (free) begin
+        head_started <= 1'b0;
+      end
+
+      pending_ends <= pending_ends + (push ? {1'b0, push_ends} : 3'd0)
+                    - {2'd0, word_taken && a_end}
+                    - {2'd0, word_taken && !second_word && b_take && b_end};
     end
   end
 
@@ -299,7 +325,7 @@ module spf_ingress
   end
 
   // oldest closed slot
-  assign closed_slots = closed_count;
+  assign waiting_slots = closed_count - {4'd0, head_started};
   assign oldest_valid = (closed_count != 5'd0);
   assign oldest_slot = head_slot;
   assign oldest_tag = slot_info[head_slot].tag;
