@@ -355,7 +355,7 @@ Every access is passed to the ``clk`` domain and its answer passed back, so PREA
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``test_mode`` bypasses the synchronizers, so that the reset pins reach every flop directly. With ``test_mode`` at 1 and ``scan_en`` at 0, which is the scan capture state, the former works as in functional operation, except that each unit leaves reset as soon as its reset pin rises. Both resets are then asserted and released together, and the release timing of the synchronizers does not apply.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The register file and the ``clk`` half of the bridge drive the table port, so they take ``rst_n`` through a synchronizer for its assertion as well, and are cleared at the second rising edge of ``clk`` after ``rst_n`` falls. The table port's enable, write enable, address and write data therefore change only at rising edges of ``clk``. ``test_mode`` bypasses the synchronizers, so that the reset pins reach every flop directly. With ``test_mode`` at 1 and ``scan_en`` at 0, which is the scan capture state, the former works as in functional operation, except that each unit leaves reset as soon as its reset pin rises. Both resets are then asserted and released together, and the release timing of the synchronizers does not apply.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Clears the ``clk`` domain: queues, arrays, lanes, ranker, free map, head sets, arbiter, output FIFO, registers and counters. ``u_ready``, ``v_ready``, ``x_ready`` and ``sp_valid`` are 0 from the assertion until the domain leaves reset. The tables keep their contents. Slices held in the queues are lost, and each ingress then drops words up to its first end marker. The APB slave keeps running, and clears its half of the bridge through a synchronizer. An access in progress, or started while the ``clk`` domain is in reset, ends with PSLVERR and reads 0. A write that it carried may or may not have been done.
+     - Clears the ``clk`` domain: queues, arrays, lanes, ranker, free map, head sets, arbiter, output FIFO, registers and counters. ``u_ready``, ``v_ready``, ``x_ready`` and ``sp_valid`` are 0 from the assertion until the domain leaves reset. The tables keep their contents. Slices held in the queues are lost, and each ingress then drops words up to its first end marker. The APB slave keeps running, and clears its half of the bridge through a synchronizer. An access in progress, or started while the ``clk`` domain is in reset, ends with PSLVERR and reads 0. A write that it carried may or may not have been done. A table write cut by the reset leaves the addressed entry with its old or its new word, the same in every copy, and no other entry changes.
    * - ``presetn`` alone
      - Clears the APB slave and the ``pclk`` half of the bridge. The ``clk`` half of the bridge is cleared through a synchronizer, at a ``clk`` edge, so that no register or table sees a partly cleared request. A write in progress may or may not be done, and is never done twice. Traffic on the links is not affected.
    * - both

@@ -49,8 +49,8 @@ Slices pass through four stages that overlap across slices. Ingress and the queu
      - ``u_apb_slave``, ``u_bridge``, ``u_regs``
      - APB3 completer in the ``pclk`` domain, one handshake into the ``clk`` domain per access, register file and table access
    * - reset synchronizers
-     - ``u_clk_reset_sync``, ``u_pclk_reset_sync``
-     - asynchronous assertion, two-stage release, bypassed by ``test_mode``
+     - ``u_clk_reset_sync``, ``u_pclk_reset_sync``, ``u_config_reset_sync``
+     - asynchronous assertion and two-stage release, except ``u_config_reset_sync`` (register file and ``clk`` half of the bridge), which samples ``rst_n`` in both stages; bypassed by ``test_mode``
 
 Pairing rate
 ^^^^^^^^^^^^

@@ -20,6 +20,7 @@ module spf_bridge (
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        clocked_rst_n,
   output logic        reg_request,
   output logic [15:0] reg_address,
   output logic [31:0] reg_write_data,
@@ -32,6 +33,8 @@ module spf_bridge (
   // half resets
   // either domain's reset clears both halves. the other domain's reset comes
   // through a synchronizer, so it asserts and releases at an edge of this one.
+  // the clk half takes its own domain's reset in the form that asserts at a
+  // clk edge, since its request drives the table port.
   logic clk_running;
   logic pclk_running;
   logic pclk_half_rst_n;
@@ -46,7 +49,7 @@ module spf_bridge (
 
   spf_sync #(.WIDTH(1)) u_pclk_running_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (clocked_rst_n),
     .d     (presetn),
     .q     (pclk_running)
   );

@@ -57,6 +57,18 @@ module spf_former
     .rst_n_out (core_rst_n)
   );
 
+  // the tables keep their contents over rst_n, so the register file that
+  // drives their port and the clk half of the bridge take a reset that
+  // asserts at a clk edge and never cuts a table write between edges
+  logic config_rst_n;
+
+  spf_reset_sync #(.CLOCKED_ASSERTION(1'b1)) u_config_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (config_rst_n)
+  );
+
   // one more reset stage beside each unit, so that the release reaches its flops within a cycle
   logic ingress_u_rst_n;
 
@@ -663,6 +675,7 @@ module spf_former
     .response_error (response_error),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .clocked_rst_n  (config_rst_n),
     .reg_request    (reg_request),
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
@@ -680,7 +693,7 @@ module spf_former
 
   spf_regs #(.LANES(LANES), .BUSY_INPUTS(BUSY_INPUTS)) u_regs (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (config_rst_n),
     .request           (reg_request),
     .address           (reg_address),
     .write_data        (reg_write_data),
