@@ -11,6 +11,7 @@ module spf_former_tb;
   localparam int FULL_WINDOW_LO = 5600;
   localparam int FULL_WINDOW_HI = 5790;
   localparam int FULL_SLICE_CYCLES = 64 * ((16 + LANES - 1) / LANES);
+  localparam int LEAD_LIMIT = 6;
 
   logic clk;
   logic pclk;
@@ -97,6 +98,23 @@ module spf_former_tb;
   int idle_percent;
   int transfers[VIEWS];
 
+  // link positions, the end markers after the flush marker that follows rst_n less the slots dropped
+  bit position_checks;
+  bit flushed[VIEWS];
+  int flush_label[VIEWS];
+  int markers_taken[VIEWS];
+  bit position_reported;
+
+  // u against held v and x links with empty queues
+  bit lead_watch;
+  int lead_markers;
+  bit lead_reported;
+
+  // sender slices of the slices started after rst_n
+  bit source_checks;
+  int started_slices;
+  bit source_reported;
+
   // output side
   int sp_ready_percent;
   bit sp_stall;
@@ -175,6 +193,14 @@ module spf_former_tb;
       end
     endcase
   endtask
+
+  function automatic string view_name(int view);
+    case (view)
+      VIEW_U: return "u";
+      VIEW_V: return "v";
+      default: return "x";
+    endcase
+  endfunction
 
   // reporting
   function automatic string describe(logic [63:0] word);
@@ -416,6 +442,68 @@ module spf_former_tb;
     join_none
   endtask
 
+  function automatic bit is_end_marker(logic [31:0] word);
+    return word[18:15] == 0 && word[14:4] == 11'd1;
+  endfunction
+
+  // end markers of a beat taken on a link
+  task automatic track_markers(int view, logic [63:0] beat);
+    int ends;
+    ends = 0;
+    for (int half = 0; half < 2; half++) begin
+      logic [31:0] word;
+      word = beat[32 * half +: 32];
+      if (!is_end_marker(word))
+        continue;
+      ends++;
+      if (flushed[view]) begin
+        markers_taken[view]++;
+      end else begin
+        flushed[view] = 1;
+        flush_label[view] = centroid_of(word);
+      end
+    end
+
+    // ready in a cycle follows from the count up to the cycle before
+    if (lead_watch && view == VIEW_U) begin
+      if (lead_markers > LEAD_LIMIT - 2 && !lead_reported) begin
+        mismatch($sformatf("u link took a beat with %0d end markers already taken ahead of held v and x links, ready must be 0 above %0d",
+                           lead_markers, LEAD_LIMIT - 2));
+        lead_reported = 1;
+      end
+      lead_markers += ends;
+    end
+  endtask
+
+  // positions once every beat of the cycle is in the model. the design drops a slot no sooner than the model's tag
+  // check can decide it and no later than the model's start of the next slice at the output, so a view is placed as
+  // far back as its decided drops allow and the other as far forward as the drops that the model has made.
+  task automatic run_position_check();
+    forever begin
+      int decided[VIEWS];
+      int lowest[VIEWS];
+      int highest[VIEWS];
+      @(posedge clk);
+      #(DRIVE_DELAY / 2.0);
+      if (!position_checks || position_reported)
+        continue;
+      model.decided_drops(decided);
+      foreach (lowest[v]) begin
+        lowest[v] = markers_taken[v] - decided[v];
+        highest[v] = markers_taken[v] - model.dropped[v];
+      end
+      foreach (lowest[view])
+        foreach (highest[other])
+          if (!position_reported && lowest[view] > highest[other] + LEAD_LIMIT) begin
+            mismatch($sformatf("%s link at position %0d, %0d ahead of the %s link at %0d (%0d and %0d end markers after the flush marker, less %0d and %0d slots dropped)",
+                               view_name(view), lowest[view], lowest[view] - highest[other], view_name(other),
+                               highest[other], markers_taken[view], markers_taken[other], decided[view],
+                               model.dropped[other]));
+            position_reported = 1;
+          end
+    end
+  endtask
+
   // link sender, holding valid and data until the transfer
   task automatic run_link(int view);
     forever begin
@@ -425,6 +513,7 @@ module spf_former_tb;
       if (link_valid(view) && link_ready(view)) begin
         model.push_beat(view, link_data(view));
         transfers[view]++;
+        track_markers(view, link_data(view));
         void'(beats[view].pop());
         moved = 1;
       end
@@ -438,11 +527,46 @@ module spf_former_tb;
     end
   endtask
 
+  // sender slice of a slot, from its closing end marker and the charge of its clusters
+  function automatic int slot_source(slot s);
+    if (s.label < 0)
+      return -1;
+    foreach (s.clusters[n])
+      if (charge_of(s.clusters[n]) != (s.label & 2047))
+        return -1;
+    return s.label;
+  endfunction
+
+  // after rst_n the first slice started is the first sender slice that all three links sent after their flush
+  // markers, and the later ones follow it in order
+  task automatic check_slice_source();
+    int expected;
+    int sources[VIEWS];
+    started_slices++;
+    if (!source_checks || source_reported)
+      return;
+    expected = 0;
+    foreach (flush_label[v])
+      if (flush_label[v] + 1 > expected)
+        expected = flush_label[v] + 1;
+    expected += started_slices - 1;
+    foreach (sources[v])
+      sources[v] = slot_source(model.last_started[v]);
+    if (sources[VIEW_U] != expected || sources[VIEW_V] != expected || sources[VIEW_X] != expected) begin
+      mismatch($sformatf("slice %0d after rst_n formed from sender slices u %0d, v %0d, x %0d, expected %0d on every view",
+                         started_slices, sources[VIEW_U], sources[VIEW_V], sources[VIEW_X], expected));
+      source_reported = 1;
+    end
+  endtask
+
   task automatic take_output(logic [63:0] word);
     logic [63:0] expected;
-    if (model.expected.size() == 0 && !model.start_slice()) begin
-      mismatch($sformatf("unexpected sp_data %h (%s), no slice is due", word, describe(word)));
-      return;
+    if (model.expected.size() == 0) begin
+      if (!model.start_slice()) begin
+        mismatch($sformatf("unexpected sp_data %h (%s), no slice is due", word, describe(word)));
+        return;
+      end
+      check_slice_source();
     end
     expected = model.expected.pop_front();
     words_seen++;
@@ -518,6 +642,13 @@ module spf_former_tb;
     core_resets++;
     core_edges_after_release = 0;
     model.reset_core();
+    foreach (flushed[v]) begin
+      flushed[v] = 0;
+      markers_taken[v] = 0;
+    end
+    position_reported = 0;
+    started_slices = 0;
+    source_reported = 0;
     ctrl_shadow = 0;
     window_shadow = WINDOW_RESET;
     weights_shadow = WEIGHTS_RESET;
@@ -999,10 +1130,176 @@ module spf_former_tb;
     check_quiescent("output back-pressure");
   endtask
 
+  // labelled slices carry their sender slice number in the charge of every cluster and in the centroid field of
+  // the end marker. cluster k of u pairs with cluster k of v alone.
+  function automatic void labelled_words(word_queue words, int view, int number, int clusters);
+    for (int k = 0; k < clusters; k++) begin
+      int centroid;
+      case (view)
+        VIEW_U: centroid = 1000 + 300 * k;
+        VIEW_V: centroid = 4600 - 290 * k;
+        default: centroid = 5600 + 10 * k;
+      endcase
+      words.push(64'(cluster_word(centroid, 1 + k % 15, number, number)));
+    end
+    words.push(64'(end_marker(number) | {13'(number), 19'd0}));
+  endfunction
+
+  function automatic void send_labelled(int view, int number, int clusters);
+    word_queue words;
+    words = new();
+    labelled_words(words, view, number, clusters);
+    for (int n = 0; n < words.size(); n++)
+      send_word(view, 32'(words.at(n)));
+  endfunction
+
+  // u sends labelled slices ahead of held v and x links, one beat at a time so that valid stays 1, until it has
+  // taken no beat for 200 cycles. the queues must be empty, so that the lead count is the u markers taken.
+  task automatic run_u_ahead(string what, word_queue stream, ref int number, input int cluster_low,
+                             input int cluster_high);
+    int count;
+    longint moved;
+    link_hold[VIEW_V] = 1;
+    link_hold[VIEW_X] = 1;
+    lead_markers = 0;
+    lead_reported = 0;
+    lead_watch = 1;
+    count = transfers[VIEW_U];
+    moved = cycle;
+    for (int waited = 0; cycle - moved < 200; waited++) begin
+      if (waited == 10000) begin
+        mismatch($sformatf("%s: u link still taking beats after 10000 cycles", what));
+        break;
+      end
+      @(posedge clk);
+      #(DRIVE_DELAY / 2.0);
+      if (transfers[VIEW_U] != count) begin
+        count = transfers[VIEW_U];
+        moved = cycle;
+      end
+      if (beats_queued(VIEW_U) == 0) begin
+        logic [63:0] low;
+        logic [63:0] high;
+        while (stream.size() < 2) begin
+          int clusters;
+          clusters = rng.range(cluster_low, cluster_high);
+          labelled_words(stream, VIEW_U, number, clusters);
+          number++;
+        end
+        low = stream.pop();
+        high = stream.pop();
+        beats[VIEW_U].push({high[31:0], low[31:0]});
+      end
+    end
+    lead_watch = 0;
+
+    // ready stays 1 while the count is LEAD_LIMIT - 2 or less, so u stops 5 or 6 markers ahead
+    $display("%s: u link stopped %0d end markers ahead of held v and x links", what, lead_markers);
+    if (lead_markers < LEAD_LIMIT - 1)
+      mismatch($sformatf("%s: u link stopped %0d end markers ahead of held v and x links, ready must stay 1 up to %0d",
+                         what, lead_markers, LEAD_LIMIT - 2));
+  endtask
+
+  // waits for the links to empty, and takes back the beats of a link that stays stopped
+  task automatic settle_links(string what, int limit);
+    int waited;
+    waited = 0;
+    while ((!links_empty() || u_valid || v_valid || x_valid) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < limit)
+      return;
+    mismatch($sformatf("%s: links stopped for %0d cycles with %0d, %0d and %0d beats left on u, v and x", what, limit,
+                       beats[VIEW_U].size(), beats[VIEW_V].size(), beats[VIEW_X].size()));
+    #(DRIVE_DELAY + 0.5);
+    foreach (beats[v]) begin
+      beats[v].clear();
+      half_full[v] = 0;
+      drive_link_signals(v, 0, 0);
+    end
+  endtask
+
+  // u ahead of held v and x links, then rst_n, after which each link goes on with its own sequence
+  task automatic lead_reset(string what, int cluster_low, int cluster_high);
+    word_queue stream;
+    logic [31:0] drops;
+    int held;
+    int number;
+    int last;
+    int first_common;
+    int expected;
+
+    // aligned views
+    wait_links_empty();
+    pulse_core_reset(reset_length());
+    repeat (8) @(posedge pclk);
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
+    set_enable(1);
+    send_flush_markers(15);
+    held = rng.range(6, 20);
+    for (int n = 0; n < held; n++)
+      foreach (beats[v])
+        send_labelled(v, n, 2);
+    align_links();
+    drain();
+    check_quiescent({what, ", before rst_n"});
+
+    stream = new();
+    number = held;
+    run_u_ahead(what, stream, number, cluster_low, cluster_high);
+
+    // rst_n with u ahead
+    #(3.3);
+    pulse_core_reset(reset_length());
+    repeat (8) @(posedge pclk);
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
+    set_enable(1);
+    source_checks = 1;
+    link_hold[VIEW_V] = 0;
+    link_hold[VIEW_X] = 0;
+    last = held + 40;
+    while (stream.size() > 0)
+      send_word(VIEW_U, 32'(stream.pop()));
+    for (int n = number; n <= last; n++)
+      send_labelled(VIEW_U, n, 2);
+    for (int n = held; n <= last; n++) begin
+      send_labelled(VIEW_V, n, 2);
+      send_labelled(VIEW_X, n, 2);
+    end
+    align_links();
+    settle_links(what, 10000);
+    drain();
+    source_checks = 0;
+
+    // drops, and every slice sent after the flush markers out
+    reg_read(ADDR_DROPS, drops);
+    if (drops[7:0] > LEAD_LIMIT || drops[15:8] > LEAD_LIMIT || drops[23:16] > LEAD_LIMIT)
+      mismatch($sformatf("%s: DROPS u %0d, v %0d, x %0d after rst_n, above %0d", what, drops[7:0], drops[15:8],
+                         drops[23:16], LEAD_LIMIT));
+    first_common = 0;
+    foreach (flushed[v])
+      if (!flushed[v])
+        mismatch($sformatf("%s: %s link took no end marker after rst_n", what, view_name(v)));
+      else if (flush_label[v] + 1 > first_common)
+        first_common = flush_label[v] + 1;
+    expected = last - first_common + 1;
+    $display("%s: flush markers of sender slices u %0d, v %0d, x %0d, DROPS u %0d, v %0d, x %0d, %0d slices out",
+             what, flush_label[VIEW_U], flush_label[VIEW_V], flush_label[VIEW_X], drops[7:0], drops[15:8], drops[23:16],
+             eos_count);
+    if (eos_count != expected)
+      mismatch($sformatf("%s: %0d slices out after rst_n, of the %0d sender slices %0d to %0d that every link sent after its flush marker",
+                         what, eos_count, expected, first_common, last));
+    check_quiescent({what, ", after rst_n"});
+  endtask
+
   task automatic test_queue();
     slice_plan plan;
+    word_queue stream;
     int tag;
+    int first;
     int mark[VIEWS];
+    position_checks = 1;
     reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
     set_enable(1);
 
@@ -1050,25 +1347,30 @@ module spf_former_tb;
     drain();
     check_quiescent("queue full");
 
-    // lead limit, with u running ahead of held v and x links
-    link_hold[VIEW_V] = 1;
-    link_hold[VIEW_X] = 1;
-    for (int n = 0; n < 6; n++)
-      send_plan(typical_slice(tag++, 6, 6, 6));
-    align_links();
-    mark[VIEW_U] = transfers[VIEW_U] + beats_queued(VIEW_U);
-    for (int n = 0; n < 3; n++)
-      send_plan(typical_slice(tag++, 10, 10, 10));
-    align_links();
-    wait_clk(2000);
-    if (transfers[VIEW_U] < mark[VIEW_U])
-      mismatch($sformatf("u link stopped at %0d beats, before its 6 slices ahead (%0d beats)", transfers[VIEW_U], mark[VIEW_U]));
-    if (beats_queued(VIEW_U) == 0)
-      mismatch("u link ran 9 slices ahead of v and x");
-    link_hold[VIEW_V] = 0;
-    link_hold[VIEW_X] = 0;
-    drain();
-    check_quiescent("lead limit");
+    // lead limit, with one end marker a beat and with two
+    for (int phase = 0; phase < 2; phase++) begin
+      string what;
+      what = phase == 0 ? "lead limit, one end marker a beat" : "lead limit, two end markers a beat";
+      stream = new();
+      first = tag;
+      run_u_ahead(what, stream, tag, 1 - phase, 1 - phase);
+      link_hold[VIEW_V] = 0;
+      link_hold[VIEW_X] = 0;
+      while (stream.size() > 0)
+        send_word(VIEW_U, 32'(stream.pop()));
+      for (int n = first; n < tag; n++) begin
+        send_labelled(VIEW_V, n, 2);
+        send_labelled(VIEW_X, n, 2);
+      end
+      align_links();
+      drain();
+      check_quiescent(what);
+    end
+
+    // rst_n while u is ahead
+    lead_reset("rst_n after two end markers a beat", 0, 0);
+    lead_reset("rst_n after one cluster and one end marker a beat", 1, 1);
+    lead_reset("rst_n after slices of up to 12 clusters", 0, 12);
   endtask
 
   task automatic test_tags();
@@ -2086,6 +2388,7 @@ module spf_former_tb;
       rounds = 4;
     tag = rng.range(0, 15);
     idle_percent = 5;
+    position_checks = 1;
     for (int round = 0; round < rounds; round++) begin
       set_enable(0);
       if (rng.chance(50)) begin
@@ -2143,6 +2446,11 @@ module spf_former_tb;
     record_words = 0;
     reader_stop = 0;
     reset_checks = 0;
+    position_checks = 0;
+    position_reported = 0;
+    lead_watch = 0;
+    source_checks = 0;
+    started_slices = 0;
     core_resets = 0;
     preset_events = 0;
     core_edges_after_release = start_mode == "" ? 0 : 1000;
@@ -2167,6 +2475,8 @@ module spf_former_tb;
       link_gap_percent[v] = 0;
       transfers[v] = 0;
       beats[v] = new();
+      flushed[v] = 0;
+      markers_taken[v] = 0;
     end
 
     period_ns = 9.523;
@@ -2190,6 +2500,9 @@ module spf_former_tb;
         run_link(view);
       join_none
     end
+    fork
+      run_position_check();
+    join_none
     fork
       run_output();
     join_none

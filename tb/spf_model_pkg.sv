@@ -204,11 +204,13 @@ package spf_model_pkg;
     int tag;
     bit overflow;
     bit tag_change;
+    int label;
 
     function new(int slot_tag);
       tag = slot_tag;
       overflow = 0;
       tag_change = 0;
+      label = -1;
     endfunction
   endclass
 
@@ -242,10 +244,12 @@ package spf_model_pkg;
     view_ingress ingress[VIEWS];
 
     int drops[VIEWS];
+    int dropped[VIEWS];
     int tag_changes;
     int overflow_slices;
     int pair_cycles_floor;
     logic [63:0] expected[$];
+    slot last_started[VIEWS];
 
     function new();
       foreach (table_entry[i])
@@ -266,8 +270,10 @@ package spf_model_pkg;
 
     // rst_n clears queues, registers and counters, and keeps the tables
     function void reset_core();
-      foreach (ingress[v])
+      foreach (ingress[v]) begin
         ingress[v] = new();
+        dropped[v] = 0;
+      end
       set_window(WINDOW_RESET);
       set_weights(WEIGHTS_RESET);
       expected.delete();
@@ -290,9 +296,11 @@ package spf_model_pkg;
       return {16'd0, 8'(overflow_slices), 8'(tag_changes)};
     endfunction
 
-    function void close_slot(int view, bit tag_change);
+    // label is the centroid field of the closing end marker, or -1 for a slot closed by a cluster
+    function void close_slot(int view, bit tag_change, int label);
       view_ingress g;
       g = ingress[view];
+      g.open_slot.label = label;
       if (tag_change) begin
         g.open_slot.tag_change = 1;
         if (tag_changes < 255)
@@ -319,15 +327,15 @@ package spf_model_pkg;
           return;
         if (g.open_slot == null) begin
           g.open_slot = new(tag);
-          close_slot(view, 0);
+          close_slot(view, 0, centroid_of(word));
         end else begin
-          close_slot(view, g.open_slot.tag != tag);
+          close_slot(view, g.open_slot.tag != tag, centroid_of(word));
         end
         return;
       end
 
       if (g.open_slot != null && g.open_slot.tag != tag)
-        close_slot(view, 1);
+        close_slot(view, 1, -1);
       if (g.open_slot == null)
         g.open_slot = new(tag);
       if (g.open_slot.clusters.size() >= SLOT_CLUSTERS)
@@ -348,11 +356,24 @@ package spf_model_pkg;
       return 1;
     endfunction
 
+    // view a is behind view b when (tag b - tag a) mod 16 is 1 to 8
+    function bit find_behind(int tags[VIEWS], output bit behind[VIEWS]);
+      bit any_behind;
+      any_behind = 0;
+      foreach (behind[a]) begin
+        behind[a] = 0;
+        foreach (tags[b])
+          if (b != a && ((tags[b] - tags[a]) & 15) >= 1 && ((tags[b] - tags[a]) & 15) <= 8)
+            behind[a] = 1;
+        any_behind |= behind[a];
+      end
+      return any_behind;
+    endfunction
+
     // tag check, dropping views that are behind until the oldest tags agree
     function bit settle();
       int tags[VIEWS];
       bit behind[VIEWS];
-      bit any_behind;
       forever begin
         if (!slots_ready())
           return 0;
@@ -360,24 +381,47 @@ package spf_model_pkg;
           tags[v] = ingress[v].closed[0].tag;
         if (tags[0] == tags[1] && tags[1] == tags[2])
           return 1;
-        any_behind = 0;
-        foreach (behind[a]) begin
-          behind[a] = 0;
-          foreach (tags[b]) begin
-            if (b != a && ((tags[b] - tags[a]) & 15) >= 1 && ((tags[b] - tags[a]) & 15) <= 8)
-              behind[a] = 1;
-          end
-        end
+        if (!find_behind(tags, behind))
+          return 0;
         foreach (behind[v]) begin
           if (behind[v]) begin
             ingress[v].drop_oldest();
+            dropped[v]++;
             if (drops[v] < 255)
               drops[v]++;
-            any_behind = 1;
           end
         end
-        if (!any_behind)
-          return 0;
+      end
+    endfunction
+
+    // slots that the tag check has dropped, and will drop among the slots closed so far once the slices ahead of
+    // them start. no state changes, since the design drops only while it is enabled and has room for a slice.
+    function void decided_drops(output int total[VIEWS]);
+      int head[VIEWS];
+      int tags[VIEWS];
+      bit behind[VIEWS];
+      foreach (total[v]) begin
+        total[v] = dropped[v];
+        head[v] = 0;
+      end
+      forever begin
+        foreach (head[v])
+          if (head[v] >= ingress[v].closed.size())
+            return;
+        foreach (tags[v])
+          tags[v] = ingress[v].closed[head[v]].tag;
+        if (tags[0] == tags[1] && tags[1] == tags[2]) begin
+          foreach (head[v])
+            head[v]++;
+        end else begin
+          if (!find_behind(tags, behind))
+            return;
+          foreach (behind[v])
+            if (behind[v]) begin
+              head[v]++;
+              total[v]++;
+            end
+        end
       end
     endfunction
 
@@ -391,6 +435,9 @@ package spf_model_pkg;
       u = ingress[VIEW_U].take_oldest();
       v = ingress[VIEW_V].take_oldest();
       x = ingress[VIEW_X].take_oldest();
+      last_started[VIEW_U] = u;
+      last_started[VIEW_V] = v;
+      last_started[VIEW_X] = x;
       if (u.overflow || v.overflow || x.overflow)
         if (overflow_slices < 255)
           overflow_slices++;
