@@ -18,7 +18,7 @@ role = "fast"
 rc = "min"
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.0
 
 [timing]
 max_slew_ns = 0.75
