@@ -30,10 +30,12 @@ foreach mterm [[$queue getMaster] getMTerms] {
       }
       set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
       dict lappend bars $name $centre [expr {$queue_width - $centre}]
+      set bar_width [um [$box getDX]]
     }
   }
 }
 set bar_ground [tcl::mathfunc::min {*}[dict get $bars vssd1]]
+set bar_ground_top [tcl::mathfunc::max {*}[dict get $bars vssd1]]
 set bar_power [tcl::mathfunc::max {*}[dict get $bars vccd1]]
 
 # met5 pairs keep clear of both bar straps (offsets are strap centres)
@@ -44,10 +46,10 @@ if {$pair_low < 0} {
   set pair_low [expr {$pair_low + $strap5_pitch}]
 }
 set strap5_offset [expr {$pair_low + $strap5_width / 2}]
-foreach bar [list $bar_ground $bar_power] {
-  set low [expr {$queue_y + $bar - $bar5_width / 2 - $bar5_clearance - $core_ly}]
+foreach {bar width} [list $bar_ground $bar5_width $bar_ground_top $bar_width $bar_power $bar_width] {
+  set low [expr {$queue_y + $bar - $width / 2 - $bar5_clearance - $core_ly}]
   set start [expr {fmod($low - $pair_low, $strap5_pitch)}]
-  set end [expr {$start + $bar5_width + 2 * $bar5_clearance}]
+  set end [expr {$start + $width + 2 * $bar5_clearance}]
   if {$start < $pair_span - 0.001 || $end > $strap5_pitch} {
     error "met5 strap pattern crosses the queue supply bar at [format %.2f $bar]"
   }
@@ -64,11 +66,14 @@ add_pdn_stripe -grid core -layer met5 -width $strap5_width -spacing $strap5_spac
   -pitch $strap5_pitch -offset $strap5_offset -extend_to_core_ring
 
 # the queues' supply bars get met5 across the whole core, so the channels' met4 straps feed them.
-# only one bar of each net is used, because the grid builder drops a strap this close to one of the other net.
+# The top bars of both nets lie beside the north feeds and only 1.66 um apart, so they share one
+# strap pair as wide as the bars. The grid builder drops the second of two such straps made by
+# separate commands. The bottom ground bar also gets a full strap into the band's grid.
 add_pdn_stripe -grid core -layer met5 -width $bar5_width -nets $ground_net \
   -offset [expr {$queue_y + $bar_ground - $core_ly}] -pitch $strap5_pitch -number_of_straps 1 -extend_to_core_ring
-add_pdn_stripe -grid core -layer met5 -width $bar5_width -nets $power_net \
-  -offset [expr {$queue_y + $bar_power - $core_ly}] -pitch $strap5_pitch -number_of_straps 1 -extend_to_core_ring
+add_pdn_stripe -grid core -layer met5 -width $bar_width -spacing [expr {$bar_ground_top - $bar_power - $bar_width}] \
+  -nets [list $power_net $ground_net] -offset [expr {$queue_y + $bar_power - $core_ly}] -pitch $strap5_pitch \
+  -number_of_straps 1 -extend_to_core_ring
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
@@ -78,6 +83,33 @@ define_pdn_grid -name sram -macro -cells $sram_masters -halo [lrepeat 4 $sram_gr
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# each channel of the north row feeds both nets from the north edge, so neither may have fewer straps there
+set queues [lsort -real -index 0 [lmap inst [find_insts "*u_queue_*" $sram_masters] {
+  list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]
+}]]
+foreach west [lrange $queues 0 end-1] east [lrange $queues 1 end] {
+  set channel [list [lindex $west 1] [lindex $east 0]]
+  set counts {}
+  foreach net_name [list $power_net $ground_net] {
+    set count 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [um [$box yMax]] > $core_uy
+            && [um [$box xMin]] > [lindex $channel 0] && [um [$box xMax]] < [lindex $channel 1]
+            && [um [$box getDY]] > 100} {
+          incr count
+        }
+      }
+    }
+    lappend counts $count
+  }
+  puts [format "north channel %.2f to %.2f: %d %s and %d %s straps at the north edge" {*}$channel \
+    [lindex $counts 0] $power_net [lindex $counts 1] $ground_net]
+  if {[lindex $counts 0] != [lindex $counts 1] || [lindex $counts 0] == 0} {
+    error "north channel [format {%.2f to %.2f} {*}$channel] does not feed both nets alike"
+  }
+}
 
 # feed points: west ends of met5, north ends of met4
 set sources [open $build_dir/power_sources.txt w]

@@ -108,7 +108,8 @@ set ring_spacing 2.0
 set ring_core_offset 4.0
 set strap4_width 3.2
 set strap4_pitch 54.4
-set strap4_offset 8.0
+# at this phase every channel of the north row holds as many straps of each net, which pdn.tcl checks
+set strap4_offset 4.2
 set strap4_spacing 2.0
 # met5 covers a tenth of the core per rail
 set strap5_width 5.44

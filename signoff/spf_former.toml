@@ -84,5 +84,5 @@ reason = "held address, write data and response are stable while the other side 
 # the chip grid reaches the block at the west and north edges only, so the feeds are the
 # met5 strap ends on the west edge and the met4 strap ends on the north edge (flow/pdn.tcl prints them)
 [power]
-sources.VDD = [["met5", 18.36, 1664.97], ["met5", 19.08, 1680.77], ["met5", 19.08, 1626.37], ["met5", 19.08, 1571.97], ["met5", 19.08, 1517.57], ["met5", 19.08, 1463.17], ["met5", 19.08, 1408.77], ["met5", 19.08, 1354.37], ["met5", 19.08, 1299.97], ["met5", 19.08, 1245.57], ["met5", 19.08, 1191.17], ["met5", 19.08, 1136.77], ["met5", 19.08, 1082.37], ["met5", 19.08, 1027.97], ["met5", 19.08, 973.57], ["met5", 19.08, 919.17], ["met5", 19.08, 864.77], ["met5", 19.08, 810.37], ["met5", 19.08, 755.97], ["met5", 19.08, 701.57], ["met5", 19.08, 647.17], ["met5", 19.08, 592.77], ["met5", 19.08, 538.37], ["met5", 19.08, 483.97], ["met5", 19.08, 429.57], ["met5", 19.08, 375.17], ["met5", 19.08, 320.77], ["met5", 19.08, 266.37], ["met5", 19.08, 211.97], ["met5", 19.08, 157.57], ["met5", 19.08, 103.17], ["met5", 19.08, 48.77], ["met4", 3247.96, 1709.68], ["met4", 3193.56, 1709.68], ["met4", 3139.16, 1709.68], ["met4", 3084.76, 1709.68], ["met4", 2649.56, 1709.68], ["met4", 2595.16, 1709.68], ["met4", 2159.96, 1709.68], ["met4", 2105.56, 1709.68], ["met4", 1615.96, 1709.68], ["met4", 1126.36, 1709.68], ["met4", 636.76, 1709.68], ["met4", 147.16, 1709.68], ["met4", 92.76, 1709.68], ["met4", 38.36, 1709.68], ["met5", 21.36, 1706.28], ["met5", 21.36, 23.64], ["met4", 3278.68, 1706.28], ["met4", 21.36, 1706.28]]
-sources.VSS = [["met5", 6.36, 989.73], ["met5", 7.08, 1688.21], ["met5", 7.08, 1633.81], ["met5", 7.08, 1579.41], ["met5", 7.08, 1525.01], ["met5", 7.08, 1470.61], ["met5", 7.08, 1416.21], ["met5", 7.08, 1361.81], ["met5", 7.08, 1307.41], ["met5", 7.08, 1253.01], ["met5", 7.08, 1198.61], ["met5", 7.08, 1144.21], ["met5", 7.08, 1089.81], ["met5", 7.08, 1035.41], ["met5", 7.08, 981.01], ["met5", 7.08, 926.61], ["met5", 7.08, 872.21], ["met5", 7.08, 817.81], ["met5", 7.08, 763.41], ["met5", 7.08, 709.01], ["met5", 7.08, 654.61], ["met5", 7.08, 600.21], ["met5", 7.08, 545.81], ["met5", 7.08, 491.41], ["met5", 7.08, 437.01], ["met5", 7.08, 382.61], ["met5", 7.08, 328.21], ["met5", 7.08, 273.81], ["met5", 7.08, 219.41], ["met5", 7.08, 165.01], ["met5", 7.08, 110.61], ["met5", 7.08, 56.21], ["met4", 3253.16, 1721.68], ["met4", 3198.76, 1721.68], ["met4", 3144.36, 1721.68], ["met4", 3089.96, 1721.68], ["met4", 2654.76, 1721.68], ["met4", 2600.36, 1721.68], ["met4", 2110.76, 1721.68], ["met4", 1621.16, 1721.68], ["met4", 1131.56, 1721.68], ["met4", 641.96, 1721.68], ["met4", 152.36, 1721.68], ["met4", 97.96, 1721.68], ["met4", 43.56, 1721.68], ["met5", 9.36, 1718.28], ["met5", 9.36, 11.64], ["met4", 3290.68, 1718.28], ["met4", 9.36, 1718.28]]
+sources.VDD = [["met5", 17.23, 1664.97], ["met5", 19.08, 1680.77], ["met5", 19.08, 1626.37], ["met5", 19.08, 1571.97], ["met5", 19.08, 1517.57], ["met5", 19.08, 1463.17], ["met5", 19.08, 1408.77], ["met5", 19.08, 1354.37], ["met5", 19.08, 1299.97], ["met5", 19.08, 1245.57], ["met5", 19.08, 1191.17], ["met5", 19.08, 1136.77], ["met5", 19.08, 1082.37], ["met5", 19.08, 1027.97], ["met5", 19.08, 973.57], ["met5", 19.08, 919.17], ["met5", 19.08, 864.77], ["met5", 19.08, 810.37], ["met5", 19.08, 755.97], ["met5", 19.08, 701.57], ["met5", 19.08, 647.17], ["met5", 19.08, 592.77], ["met5", 19.08, 538.37], ["met5", 19.08, 483.97], ["met5", 19.08, 429.57], ["met5", 19.08, 375.17], ["met5", 19.08, 320.77], ["met5", 19.08, 266.37], ["met5", 19.08, 211.97], ["met5", 19.08, 157.57], ["met5", 19.08, 103.17], ["met5", 19.08, 48.77], ["met4", 3244.16, 1709.68], ["met4", 3189.76, 1709.68], ["met4", 3135.36, 1709.68], ["met4", 2645.76, 1709.68], ["met4", 2591.36, 1709.68], ["met4", 2156.16, 1709.68], ["met4", 2101.76, 1709.68], ["met4", 1612.16, 1709.68], ["met4", 1122.56, 1709.68], ["met4", 632.96, 1709.68], ["met4", 143.36, 1709.68], ["met4", 88.96, 1709.68], ["met4", 34.56, 1709.68], ["met5", 21.36, 1706.28], ["met5", 21.36, 23.64], ["met4", 3278.68, 1706.28], ["met4", 21.36, 1706.28]]
+sources.VSS = [["met5", 5.23, 1668.37], ["met5", 6.36, 989.73], ["met5", 7.08, 1688.21], ["met5", 7.08, 1633.81], ["met5", 7.08, 1579.41], ["met5", 7.08, 1525.01], ["met5", 7.08, 1470.61], ["met5", 7.08, 1416.21], ["met5", 7.08, 1361.81], ["met5", 7.08, 1307.41], ["met5", 7.08, 1253.01], ["met5", 7.08, 1198.61], ["met5", 7.08, 1144.21], ["met5", 7.08, 1089.81], ["met5", 7.08, 1035.41], ["met5", 7.08, 981.01], ["met5", 7.08, 926.61], ["met5", 7.08, 872.21], ["met5", 7.08, 817.81], ["met5", 7.08, 763.41], ["met5", 7.08, 709.01], ["met5", 7.08, 654.61], ["met5", 7.08, 600.21], ["met5", 7.08, 545.81], ["met5", 7.08, 491.41], ["met5", 7.08, 437.01], ["met5", 7.08, 382.61], ["met5", 7.08, 328.21], ["met5", 7.08, 273.81], ["met5", 7.08, 219.41], ["met5", 7.08, 165.01], ["met5", 7.08, 110.61], ["met5", 7.08, 56.21], ["met4", 3249.36, 1721.68], ["met4", 3194.96, 1721.68], ["met4", 3140.56, 1721.68], ["met4", 3086.16, 1721.68], ["met4", 2650.96, 1721.68], ["met4", 2596.56, 1721.68], ["met4", 2161.36, 1721.68], ["met4", 2106.96, 1721.68], ["met4", 1617.36, 1721.68], ["met4", 1127.76, 1721.68], ["met4", 638.16, 1721.68], ["met4", 148.56, 1721.68], ["met4", 94.16, 1721.68], ["met4", 39.76, 1721.68], ["met5", 9.36, 1718.28], ["met5", 9.36, 11.64], ["met4", 3290.68, 1718.28], ["met4", 9.36, 1718.28]]
