@@ -63,7 +63,7 @@ SIGNOFF_ARGS ?=
 signoff: $(LAYOUT_DIR)/eco.done
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-clock-tree check-trunk check-aged-setup scan-shift reset-xcheck bench-sim || status=1; \
+	$(MAKE) -k check-clock-tree check-trunk check-aged-timing scan-shift reset-xcheck bench-sim || status=1; \
 	exit $$status
 
 # routed layout: router violations, antennas, unrouted nets and slack
@@ -76,10 +76,19 @@ check-route: $(LAYOUT_DIR)/final.def
 		--pending /dev/null > /dev/null
 
 # own checks on the final layout
-.PHONY: check-aged-setup
-check-aged-setup: $(LAYOUT_DIR)/final.def
-	AGED_DEF=$(LAYOUT_DIR)/final.def AGED_SPEF=build/signoff/$(DESIGN)/parasitics/ss_100C_1v60_aged.spef \
-		openroad -exit -no_init -threads 8 scripts/check_aged_setup.tcl
+# setup, hold and removal with the ageing on late delays only, on sign-off's parasitics, in each mode
+AGED_SPEF ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60_aged.spef
+AGED_MODES := func shift
+
+.PHONY: check-aged-timing
+check-aged-timing: $(foreach mode,$(AGED_MODES),$(LAYOUT_DIR)/aged_timing_$(mode).txt)
+
+# the report stays in .rpt, and the .txt copy marks a pass
+$(LAYOUT_DIR)/aged_timing_%.txt: $(LAYOUT_DIR)/final.def scripts/check_aged_timing.tcl FORCE
+	AGED_MODE=$* AGED_DEF=$(LAYOUT_DIR)/final.def AGED_SPEF=$(AGED_SPEF) \
+		openroad -exit -no_init -threads 8 scripts/check_aged_timing.tcl > $(LAYOUT_DIR)/aged_timing_$*.rpt 2>&1; \
+	status=$$?; rm -f $@; grep '^aged timing:' $(LAYOUT_DIR)/aged_timing_$*.rpt; \
+	test $$status -eq 0 && cp $(LAYOUT_DIR)/aged_timing_$*.rpt $@
 
 # continuous integration
 .PHONY: ci
