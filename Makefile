@@ -54,7 +54,7 @@ early: $(LAYOUT_DIR)/detail_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/ci-early
 
 # the scripted ECO runs once on each new routed database and writes the final views again
-$(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/final.def $(call content,flow/eco.tcl)
+$(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/final.def $(call content,flow/eco.tcl flow/eco_aged_hold.tcl)
 	$(MAKE) eco
 	touch $@
 

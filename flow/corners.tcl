@@ -194,3 +194,13 @@ proc read_corner_spefs {prefix} {
   read_spef -corner slow $::build_dir/${prefix}_slow.spef
   read_spef -corner fast $::build_dir/${prefix}_fast.spef
 }
+
+# the ageing on late delays alone, on the unscaled slow views
+proc set_late_only_ageing {} {
+  lassign $::ageing_cell_derates early late
+  set_timing_derate -early -cell_delay $early
+  set_timing_derate -late -cell_delay $late
+  lassign $::ageing_sram_derates early late
+  set_timing_derate -early -cell_delay $early [get_lib_cells */sky130_sram_*]
+  set_timing_derate -late -cell_delay $late [get_lib_cells */sky130_sram_*]
+}

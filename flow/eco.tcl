@@ -15,18 +15,6 @@ read_constraints
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 hold_clock_trunk
 
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 # timing on the parasitics of the finished layout, since a new extraction here would drop the router's patches
 remove_fillers
 read_corner_spefs [expr {$eco_round == 1 ? "finish" : "final"}]
@@ -619,35 +607,6 @@ foreach inst $held {
   }
 }
 
-# wires of nets whose pins changed are routed again
-set after [net_pins]
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]
-      || [dict exists $rerouted_nets $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "eco: $changed nets to route again"
-global_route -end_incremental
-repair_antennas_outside_clocks
-route_eco -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_signal_layer
-
-check_antennas -report_file $build_dir/eco_antenna.rpt
-
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db $build_dir/eco.odb
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_pg.v
-
+finish_eco $before $rerouted_nets
 extract_corners final
 report_stage_timing

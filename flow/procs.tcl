@@ -82,3 +82,50 @@ proc repair_limits {} {
   repair_design
   hold_test_mode
 }
+
+# pins of every net, to find the nets whose wires an edit left stale
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Nets whose pins changed since the snapshot, and the nets named, are routed again. The fillers then
+# go back and the final views are written.
+proc finish_eco {before rerouted} {
+  set block [ord::get_db_block]
+  set after [net_pins]
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]
+        || [dict exists $rerouted $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed nets to route again"
+  global_route -end_incremental
+  repair_antennas_outside_clocks
+  route_eco -output_drc $::build_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer $::top_signal_layer
+
+  check_antennas -report_file $::build_dir/eco_antenna.rpt
+
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+
+  write_db $::build_dir/eco.odb
+  write_db $::build_dir/final.odb
+  write_def $::build_dir/final.def
+  write_verilog $::build_dir/final.v
+  write_verilog -include_pwr_gnd $::build_dir/final_pg.v
+}

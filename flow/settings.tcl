@@ -51,6 +51,15 @@ if {[file exists $aged_lib]} {
   }
 }
 
+# late-only ageing: the unscaled slow views with the 6% on late delays alone, on top of the common
+# derates (5% on cells, 15% on the typical-only SRAM views)
+set unaged_libs [list $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+foreach master $sram_masters {
+  lappend unaged_libs $kit_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
+}
+set ageing_cell_derates {0.95 1.113}
+set ageing_sram_derates {0.85 1.219}
+
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # floorplan (um, die origin at 0 0)

@@ -2,6 +2,7 @@
 # which makes setup and hold optimistic; this run reads the unscaled slow library and puts the
 # ageing on the late side alone, on top of the 5% (cells) and 15% (SRAM) derates
 source [file dirname [info script]]/../flow/settings.tcl
+source $flow_dir/corners.tcl
 
 set mode $::env(AGED_MODE)
 set def_file $::env(AGED_DEF)
@@ -19,9 +20,8 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_liberty $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach master $sram_masters {
-  read_liberty $kit_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
+foreach lib $unaged_libs {
+  read_liberty $lib
 }
 read_def $def_file
 
@@ -30,10 +30,7 @@ read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 # late 1.06 x 1.05 on cells and 1.06 x 1.15 on the typical-only SRAM views
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.113
-set_timing_derate -early -cell_delay 0.85 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_delay 1.219 [get_lib_cells */sky130_sram_*]
+set_late_only_ageing
 read_spef $spef_file
 
 # removal is read with hold, so both must be on
