@@ -164,6 +164,10 @@ eco: $(LAYOUT_DIR)/final.odb
 	$(call run_eco_round,1)
 	$(call run_eco_round,2)
 	$(call run_eco_round,3)
+	$(LAYOUT_ENV) /usr/bin/time -f 'eco late-only hold %e s %M kB' -o $(LAYOUT_DIR)/eco.time \
+		laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(LAYOUT_DIR)/eco_aged_hold.log flow/eco_aged_hold.tcl > /dev/null \
+		|| { tail -n 30 $(LAYOUT_DIR)/eco_aged_hold.log >&2; exit 1; }
+	cat $(LAYOUT_DIR)/eco.time
 	rm -f $(LAYOUT_DIR)/final.gds
 	$(stream_gds)
 
