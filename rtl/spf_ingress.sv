@@ -187,7 +187,9 @@ module spf_ingress
   // ready reacts a cycle late, so it falls while one more beat of two end
   // markers could take the view more than LEAD_LIMIT slices ahead
   logic [4:0] peer_waiting_min;
-  logic [4:0] lead_count;
+  logic [5:0] lead_base;
+  logic [5:0] lead_bound;
+  logic [2:0] lead_room_for;
   logic       lead_room;
 
   function automatic logic is_end(input cluster_t word);
@@ -197,8 +199,21 @@ module spf_ingress
   assign push_ends = {1'b0, is_end(link_data[31:0])} + {1'b0, is_end(link_data[63:32])};
 
   assign peer_waiting_min = (peer_waiting_a < peer_waiting_b) ? peer_waiting_a : peer_waiting_b;
-  assign lead_count = waiting_slots + {2'd0, pending_ends} + (push ? {3'd0, push_ends} : 5'd0);
-  assign lead_room = ({1'b0, lead_count} + 6'd2) <= ({1'b0, peer_waiting_min} + 6'(LEAD_LIMIT));
+  assign lead_base = {1'b0, waiting_slots} + {3'd0, pending_ends} + 6'd2;
+  assign lead_bound = {1'b0, peer_waiting_min} + 6'(LEAD_LIMIT);
+
+  // the answers for a beat of 0, 1 and 2 end markers come from registers, so
+  // the link's own beat only selects one and the input path stays short
+  assign lead_room_for[0] = lead_base <= lead_bound;
+  assign lead_room_for[1] = lead_base + 6'd1 <= lead_bound;
+  assign lead_room_for[2] = lead_base + 6'd2 <= lead_bound;
+
+  always_comb begin
+    lead_room = lead_room_for[0];
+    if (push) begin
+      lead_room = lead_room_for[push_ends];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
