@@ -239,7 +239,7 @@ Each view has a queue of 16 slots of 64 clusters. Clusters are numbered in order
 4. A cluster beyond the 64th of its slot is dropped, and the slot's overflow flag is set.
 5. An end marker closes the open slot. With no slot open, it opens and closes an empty slot that takes the marker's tag. A marker whose tag differs from the open slot's tag still closes the slot, and sets its tag-change flag.
 
-Link ready is 0 while the queue has no free slot for the next word, and while the next beat could take the view more than 6 slices ahead of another view (the lead limit). For the lead limit, a view's count is its closed slots that no started slice holds, plus the end markers waiting in its skid buffer, with those of a beat taken in the current cycle. Ready in the next cycle is 1 only while that count is at most 4 more than the closed slots that no started slice holds in each other view, since a beat can carry two end markers. A link's position, counted in the end markers taken after the first end marker that follows a reset, less the slots that the tag check has dropped from its view, therefore never gets more than 6 ahead of another link's. Once a slice has started after the reset, the views hold the same slices, so no link is more than 6 slices ahead of another, and the oldest tags of the three views never lie more than 6 apart. Ready is driven by a register, so a two-entry skid buffer takes the beats that are already on their way when the ingress stops.
+Link ready is 0 while the queue has no free slot for the next word, and while the next beat could take the view more than 6 slices ahead of another view (the lead limit). For the lead limit, a view's count is its closed slots that no started slice holds, plus the end markers waiting in its skid buffer, with those of a beat taken in the current cycle. Ready in the next cycle is 1 only while that count is at most 4 more than the closed slots that no started slice holds in each other view, since a beat can carry two end markers. Until a slice has started after a reset, the views' first slots may hold different slices and a view's count may hold slots that the tag check will drop, so each view then takes beats only while its count is at most 1. A link's position, counted in the end markers taken after the first end marker that follows a reset, less the slots that the tag check has dropped from its view, therefore never gets more than 6 ahead of another link's. Once a slice has started after the reset, the views hold the same slices, so no link is more than 6 slices ahead of another, and the oldest tags of the three views never lie more than 6 apart. Ready is driven by a register, so a two-entry skid buffer takes the beats that are already on their way when the ingress stops.
 
 After ``rst_n`` each ingress drops every word up to and including the first end marker, so that a slice cut by the reset is never paired.
 
@@ -355,7 +355,7 @@ Every access is passed to the ``clk`` domain and its answer passed back, so PREA
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The register file and the ``clk`` half of the bridge drive the table port, so they take ``rst_n`` through a synchronizer for its assertion as well, and are cleared at the second rising edge of ``clk`` after ``rst_n`` falls. The table port's enable, write enable, address and write data therefore change only at rising edges of ``clk``. ``test_mode`` bypasses the synchronizers, so that the reset pins reach every flop directly. With ``test_mode`` at 1 and ``scan_en`` at 0, which is the scan capture state, the former works as in functional operation, except that each unit leaves reset as soon as its reset pin rises. Both resets are then asserted and released together, and the release timing of the synchronizers does not apply.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The register file and the ``clk`` half of the bridge drive the table port, so in functional operation they take ``rst_n`` through a synchronizer for its assertion as well, and are cleared at the second or third rising edge of ``clk`` after ``rst_n`` falls. The table port's enable, write enable, address and write data therefore change only at rising edges of ``clk``. ``test_mode`` bypasses the synchronizers, so that the reset pins reach every flop directly. With ``test_mode`` at 1 and ``scan_en`` at 0, which is the scan capture state, the former works as in functional operation, except that each unit leaves reset as soon as its reset pin rises. Both resets are then asserted and released together, and the release timing of the synchronizers does not apply.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,7 @@ Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``p
 Slices lost to a reset
 ^^^^^^^^^^^^^^^^^^^^^^
 
-A ``rst_n`` loses every slice held in the queues, and also each link's slice in progress at the reset, or the next slice if the reset falls between two slices. The lead limit keeps the views' positions within 6 slices of each other, so the tag check then drops at most 6 more slices from a view that is behind before all three agree, and the first slice started after the reset is the same slice of every link. This holds for a reset that falls after a slice has started since the previous reset. A second ``rst_n`` before that start can leave the views up to 12 slices apart, which the 4-bit tags cannot resolve. A ``presetn`` loses no slice.
+A ``rst_n`` loses every slice held in the queues, and also each link's slice in progress at the reset, or the next slice if the reset falls between two slices. The lead limit keeps the views' positions within 6 slices of each other, so the tag check then drops at most 6 more slices from a view that is behind before all three agree, and the first slice started after the reset is the same slice of every link. This holds for a reset that falls after a slice has started since the previous reset. A second ``rst_n`` before that start can leave the views up to 4 slices further apart. A ``presetn`` loses no slice.
 
 Requests that meet
 ------------------

@@ -49,7 +49,6 @@ module spf_ingress
   logic        push;
   logic        pop;
   logic [1:0]  beat_count_next;
-  logic [1:0]  beat_ends [2];
   logic [1:0]  push_ends;
 
   // slot state
@@ -62,6 +61,7 @@ module spf_ingress
   logic [3:0]  head_slot;
   logic [4:0]  closed_count;
   logic        head_started;
+  logic        aligned;
   logic [2:0]  pending_ends;
   slot_info_t  slot_info [SLOTS];
   logic        second_word;
@@ -200,7 +200,11 @@ module spf_ingress
 
   assign peer_waiting_min = (peer_waiting_a < peer_waiting_b) ? peer_waiting_a : peer_waiting_b;
   assign lead_base = {1'b0, waiting_slots} + {3'd0, pending_ends} + 6'd2;
-  assign lead_bound = {1'b0, peer_waiting_min} + 6'(LEAD_LIMIT);
+
+  // Until a slice has started after the reset the views' first slots may be
+  // different slices, and a peer's count may hold slots that the tag check
+  // will drop, so each view then holds at most one slot and the next beat.
+  assign lead_bound = aligned ? {1'b0, peer_waiting_min} + 6'(LEAD_LIMIT) : 6'd3;
 
   // the answers for a beat of 0, 1 and 2 end markers come from registers, so
   // the link's own beat only selects one and the input path stays short
@@ -236,7 +240,6 @@ module spf_ingress
   always_ff @(posedge clk) begin
     if (push) begin
       beat[beat_write_ptr] <= link_data;
-      beat_ends[beat_write_ptr] <= {is_end(link_data[63:32]), is_end(link_data[31:0])};
     end
   end
 
@@ -256,6 +259,7 @@ module spf_ingress
       head_slot <= 4'd0;
       closed_count <= 5'd0;
       head_started <= 1'b0;
+      aligned <= 1'b0;
       pending_ends <= 3'd0;
       second_word <= 1'b0;
       tag_change_closed <= 1'b0;
@@ -289,6 +293,7 @@ module spf_ingress
       // the oldest slot counts for the lead limit until a start takes it
       if (start) begin
         head_started <= 1'b1;
+        aligned <= 1'b1;
       end else if (free) begin
         head_started <= 1'b0;
       end
