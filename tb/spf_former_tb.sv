@@ -1220,17 +1220,8 @@ module spf_former_tb;
     end
   endtask
 
-  // u ahead of held v and x links, then rst_n, after which each link goes on with its own sequence
-  task automatic lead_reset(string what, int cluster_low, int cluster_high);
-    word_queue stream;
-    logic [31:0] drops;
-    int held;
-    int number;
-    int last;
-    int first_common;
-    int expected;
-
-    // aligned views
+  // rst_n, the registers set again and 6 to 20 slices on all three links, drained
+  task automatic align_views(string what, output int held);
     wait_links_empty();
     pulse_core_reset(reset_length());
     repeat (8) @(posedge pclk);
@@ -1244,7 +1235,45 @@ module spf_former_tb;
     align_links();
     drain();
     check_quiescent({what, ", before rst_n"});
+  endtask
 
+  // drops, slice sources and every sender slice up to the last one out, once the links have settled
+  task automatic judge_reset(string what, int last);
+    logic [31:0] drops;
+    int first_common;
+    int expected;
+    settle_links(what, 10000);
+    drain();
+    source_checks = 0;
+
+    reg_read(ADDR_DROPS, drops);
+    if (drops[7:0] > LEAD_LIMIT || drops[15:8] > LEAD_LIMIT || drops[23:16] > LEAD_LIMIT)
+      mismatch($sformatf("%s: DROPS u %0d, v %0d, x %0d after rst_n, above %0d", what, drops[7:0], drops[15:8],
+                         drops[23:16], LEAD_LIMIT));
+    first_common = 0;
+    foreach (flushed[v])
+      if (!flushed[v])
+        mismatch($sformatf("%s: %s link took no end marker after rst_n", what, view_name(v)));
+      else if (flush_label[v] + 1 > first_common)
+        first_common = flush_label[v] + 1;
+    expected = last - first_common + 1;
+    $display("%s: flush markers of sender slices u %0d, v %0d, x %0d, DROPS u %0d, v %0d, x %0d, %0d slices out",
+             what, flush_label[VIEW_U], flush_label[VIEW_V], flush_label[VIEW_X], drops[7:0], drops[15:8], drops[23:16],
+             eos_count);
+    if (eos_count != expected)
+      mismatch($sformatf("%s: %0d slices out after rst_n, of the %0d sender slices %0d to %0d that every link sent after its flush marker",
+                         what, eos_count, expected, first_common, last));
+    check_quiescent({what, ", after rst_n"});
+  endtask
+
+  // u ahead of held v and x links, then rst_n, after which each link goes on with its own sequence
+  task automatic lead_reset(string what, int cluster_low, int cluster_high);
+    word_queue stream;
+    int held;
+    int number;
+    int last;
+
+    align_views(what, held);
     stream = new();
     number = held;
     run_u_ahead(what, stream, number, cluster_low, cluster_high);
@@ -1268,29 +1297,125 @@ module spf_former_tb;
       send_labelled(VIEW_X, n, 2);
     end
     align_links();
-    settle_links(what, 10000);
-    drain();
-    source_checks = 0;
+    judge_reset(what, last);
+  endtask
 
-    // drops, and every slice sent after the flush markers out
-    reg_read(ADDR_DROPS, drops);
-    if (drops[7:0] > LEAD_LIMIT || drops[15:8] > LEAD_LIMIT || drops[23:16] > LEAD_LIMIT)
-      mismatch($sformatf("%s: DROPS u %0d, v %0d, x %0d after rst_n, above %0d", what, drops[7:0], drops[15:8],
-                         drops[23:16], LEAD_LIMIT));
-    first_common = 0;
-    foreach (flushed[v])
-      if (!flushed[v])
-        mismatch($sformatf("%s: %s link took no end marker after rst_n", what, view_name(v)));
-      else if (flush_label[v] + 1 > first_common)
-        first_common = flush_label[v] + 1;
-    expected = last - first_common + 1;
-    $display("%s: flush markers of sender slices u %0d, v %0d, x %0d, DROPS u %0d, v %0d, x %0d, %0d slices out",
-             what, flush_label[VIEW_U], flush_label[VIEW_V], flush_label[VIEW_X], drops[7:0], drops[15:8], drops[23:16],
-             eos_count);
-    if (eos_count != expected)
-      mismatch($sformatf("%s: %0d slices out after rst_n, of the %0d sender slices %0d to %0d that every link sent after its flush marker",
-                         what, eos_count, expected, first_common, last));
-    check_quiescent({what, ", after rst_n"});
+  // first slice that the tag check starts after a rst_n, judged from the slots that the links delivered
+  task automatic judge_first_start(string what, slot first[VIEWS], int drops_ahead[VIEWS]);
+    int expected;
+    int sources[VIEWS];
+    int position[VIEWS];
+    bit reported;
+    if (drops_ahead[VIEW_U] > LEAD_LIMIT || drops_ahead[VIEW_V] > LEAD_LIMIT || drops_ahead[VIEW_X] > LEAD_LIMIT)
+      mismatch($sformatf("%s: %0d, %0d and %0d slots of u, v and x dropped ahead of the first start, above %0d", what,
+                         drops_ahead[VIEW_U], drops_ahead[VIEW_V], drops_ahead[VIEW_X], LEAD_LIMIT));
+
+    expected = 0;
+    foreach (flush_label[v])
+      if (flush_label[v] + 1 > expected)
+        expected = flush_label[v] + 1;
+    foreach (sources[v])
+      sources[v] = slot_source(first[v]);
+    if (sources[VIEW_U] != expected || sources[VIEW_V] != expected || sources[VIEW_X] != expected)
+      mismatch($sformatf("%s: first slice formed from sender slices u %0d, v %0d, x %0d, expected %0d on every view",
+                         what, sources[VIEW_U], sources[VIEW_V], sources[VIEW_X], expected));
+
+    // the design has made the drops ahead of the start, so every link stands at its exact position
+    foreach (position[v])
+      position[v] = markers_taken[v] - drops_ahead[v];
+    reported = 0;
+    foreach (position[view])
+      foreach (position[other])
+        if (!reported && position[view] > position[other] + LEAD_LIMIT) begin
+          mismatch($sformatf("%s: %s link at position %0d after the first start, %0d ahead of the %s link at %0d (%0d and %0d end markers after the flush marker, less %0d and %0d slots dropped)",
+                             what, view_name(view), position[view], position[view] - position[other],
+                             view_name(other), position[other], markers_taken[view], markers_taken[other],
+                             drops_ahead[view], drops_ahead[other]));
+          reported = 1;
+        end
+    $display("%s: flush markers of sender slices u %0d, v %0d, x %0d, first slice from u %0d, v %0d, x %0d, %0d, %0d and %0d slots dropped ahead of it, positions u %0d, v %0d, x %0d",
+             what, flush_label[VIEW_U], flush_label[VIEW_V], flush_label[VIEW_X], sources[VIEW_U], sources[VIEW_V],
+             sources[VIEW_X], drops_ahead[VIEW_U], drops_ahead[VIEW_V], drops_ahead[VIEW_X], position[VIEW_U],
+             position[VIEW_V], position[VIEW_X]);
+  endtask
+
+  // registers set again after rst_n, and ENABLE written so that it takes effect about 150 cycles after the release
+  task automatic enable_late(longint released);
+    repeat (8) @(posedge pclk);
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
+    while (cycle - released < 140)
+      @(posedge clk);
+    set_enable(1);
+  endtask
+
+  // u 4 slices ahead at rst_n while v and x are inside a slice, with every link going on while ENABLE is 0.
+  // a second rst_n then falls just after the first start.
+  task automatic reset_before_enable(string what);
+    word_queue rest[VIEWS];
+    slot first[VIEWS];
+    int drops_ahead[VIEWS];
+    int held;
+    int cut;
+    int last;
+    longint released;
+
+    align_views(what, held);
+
+    // v and x stop halfway through slice cut, u has sent the 4 slices after it
+    cut = held + 3;
+    for (int n = held; n < cut; n++) begin
+      send_labelled(VIEW_V, n, 63);
+      send_labelled(VIEW_X, n, 63);
+    end
+    for (int n = held; n < cut + 4; n++)
+      send_labelled(VIEW_U, n, 1);
+    foreach (rest[v]) begin
+      rest[v] = new();
+      if (v != VIEW_U) begin
+        labelled_words(rest[v], v, cut, 63);
+        repeat (32)
+          send_word(v, 32'(rest[v].pop()));
+      end
+    end
+    drain();
+    check_quiescent({what, ", u ahead"});
+
+    // first rst_n, the links running while ENABLE is 0
+    #(3.3);
+    pulse_core_reset(reset_length());
+    released = cycle;
+    source_checks = 1;
+    last = cut + 24;
+    foreach (rest[v])
+      while (rest[v].size() > 0)
+        send_word(v, 32'(rest[v].pop()));
+    for (int n = cut + 1; n <= last; n++) begin
+      send_labelled(VIEW_V, n, 63);
+      send_labelled(VIEW_X, n, 63);
+    end
+    for (int n = cut + 4; n <= last; n++)
+      send_labelled(VIEW_U, n, 1);
+    align_links();
+    enable_late(released);
+
+    // the design starts a slice 4 cycles after the beat that closes its last slot, so the second rst_n falls 14
+    // cycles after that beat. the slice never reaches the output, so it is judged from the model's tag check.
+    for (int waited = 0; !model.next_start(first, drops_ahead); waited++) begin
+      if (waited == 2000) begin
+        mismatch($sformatf("%s: no slice can start 2000 cycles after ENABLE was set", what));
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_clk(14);
+    if (model.next_start(first, drops_ahead))
+      judge_first_start({what, ", first rst_n"}, first, drops_ahead);
+
+    #(2.1);
+    pulse_core_reset(reset_length());
+    released = cycle;
+    enable_late(released);
+    judge_reset({what, ", second rst_n"}, last);
   endtask
 
   task automatic test_queue();
@@ -1371,6 +1496,7 @@ module spf_former_tb;
     lead_reset("rst_n after two end markers a beat", 0, 0);
     lead_reset("rst_n after one cluster and one end marker a beat", 1, 1);
     lead_reset("rst_n after slices of up to 12 clusters", 0, 12);
+    reset_before_enable("rst_n before ENABLE and again after the first start");
   endtask
 
   task automatic test_tags();

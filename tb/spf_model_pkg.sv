@@ -425,6 +425,37 @@ package spf_model_pkg;
       end
     endfunction
 
+    // the first slice that the tag check will start from the slots closed so far, and the drops ahead of it
+    function bit next_start(output slot first[VIEWS], output int drops_ahead[VIEWS]);
+      int head[VIEWS];
+      int tags[VIEWS];
+      bit behind[VIEWS];
+      foreach (head[v]) begin
+        head[v] = 0;
+        drops_ahead[v] = 0;
+        first[v] = null;
+      end
+      forever begin
+        foreach (head[v])
+          if (head[v] >= ingress[v].closed.size())
+            return 0;
+        foreach (tags[v])
+          tags[v] = ingress[v].closed[head[v]].tag;
+        if (tags[0] == tags[1] && tags[1] == tags[2]) begin
+          foreach (first[v])
+            first[v] = ingress[v].closed[head[v]];
+          return 1;
+        end
+        if (!find_behind(tags, behind))
+          return 0;
+        foreach (behind[v])
+          if (behind[v]) begin
+            head[v]++;
+            drops_ahead[v]++;
+          end
+      end
+    endfunction
+
     // starts the next slice and appends its words to expected
     function bit start_slice();
       slot u;
