@@ -106,13 +106,13 @@ Second review
    * - S1
      - After ``rst_n`` the 4-bit tags can pair views 16 slices apart, since the queues let one view run up to 16 slices ahead of another.
      - serious
-     - the lead limit: an ingress stops while its view is more than 5 closed slots ahead of the view with the fewest, so that the tags of the oldest slots stay within 8 of each other
-     - ``test=queue`` and ``test=tags``
+     - the lead limit: a view's count is its closed slots that no started slice holds plus the end markers in its skid buffer and in the beat taken, and ready falls while the next beat could take that count more than 6 above another view's closed slots, so that the oldest tags stay within 6 of each other
+     - ``test=queue``: u sent ahead of held v and x links with one and with two end markers a beat and with slices of up to 12 clusters, then ``rst_n``; u must stop exactly where the limit puts it, no position may run more than 6 ahead, ``DROPS`` stays at 6 or below, and every slice started after the reset comes from one sender slice on all three views. ``test=tags`` for the tag check
    * - S2
-     - Clearing a bridge half asynchronously to the other clock can change a table address inside the setup window and write an entry that was not addressed.
+     - Clearing a bridge half asynchronously to the other clock can change a table address inside the setup window and write an entry that was not addressed. The ``clk`` domain's own ``rst_n`` did the same through the register that enables the table port.
      - serious
-     - the bridge's address, data and write registers have no reset, and each half takes the other domain's reset through a synchronizer for assertion as well as release
-     - ``test=reset_apb`` and ``test=reset_both`` (table read-back). RTL simulation has no setup window, so the structure is checked by sign-off's crossings check.
+     - the bridge's address, data and write registers have no reset, and each half takes the other domain's reset through a synchronizer for assertion as well as release. The register file and the ``clk`` half of the bridge take ``rst_n`` through ``u_config_reset_sync``, which samples it, so the table port changes only at ``clk`` edges.
+     - ``test=reset_apb`` and ``test=reset_both`` (table read-back), and the tables' SRAM model, which in every run reports a change of the write enable, or of the enable or address during a write, outside the time step of a rising ``clk`` edge; ``test=reset_sweep`` applies ``rst_n`` in every cycle of a table write and failed on the asynchronous clear. Sign-off's crossings check covers the synchronizers' structure.
    * - S3
      - A lost end marker merges two slices into one slot, which is paired as good data.
      - moderate
