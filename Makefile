@@ -85,6 +85,8 @@ check-aged-timing: $(foreach mode,$(AGED_MODES),$(LAYOUT_DIR)/aged_timing_$(mode
 
 # the report stays in .rpt, and the .txt copy marks a pass
 $(LAYOUT_DIR)/aged_timing_%.txt: $(LAYOUT_DIR)/final.def scripts/check_aged_timing.tcl FORCE
+	@test $(AGED_SPEF) -nt $(LAYOUT_DIR)/final.def \
+		|| { echo "aged timing: $(AGED_SPEF) is missing or older than the layout" >&2; exit 1; }
 	AGED_MODE=$* AGED_DEF=$(LAYOUT_DIR)/final.def AGED_SPEF=$(AGED_SPEF) \
 		openroad -exit -no_init -threads 8 scripts/check_aged_timing.tcl > $(LAYOUT_DIR)/aged_timing_$*.rpt 2>&1; \
 	status=$$?; rm -f $@; grep '^aged timing:' $(LAYOUT_DIR)/aged_timing_$*.rpt; \

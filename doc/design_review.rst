@@ -415,3 +415,60 @@ Release 1.6 hangs four taps from each column-half inverter, keeps the taps' bala
      - the tree stage's log of t63 (8 taps in every band half) and its DEF, equal to s11's
 
 The reviewer's cases that held: the column-half net under four clkinv_8 taps (about 0.21 ns, 0.27 to 0.28 ns if the ECO sized all four to clkinv_16), the taps' balance at 0.31 ns against the ECO's 0.36 ns, the column net under four column-half inverters (0.40 ns only at about 370 fF), a loop inside one leaf group, whose delay cell is common to launch and capture, the row test for held cells, hold at ff under the sizing, the clock nets, which the sizing leaves alone, and shift mode. The reviewer did not check more than 50 endpoints under 0.15 ns, removal on the ``rst_n`` bypass in shift mode after the sizing, router violations where a cell grows under existing wires, or late-only hold at the slow corner.
+
+Lead limit, table port and power grid review
+--------------------------------------------
+
+The lead limit's count of the skid buffer's end markers, the clocked assertion of the register file's reset, the power grid's strap pair over the north queues' top bars with the balanced north channels, and the late-only ageing check of hold and removal were reviewed by a reviewer who had only the requirements, the revised interface and specification sections, the RTL of those units and the flow scripts. The reviewer worked the cases by hand and simulated D1, D2 and D3 on the ingress and sequencer RTL alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - u's sender is 4 slices ahead at a ``rst_n``, and ENABLE, which the reset clears, is set 150 cycles later, so the tag check drops nothing meanwhile. The lead limit compares u's count with v's, which still holds the 4 slots that the check will drop, so u is 8 slices ahead once the first slice starts. A second ``rst_n`` then leaves the oldest tags 8 apart, and every view is dropped on every check.
+     - serious
+     - until a slice has started after a reset each view takes beats only while its count is at most 1 (commit ``5c43dea``)
+     - ``test=queue``: ``rst_n`` before ENABLE and again after the first start; it failed on the earlier ingress (u 8 ahead, ``DROPS`` 10 on every view, no slice out)
+   * - D2
+     - A tag distance of exactly 8 reads as behind both ways, so every view is dropped on every check and the distance never changes.
+     - moderate
+     - none. The lead limit keeps the first slots after a reset within 6 slices where a slice had started since the previous reset, and two resets before a start add at most 4, so 8 needs a link fault.
+     - ``test=tags`` (tags eight apart on one slice, which the next slices resolve)
+   * - D3
+     - A slot that a cluster of a new tag closes, with its end marker lost, is not counted while its words wait in the skid buffer, so a view reached 8 slots ahead.
+     - minor
+     - none: it needs a lost end marker, and the tag check then drops the slice that lost it
+     - ``test=tags`` (lost markers)
+   * - D4
+     - The skid buffer's end-marker flags were written and never read.
+     - minor
+     - removed (commit ``5c43dea``)
+     - synthesis
+   * - D5
+     - The integration notes still gave the feed points of the earlier grid, where every VDD point on the north edge lies in a VSS strap of the new one.
+     - moderate
+     - the feed points and drops are given from the new grid's layout
+     - the integration notes, from the sign-off configuration's sources
+   * - D6
+     - The late-only hold round reads the functional constraints only, so shift-mode hold and removal from the reset pins, among them ``rst_n`` into ``u_config_reset_sync``, are never repaired on those derates.
+     - moderate
+     - none in the flow. The late-only check reads both modes in ``make signoff``.
+     - ``check-aged-timing`` in shift mode
+   * - D7
+     - The late-only check takes whatever sign-off parasitics are on disk, and after a new ECO without a new extraction the new nets would be timed without wires.
+     - minor
+     - the check fails where sign-off's parasitics are older than the final layout
+     - ``make check-aged-timing``
+   * - D8
+     - The register file's clear can come at the third ``clk`` edge if ``rst_n`` falls close to the first, and in test mode it is asynchronous.
+     - minor
+     - the interface specification says the second or third edge, in functional operation
+     - none needed
+
+The reviewer's cases that held: the lead with the views aligned, a started slice freed at different cycles for u and for v and x, the reset's flush and a full queue, which only make the limit stricter, no state that stops all three links for good, normal throughput, tag distances up to 7, the table port's enable, write enable, address and data coming only from register-file flops, no request taken in part or twice, an access cut by the reset ending with PSLVERR and 0, power-up with the clock running, the strap pair's geometry, the clearance of the met5 pattern, every queue's supply connections, the five balanced channels, and the ageing check's derates and failure on missing inputs.
