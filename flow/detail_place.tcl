@@ -180,11 +180,27 @@ foreach stage [find_insts "*u_reset_*.released*"] {
   }
   regexp {u_reset_(\w+)} [$stage getName] -> unit
   set part 0
+  set unit_groups [dict create]
   dict for {key pins} $unit_regions {
-    lappend reset_tree [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
+    set buffer [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
       -buffer_name reset_${unit}_region_[incr part] -net_name reset_${unit}_region_$part]
+    lappend reset_tree $buffer
+    lassign $key column row
+    set group [list [expr {$column / $unit_reset_group_regions}] [expr {$row / $unit_reset_group_regions}]]
+    dict lappend unit_groups $group "[get_full_name $buffer]/A"
   }
-  puts "reset tree of $unit: $loads loads under $part region buffers"
+
+  # The region buffers of a unit spread over a mm or more are grouped again, each group under a
+  # buffer at its centre. Left to repair_design, the ranker's 29 region buffers hung from one chain
+  # of 20 buffers, 6.5 ns long after routing, which missed recovery by 0.78 ns (t70).
+  set grouped 0
+  if {[dict size $unit_groups] > 1} {
+    dict for {group pins} $unit_groups {
+      lappend reset_tree [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
+        -buffer_name reset_${unit}_group_[incr grouped] -net_name reset_${unit}_group_$grouped]
+    }
+  }
+  puts "reset tree of $unit: $loads loads under $part region buffers in $grouped groups"
 }
 
 # the repairs would take the tree apart again
