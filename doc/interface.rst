@@ -239,7 +239,7 @@ Each view has a queue of 16 slots of 64 clusters. Clusters are numbered in order
 4. A cluster beyond the 64th of its slot is dropped, and the slot's overflow flag is set.
 5. An end marker closes the open slot. With no slot open, it opens and closes an empty slot that takes the marker's tag. A marker whose tag differs from the open slot's tag still closes the slot, and sets its tag-change flag.
 
-Link ready is 0 while the queue has no free slot for the next word, and while the next beat could take the view more than 6 slices ahead of another view (the lead limit). For the lead limit, a view's count is its closed slots that no started slice holds, plus the end markers waiting in its skid buffer, with those of a beat taken in the current cycle. Ready in the next cycle is 1 only while that count is at most 4 more than the closed slots that no started slice holds in each other view, since a beat can carry two end markers. Until a slice has started after a reset, the views' first slots may hold different slices and a view's count may hold slots that the tag check will drop, so each view then takes beats only while its count is at most 1. A link's position, counted in the end markers taken after the first end marker that follows a reset, less the slots that the tag check has dropped from its view, therefore never gets more than 6 ahead of another link's. Once a slice has started after the reset, the views hold the same slices, so no link is more than 6 slices ahead of another, and the oldest tags of the three views never lie more than 6 apart. Ready is driven by a register, so a two-entry skid buffer takes the beats that are already on their way when the ingress stops.
+Link ready is 0 while the queue has no free slot for the next word, and while the next beat could take the view more than 6 slices ahead of another view (the lead limit). For the lead limit, a view's count is its closed slots that no started slice holds, plus the end markers waiting in its skid buffer, and two for a beat taken in the current cycle. Ready in the next cycle is 1 only while that count is at most 4 more than the closed slots that no started slice holds in each other view, since a beat can carry two end markers. Until a slice has started after a reset, the views' first slots may hold different slices and a view's count may hold slots that the tag check will drop, so each view then takes beats only while its count is at most 1. A link's position, counted in the end markers taken after the first end marker that follows a reset, less the slots that the tag check has dropped from its view, therefore never gets more than 6 ahead of another link's. Once a slice has started after the reset, the views hold the same slices, so no link is more than 6 slices ahead of another, and the oldest tags of the three views never lie more than 6 apart. Ready is driven by a register, so a two-entry skid buffer takes the beats that are already on their way when the ingress stops.
 
 After ``rst_n`` each ingress drops every word up to and including the first end marker, so that a slice cut by the reset is never paired.
 

@@ -189,7 +189,7 @@ module spf_ingress
   logic [4:0] peer_waiting_min;
   logic [5:0] lead_base;
   logic [5:0] lead_bound;
-  logic [2:0] lead_room_for;
+  logic [1:0] lead_room_for;
   logic       lead_room;
 
   function automatic logic is_end(input cluster_t word);
@@ -206,18 +206,11 @@ module spf_ingress
   // will drop, so each view then holds at most one slot and the next beat.
   assign lead_bound = aligned ? {1'b0, peer_waiting_min} + 6'(LEAD_LIMIT) : 6'd3;
 
-  // the answers for a beat of 0, 1 and 2 end markers come from registers, so
-  // the link's own beat only selects one and the input path stays short
+  // a beat taken now counts as two end markers until they are counted, so
+  // that the link's data stays off the path to the ready register
   assign lead_room_for[0] = lead_base <= lead_bound;
-  assign lead_room_for[1] = lead_base + 6'd1 <= lead_bound;
-  assign lead_room_for[2] = lead_base + 6'd2 <= lead_bound;
-
-  always_comb begin
-    lead_room = lead_room_for[0];
-    if (push) begin
-      lead_room = lead_room_for[push_ends];
-    end
-  end
+  assign lead_room_for[1] = lead_base + 6'd2 <= lead_bound;
+  assign lead_room = push ? lead_room_for[1] : lead_room_for[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
