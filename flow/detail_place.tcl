@@ -180,24 +180,36 @@ foreach stage [find_insts "*u_reset_*.released*"] {
   }
   regexp {u_reset_(\w+)} [$stage getName] -> unit
   set part 0
-  set unit_groups [dict create]
+  set level {}
   dict for {key pins} $unit_regions {
     set buffer [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
       -buffer_name reset_${unit}_region_[incr part] -net_name reset_${unit}_region_$part]
     lappend reset_tree $buffer
-    lassign $key column row
-    set group [list [expr {$column / $unit_reset_group_regions}] [expr {$row / $unit_reset_group_regions}]]
-    dict lappend unit_groups $group "[get_full_name $buffer]/A"
+    lappend level [list $key "[get_full_name $buffer]/A"]
   }
 
-  # The region buffers of a unit spread over a mm or more are grouped again, each group under a
-  # buffer at its centre. Left to repair_design, the ranker's 29 region buffers hung from one chain
-  # of 20 buffers, 6.5 ns long after routing, which missed recovery by 0.78 ns (t70).
+  # The region buffers are grouped again in squares twice as wide at each level, each group under a
+  # buffer at its centre, until a level holds at most a few buffers. Left to repair_design, the
+  # ranker's 29 region buffers hung from one chain of 20 buffers, 6.5 ns after routing, which missed
+  # recovery by 0.78 ns (t70), and 17 group buffers from a chain of 27 (t73).
   set grouped 0
-  if {[dict size $unit_groups] > 1} {
-    dict for {group pins} $unit_groups {
-      lappend reset_tree [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
+  while {[llength $level] > $unit_reset_top_buffers} {
+    set groups [dict create]
+    foreach item $level {
+      lassign $item key pin
+      lassign $key column row
+      dict lappend groups [list [expr {$column / 2}] [expr {$row / 2}]] $pin
+    }
+    set level {}
+    dict for {group pins} $groups {
+      if {[llength $pins] == 1} {
+        lappend level [list $group [lindex $pins 0]]
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell $reset_buffer -load_pins $pins -location [centroid $pins] \
         -buffer_name reset_${unit}_group_[incr grouped] -net_name reset_${unit}_group_$grouped]
+      lappend reset_tree $buffer
+      lappend level [list $group "[get_full_name $buffer]/A"]
     }
   }
   puts "reset tree of $unit: $loads loads under $part region buffers in $grouped groups"

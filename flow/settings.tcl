@@ -149,8 +149,8 @@ set reset_buffer sky130_fd_sc_hd__buf_16
 # and the unit reset nets of at least this many loads, by regions of this size (um)
 set unit_reset_tree_loads 200
 set unit_reset_region 200
-# region buffers of a unit's reset are grouped in squares of this many regions a side
-set unit_reset_group_regions 2
+# and grouped again until the stage drives at most this many buffers
+set unit_reset_top_buffers 4
 
 # scan
 set scan_chain_count 8
