@@ -131,6 +131,13 @@ t61    2026-12-25  9ec0a3b+     eco         +0.140    0.000     +0.107     11,62
 t62    2026-12-25  691522b+     eco         +0.081    0.000     +0.109     10,211    0    not read
 t63    2026-12-26  f959e4b      eco         +0.110    0.000     +0.106     11,625    0    not read
 t64    2026-12-26  f959e4b+     eco         +0.111    0.000     +0.106     11,625    --   not read
+t65    2026-12-26  8872abb+     eco         -1.871    -2.492    +0.101     8,209     0    not read
+t66    2026-12-26  0ac4ee2      groute      not run   not run   not run    55,709    --   not read
+t68    2026-12-26  8872abb+     route       -0.848    -5.300    +0.041     10,410    --   not read
+t70    2026-12-26  abc2686+     eco         -1.314    -8.765    +0.101     11,770    0    not read
+t71    2026-12-26  abc2686      eco         -2.019    -195.226  +0.098     13,116    0    not read
+t72    2026-12-26  5c43dea+     route       -0.449    -10.754   +0.083     19,370    --   not read
+t73    2026-12-26  5c43dea+     eco         -0.651    -2.880    +0.097     6,952     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
