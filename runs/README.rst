@@ -138,6 +138,7 @@ t70    2026-12-26  abc2686+     eco         -1.314    -8.765    +0.101     11,77
 t71    2026-12-26  abc2686      eco         -2.019    -195.226  +0.098     13,116    0    not read
 t72    2026-12-26  5c43dea+     route       -0.449    -10.754   +0.083     19,370    --   not read
 t73    2026-12-26  5c43dea+     eco         -0.651    -2.880    +0.097     6,952     0    not read
+t74    2026-12-26  8796643      eco         -0.083    -0.347    +0.087     9,543     0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -285,5 +286,7 @@ Records
 - ``t13.rst``: the equivalence job that pairs copied clock gates, and the clock tree placed by script planned and reviewed again, with leaf cells that drive the clock pins themselves (t13 to t24), taken back after t20
 - ``t25.rst``: where the router leaves the trunk rule on release 1.3's tree (t25 to t28), and the tree placed by script closed at the clock limits with north regions and delay cells ahead of gate copies (t29 to t39), back in the flow from t37, and the ECO's slew margin after s8 (t40)
 - ``t41.rst``: the tree's half and quarter levels split, the gap regions hung from the quarters, and region buffers on the arbiter's and ranker's reset nets (t41 to t52), in the flow from t46
+- ``s13.rst``: the whole sign-off run s13 from a clean checkout of ``8796643``, the layout of the lead-limit and table-port mends and the new power grid (t74)
+- ``t65.rst``: the power grid on release 1.6's netlist (t65), the placement of the mended netlist (t66 to t69), and the layouts of the mended RTL (t70 to t74)
 - ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), taps held at size (t62), and the review's fixes (t63, t64)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
