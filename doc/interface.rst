@@ -260,7 +260,7 @@ The v cluster j is a partner of the u cluster i when ``WIN_LO ≤ u_centroid_i +
 A triplet carries:
 
 * x = ``x_centroid_k``
-* y = ``⌊(u_centroid − v_centroid) · 74 / 256⌋``, limited to −2,048 to 2,047
+* y = ``⌊(u_centroid − v_centroid) · 74 / 256⌋``, limited to −2,048 to 2,047. This formula defines y. Its factor 74/256 stands for 1/(2√3) and reads 0.13% large.
 * q = ``min(4095, u_charge + v_charge + x_charge)``
 * score = ``min(31, ⌊r·W_RES / 16⌋ + ⌊|q − Q_EXP|·W_CHG / 256⌋)``, with r the triplet's residual
 
@@ -281,7 +281,7 @@ The arbiter takes a slice's candidates by score, 0 first. Within one score it ta
 Throughput
 ^^^^^^^^^^
 
-The former issues up to ``LANES`` pairs a cycle, all of one u cluster, so a u cluster with p partners takes at least ⌈p / LANES⌉ pairing cycles and one with none takes at most one. The ranker writes at most one candidate a cycle and up to eight per u cluster, and the pair generator waits for it through credits, so u clusters with few partners or with extras can take longer (about 3 cycles each with one partner, and about 8 each with eight candidates stored). The pairing time of a slice runs from the cycle that issues its first pair to the cycle that issues its last, both included. For a full slice (64 u clusters with 16 partners each) it is 64·⌈16 / LANES⌉ cycles: 1,024, 512, 384, 256 and 256 for one to five lanes. The planned ``LANES`` is 4, so a full slice pairs in 256 cycles. A full slice stores no extras, so the figure holds whatever triplets its u clusters have.
+The former issues up to ``LANES`` pairs a cycle, all of one u cluster, so a u cluster with p partners takes at least ⌈p / LANES⌉ pairing cycles and one with none takes at most one. The ranker writes at most one candidate a cycle and up to eight per u cluster, and the pair generator waits for it through credits, so u clusters with few partners or with extras can take longer. A u cluster with one partner takes about 4 cycles (about 5 at one lane), and one with eight candidates stored about 8. The pairing time of a slice runs from the cycle that issues its first pair to the cycle that issues its last, both included. For a full slice (64 u clusters with 16 partners each) it is 64·⌈16 / LANES⌉ cycles: 1,024, 512, 384, 256 and 256 for one to five lanes. The planned ``LANES`` is 4, so a full slice pairs in 256 cycles. A full slice stores no extras, so the figure holds whatever triplets its u clusters have.
 
 The next slice is loaded only after the last pair of the previous one has read the x arrays, and loading takes 32 cycles. Full slices therefore leave the output about 322 cycles apart while ``sp_ready`` is 1 (loading, the pipeline turnaround and 256 pairing cycles).
 
@@ -305,7 +305,7 @@ The registers are reached over APB3 in the ``pclk`` domain and held in the ``clk
    * - 0x0004
      - STATUS
      - RO
-     - [0] BUSY: a slice is being loaded, paired, ranked or arbitrated, or the candidate store holds entries
+     - [0] BUSY: the tag check is being made, or a slice is being loaded, paired, ranked or arbitrated, or the candidate store holds entries
    * - 0x0008
      - WINDOW
      - RW, guarded
@@ -317,11 +317,11 @@ The registers are reached over APB3 in the ``pclk`` domain and held in the ``clk
    * - 0x0010
      - PAIR_CYCLES
      - RO
-     - [15:0] the largest pairing time of any slice since reset or the last clear, saturating
+     - [15:0] the largest pairing time of any slice since reset or the last clear, saturating. A slice that issues no pair leaves it unchanged.
    * - 0x0014
      - SLICES
      - RO
-     - [15:0] end-of-slice words sent, wrapping
+     - [15:0] end-of-slice words transferred on the link, wrapping
    * - 0x0018
      - DROPS
      - RO
@@ -341,7 +341,7 @@ The registers are reached over APB3 in the ``pclk`` domain and held in the ``clk
    * - 0x2000 + 0x400·n + 4·e
      - TABLE_n
      - RW, guarded
-     - entry e of copy n alone (n below ``LANES``)
+     - entry e of copy n alone (n below ``LANES``). The copies must be equal while ENABLE is 1, since which copy serves a pair is not specified.
 
 Guarded accesses (writes to WINDOW, WEIGHTS and the tables, and reads of the tables) are done only while ENABLE is 0 and BUSY is 0. Otherwise they end with PSLVERR, a write has no effect and a read returns 0. This keeps every slice paired and scored against one setting. To change a setting, software clears ENABLE, polls until BUSY is 0, writes, and sets ENABLE again. Slices keep arriving in the queues meanwhile, up to 16 per view.
 
@@ -364,13 +364,13 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Clears the ``clk`` domain: queues, arrays, lanes, ranker, free map, head sets, arbiter, output FIFO, registers and counters. ``u_ready``, ``v_ready``, ``x_ready`` and ``sp_valid`` are 0 from the assertion until the domain leaves reset. The tables keep their contents. Slices held in the queues are lost, and each ingress then drops words up to its first end marker. The APB slave keeps running, and clears its half of the bridge through a synchronizer. An access in progress, or started while the ``clk`` domain is in reset, ends with PSLVERR and reads 0. A write that it carried may or may not have been done. A table write cut by the reset leaves the addressed entry with its old or its new word, the same in every copy, and no other entry changes.
+     - Clears the ``clk`` domain: queues, arrays, lanes, ranker, free map, head sets, arbiter, output FIFO, registers and counters. ``u_ready``, ``v_ready``, ``x_ready`` and ``sp_valid`` are 0 from the assertion until the domain leaves reset. The tables keep their contents. Slices held in the queues are lost, and each ingress then drops words up to its first end marker. The APB slave keeps running, and clears its half of the bridge through a synchronizer. An access that ends at one of the first three ``pclk`` edges after the assertion may end normally. Any other access in progress, or started while the ``clk`` domain is in reset, ends with PSLVERR and reads 0. A write that it carried may or may not have been done. A table write cut by the reset leaves the addressed entry with its old or its new word, the same in every copy, and no other entry changes.
    * - ``presetn`` alone
-     - Clears the APB slave and the ``pclk`` half of the bridge. The ``clk`` half of the bridge is cleared through a synchronizer, at a ``clk`` edge, so that no register or table sees a partly cleared request. A write in progress may or may not be done, and is never done twice. Traffic on the links is not affected.
+     - Clears the APB slave and the ``pclk`` half of the bridge. The ``clk`` half of the bridge is cleared through a synchronizer, at a ``clk`` edge, so that no register or table sees a partly cleared request. The requester is reset with ``presetn`` as well, since PRESETn is the APB bus reset, so an access in progress at the assertion is abandoned. A write that it carried may or may not be done, and is never done twice. Traffic on the links is not affected.
    * - both
      - Both domains are cleared. Either may be released first.
 
-Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. Until then every access ends with PSLVERR. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
+Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. Link ready therefore rises at the fourth edge (at the first with ``test_mode`` at 1). The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. An access whose ACCESS phase begins before then ends at once with PSLVERR, and a later one is served. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
 
 Slices lost to a reset
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -398,8 +398,10 @@ Requests that meet
      - the lower x index is taken
    * - table or scoring write while ENABLE is 1 or BUSY is 1
      - PSLVERR, no effect
-   * - APB access during a reset of either domain
-     - PSLVERR, except as stated under Resets for an access started just after ``presetn``
+   * - APB access during ``rst_n``
+     - PSLVERR, with the exceptions stated under Resets
+   * - APB access started while ``presetn`` is low
+     - held with PREADY at 0, and served after the release
    * - write by TABLE_ALL and TABLE_n
      - accesses are done in order, the later write wins
    * - link transfer while its ingress is in reset
