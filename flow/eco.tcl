@@ -155,7 +155,7 @@ proc size_up_clock_cells {{gates_only 0}} {
 # balanced once more on the extracted arrivals. A group later than every group without a delay
 # cell loses its own, nearest the leaf first, while it stays no earlier than the earliest sink.
 # Then a group that starts more than the window ahead of the latest sink, behind a leaf buffer or a
-# gate copy, gets as many delay cells ahead of that leaf cell as keep it no later than that sink.
+# gate copy, gets as many delay cells ahead of that leaf cell as keep it the guard ahead of that sink.
 proc clock_sink {iterm} {
   set inst [$iterm getInst]
   return [expr {![tree_cell $inst] && ![diode_cell $inst] && ![string match *sdlclkp* [[$inst getMaster] getName]]}]
@@ -253,6 +253,43 @@ proc remove_late_delay_cells {} {
   puts "eco: [llength $removed] delay cells removed, latest group without one at [format %.3f $reference] ns"
 }
 
+# The latest groups set the reference for every delay cell. A tap ahead of a group within the window
+# of the latest sink takes the next size, so that fewer groups need a delay cell, and the pass repeats
+# on the new arrivals. On s13 the five latest groups hung from one clkinv_4 tap in the east strip,
+# 0.45 ns after most of the band, and the ECO put delay cells ahead of 985 groups.
+proc size_up_latest_taps {} {
+  set groups [leaf_delay_groups]
+  set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+  set taps [dict create]
+  foreach group $groups {
+    lassign $group early late chain driver
+    if {$late < $latest - $::eco_latest_tap_window || [llength $chain]} {
+      continue
+    }
+    set tap [net_driver [[$driver findITerm [leaf_input $driver]] getNet]]
+    if {$tap ne "" && [string match clk_tap_* [$tap getName]]} {
+      dict set taps [$tap getName] $tap
+    }
+  }
+  set resized 0
+  dict for {name tap} $taps {
+    set bigger [larger_master [[$tap getMaster] getName]]
+    if {$bigger eq ""} {
+      continue
+    }
+    incr resized
+    puts [format "eco: %s from %s to %s ahead of the latest groups" $name [[$tap getMaster] getName] $bigger]
+    replace_cell $name $bigger
+    $tap setPlacementStatus PLACED
+    foreach iterm [$tap getITerms] {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+        dict set ::rerouted_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  return $resized
+}
+
 # worst setup slack of the paths that a group's registers launch
 proc launch_slack {pins} {
   set worst 1e9
@@ -287,7 +324,7 @@ proc add_early_delay_cells {} {
       set buffer [insert_buffer -buffer_cell $::eco_delay_cell -load_pins [list [get_pins "[$driver getName]/$input"]] \
         -location [list [um $x] [um $y]] -buffer_name clk_delay_eco_$added -net_name clk_delay_eco_$added]
       set arrivals [sink_arrivals $pins]
-      if {[tcl::mathfunc::max {*}$arrivals] > $latest || [launch_slack $pins] < $::eco_delay_setup_margin} {
+      if {[tcl::mathfunc::max {*}$arrivals] > $latest - $::eco_balance_guard || [launch_slack $pins] < $::eco_delay_setup_margin} {
         remove_delay_cell [[ord::get_db_block] findInst [get_full_name $buffer]]
         break
       }
@@ -481,6 +518,7 @@ proc size_up_short_paths {} {
 if {$eco_round == 1} {
   remove_late_delay_cells
   size_up_clock_cells
+  for {set pass 0} {$pass < $eco_latest_tap_passes && [size_up_latest_taps]} {incr pass} {}
   add_early_delay_cells
   hold_clock_trunk
 } else {

@@ -199,13 +199,19 @@ set eco_balance_window 0.45
 set eco_delay_cell sky130_fd_sc_hd__clkbuf_4
 # and adds none that leaves a path launched from the group with less setup slack than this
 set eco_delay_setup_margin 0.05
+# A delay cell keeps its group this far ahead of the latest sink, since routing its new nets made
+# groups up to 0.039 ns later than their estimates (s13).
+set eco_balance_guard 0.05
+# and the taps ahead of groups within this of the latest sink are sized up first
+set eco_latest_tap_window 0.06
+set eco_latest_tap_passes 3
 # The ECO sizes up tree cells whose extracted slew passes these, inner nets and nets into clock pins.
 # Inner nets are held to 0.36 ns, which sized up one tap on t58. Under eight taps to a column-half
 # inverter, the taps sized up from 0.35 ns overloaded the column-half nets (t45, t47).
-# The typical corner reads about 0.6 of the slow corner's slew at the clock pins, so 0.24 ns keeps
-# them under 150 ps there (161 ps at 0.27 ns, t31).
+# The typical corner reads 0.6 to 0.64 of the slow corner's slew at the clock pins, so 0.23 ns keeps
+# them under 150 ps there (161 ps at 0.27 ns on t31, 151.7 ps at 0.239 ns on s13).
 set clock_repair_slew 0.36
-set clock_repair_sink_slew 0.24
+set clock_repair_sink_slew 0.23
 
 # timing repair
 # the ECO buffers SRAM address and mask pins whose slew passes this
