@@ -149,11 +149,19 @@ gds: $(LAYOUT_DIR)/final.gds
 picture: $(LAYOUT_DIR)/layout.png
 clock_picture: $(LAYOUT_DIR)/clock_tree.png
 
-# The ECO runs in two rounds, the second on the first one's wires and parasitics.
+# The ECO runs in up to three rounds, each on the wires and parasitics of the one before, then
+# repairs hold and removal on the late-only ageing derates in each mode.
 define run_eco_round
 	$(LAYOUT_ENV) SPF_ECO_ROUND=$(1) /usr/bin/time -f 'eco round $(1) %e s %M kB' -o $(LAYOUT_DIR)/eco.time \
 		laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(LAYOUT_DIR)/eco_round$(1).log flow/eco.tcl > /dev/null \
 		|| { tail -n 30 $(LAYOUT_DIR)/eco_round$(1).log >&2; exit 1; }
+	cat $(LAYOUT_DIR)/eco.time
+endef
+
+define run_eco_aged_hold
+	$(LAYOUT_ENV) SPF_ECO_MODE=$(1) /usr/bin/time -f 'eco late-only hold $(1) %e s %M kB' -o $(LAYOUT_DIR)/eco.time \
+		laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(LAYOUT_DIR)/eco_aged_hold_$(1).log flow/eco_aged_hold.tcl > /dev/null \
+		|| { tail -n 30 $(LAYOUT_DIR)/eco_aged_hold_$(1).log >&2; exit 1; }
 	cat $(LAYOUT_DIR)/eco.time
 endef
 
@@ -164,10 +172,8 @@ eco: $(LAYOUT_DIR)/final.odb
 	$(call run_eco_round,1)
 	$(call run_eco_round,2)
 	$(call run_eco_round,3)
-	$(LAYOUT_ENV) /usr/bin/time -f 'eco late-only hold %e s %M kB' -o $(LAYOUT_DIR)/eco.time \
-		laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(LAYOUT_DIR)/eco_aged_hold.log flow/eco_aged_hold.tcl > /dev/null \
-		|| { tail -n 30 $(LAYOUT_DIR)/eco_aged_hold.log >&2; exit 1; }
-	cat $(LAYOUT_DIR)/eco.time
+	$(call run_eco_aged_hold,func)
+	$(call run_eco_aged_hold,shift)
 	rm -f $(LAYOUT_DIR)/final.gds
 	$(stream_gds)
 
