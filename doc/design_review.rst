@@ -458,8 +458,8 @@ The lead limit's count of the skid buffer's end markers, the clocked assertion o
    * - D6
      - The late-only hold round reads the functional constraints only, so shift-mode hold and removal from the reset pins, among them ``rst_n`` into ``u_config_reset_sync``, are never repaired on those derates.
      - moderate
-     - none in the flow. The late-only check reads both modes in ``make signoff``.
-     - ``check-aged-timing`` in shift mode
+     - the late-only round of the ECO runs once in each mode and times removal too (commit ``2d96613``). On e4, s13's layout with that ECO, the shift-mode hold and removal read +0.180 ns late-only, against -0.216 ns on s13.
+     - ``check-aged-timing`` in shift mode, ``runs/e1.rst``
    * - D7
      - The late-only check takes whatever sign-off parasitics are on disk, and after a new ECO without a new extraction the new nets would be timed without wires.
      - minor
