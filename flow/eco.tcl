@@ -22,10 +22,11 @@ report_stage_timing
 
 # A third round runs only where the second left a slew or load over its limit, or a setup miss. The
 # second round's repairs can land in the crowded west margin, where the router took one new net
-# 1.2 mm round it and left 0.85 ns at its load (r37).
+# 1.2 mm round it and left 0.85 ns at its load (r37). A fourth round mends only slews and loads that
+# the third one's routes left over their limits, as on s14, where one net read 0.80 ns at its load.
 if {$eco_round >= 3} {
   set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$left == 0 && [sta::worst_slack_cmd max] >= 0} {
+  if {$left == 0 && ($eco_round >= 4 || [sta::worst_slack_cmd max] >= 0)} {
     puts "eco: round $eco_round not needed"
     exit
   }
@@ -525,7 +526,9 @@ if {$eco_round == 1} {
   # The tree builder leaves most gates at sdlclkp_1 or _2. Behind a root inverter that the first round
   # had sized up, and rerouted, a gate's output read 0.426 ns (r36), so on the first round's wires the
   # gates over the limit take the next size.
-  size_up_clock_cells 1
+  if {$eco_round <= 3} {
+    size_up_clock_cells 1
+  }
   # The second round mends data nets only. Without a hold on the tree, its repairs took back the
   # first round's sizes on the clock nets.
   set tree_cells {}
@@ -630,8 +633,10 @@ if {$eco_round >= 2} {
 } else {
   repair_limits
 }
-repair_timing -setup -setup_margin $setup_margin
-if {$eco_round >= 2} {
+if {$eco_round <= 3} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$eco_round == 2 || $eco_round == 3} {
   size_up_short_paths
 }
 repair_timing -hold -hold_margin $hold_margin
