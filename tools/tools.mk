@@ -149,7 +149,7 @@ gds: $(LAYOUT_DIR)/final.gds
 picture: $(LAYOUT_DIR)/layout.png
 clock_picture: $(LAYOUT_DIR)/clock_tree.png
 
-# The ECO runs in up to three rounds, each on the wires and parasitics of the one before, then
+# The ECO runs in up to four rounds, each on the wires and parasitics of the one before, then
 # repairs hold and removal on the late-only ageing derates in each mode.
 define run_eco_round
 	$(LAYOUT_ENV) SPF_ECO_ROUND=$(1) /usr/bin/time -f 'eco round $(1) %e s %M kB' -o $(LAYOUT_DIR)/eco.time \
@@ -172,6 +172,7 @@ eco: $(LAYOUT_DIR)/final.odb
 	$(call run_eco_round,1)
 	$(call run_eco_round,2)
 	$(call run_eco_round,3)
+	$(call run_eco_round,4)
 	$(call run_eco_aged_hold,func)
 	$(call run_eco_aged_hold,shift)
 	rm -f $(LAYOUT_DIR)/final.gds
