@@ -300,5 +300,6 @@ Records
 - ``t65.rst``: the power grid on release 1.6's netlist (t65), the placement of the mended netlist (t66 to t69), and the layouts of the mended RTL (t70 to t74)
 - ``e1.rst``: the ECO run again on s13's finished layout, with the late-only round in shift mode, the clock pins' sizing limit, and the taps ahead of the latest groups sized up (e1 to e4)
 - ``s14.rst``: the whole sign-off run s14 from a clean checkout of ``ec2a794`` (layout e4), which failed ``electrical`` on one net, and the fourth ECO round that mends it (e5)
+- ``s15.rst``: the whole sign-off run s15 from a clean checkout of ``ad1b3b6`` (layout e5), which gave ``SIGNOFF PASS``
 - ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), taps held at size (t62), and the review's fixes (t63, t64)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
