@@ -3,7 +3,7 @@ Space-point former integration
 
 The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 93,670 synthesized cells (the netlist of releases 1.1 to 1.6) and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
 
-The delivered layout is that of the whole sign-off run s13, ``make signoff`` from a clean checkout of commit ``8796643``, whose final DEF equals that of layout t74. It carries the mends of the lead limit and of the table port under ``rst_n`` and the power grid of that commit, and it is not signed off: sign-off's ``slack`` and ``clocks`` checks and the project's clock-tree and trunk checks fail on it, as listed under Open items. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold, and the timing figures of the views come from the views of t74. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
+The delivered layout is that of the whole sign-off run s15, ``make signoff`` from a clean checkout of commit ``ad1b3b6``, which gave ``SIGNOFF PASS``. It carries the mends of the lead limit and of the table port under ``rst_n`` and the power grid of that commit, and it is not signed off, since the project's trunk check fails on it and global routing leaves overflow, as listed under Open items. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold, and the timing figures of the views come from the views of s15. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
 
 Views
 -----
@@ -130,24 +130,24 @@ The block takes VDD and VSS only from the chip grid, at the ends of its own stra
      - y = 1,723.28
      - x = 39.76, 94.16, 148.56, 638.16, 1,127.76, 1,617.36, 2,106.96, 2,161.36, 2,596.56, 2,650.96, 3,086.16, 3,140.56, 3,194.96, 3,249.36, and the ring at x = 9.36 and 3,290.68
 
-The chip grid must join every feed point. The whole sign-off run s13 analysed the static IR drop of its layout at the slow corner with all 49 VDD and 51 VSS feed points held ideal, and gave the drops below.
+The chip grid must join every feed point. The whole sign-off run s15 analysed the static IR drop of its layout at the slow corner with all 49 VDD and 51 VSS feed points held ideal, and gave the drops below.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 26 30 32
 
    * - Rail
-     - Block's own drop (s13)
+     - Block's own drop (s15)
      - Worst place
      - Left for the chip grid
    * - VDD
-     - 29.7 mV (1.85%)
+     - 29.4 mV (1.84%)
      - ``u_store.u_sram_hi``, south-east
-     - 10.3 mV (0.65%)
+     - 10.6 mV (0.66%)
    * - VSS
-     - 26.8 mV (1.67%)
+     - 26.6 mV (1.66%)
      - ``u_store.u_sram_hi``, south-east
-     - 13.2 mV (0.83%)
+     - 13.4 mV (0.84%)
 
 The specification's limit is 2.5% of the 1.60 V supply (40 mV) on each rail. The drops of the chip grid and of the block add, so the limit covers both together. The block's share is 2.0% (32 mV) on each rail, which leaves the chip grid 0.5% (8 mV) between the pads and the feed points with the block's load. The block's measured drop leaves the amounts in the last column.
 
@@ -183,30 +183,30 @@ The chip's clock tree is balanced to the mean clock arrival at the block's regis
    :header-rows: 1
    :widths: 22 17 17 22 22
 
-   * - Corner (views of t74)
+   * - Corner (views of s15)
      - ``clk`` mean arrival
      - ``pclk`` mean arrival
      - ``clk`` tree path, rising, min to max
      - Pin capacitance ``clk`` / ``pclk``
    * - ``ss_100C_1v60_aged``
-     - 2.822 ns
-     - 0.906 ns
-     - 2.536 to 3.106 ns
+     - 2.793 ns
+     - 0.905 ns
+     - 2.533 to 3.022 ns
      - 67.0 / 48.7 fF
    * - ``tt_025C_1v80``
-     - 1.501 ns
+     - 1.487 ns
      - 0.475 ns
-     - 1.360 to 1.644 ns
+     - 1.335 to 1.625 ns
      - 65.8 / 46.6 fF
    * - ``ff_n40C_1v95``
-     - 1.014 ns
+     - 1.005 ns
      - 0.321 ns
-     - 0.920 to 1.113 ns
+     - 0.899 to 1.101 ns
      - 64.9 / 44.9 fF
 
 These arrivals count from an ideal edge at the pin. Sign-off run s4 gives a mean ``clk`` arrival of 3.871 ns (``pclk`` 1.504 ns) at the slow corner on r27, where its constraints drive the clock pin from a ``buf_4``, which the views leave out.
 
-At the slow corner the ``clk`` tree of s13 has an insertion delay of 3.875 ns and a skew of 0.656 ns, over the 0.6 ns of the specification, counting the SRAM clock pins, and the ``pclk`` tree 1.343 ns and 0.121 ns. The worst tree slew is 0.356 ns at the slow corner, and the worst slew on a register clock pin 148 ps at the typical corner by the flow's extraction and 151.7 ps, over the 150 ps limit, by sign-off's. These figures come from the clock-tree check of t74 and sign-off's ``clocks`` check of s13, and include the clock pin's drive, which the views leave out.
+At the slow corner the ``clk`` tree of s15 has an insertion delay of 3.751 ns and a skew of 0.517 ns, counting the SRAM clock pins, and the ``pclk`` tree 1.343 ns and 0.122 ns. The worst tree slew is 0.369 ns at the slow corner, and the worst slew on a register clock pin 145 ps at the typical corner by the flow's extraction and 141.5 ps by sign-off's. These figures come from the clock-tree check and sign-off's ``clocks`` check of s15, and include the clock pin's drive, which the views leave out.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset.
 
@@ -256,7 +256,7 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Each lies within one cl
      - 93
      - ``u_bridge.held_address[14]``
 
-The chains hold all 26,449 scan flops of the final netlist. A shift simulation of the routed netlist of s13 after the ECO passed on all eight chains. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
+The chains hold all 26,449 scan flops of the final netlist. A shift simulation of the routed netlist of s15 after the ECO passed on all eight chains. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
 
 Timing views and port budgets
 -----------------------------
@@ -302,33 +302,33 @@ Setup is checked with 0.30 ns of uncertainty and hold with 0.05 ns. The constrai
 
 Each Liberty view is written in a session of its own, from the routed layout with the parasitics extracted at that corner (the kit's max, nominal and min rules), in func mode and from the constraints without driving cells. The arcs are setup and hold at every link and APB input against its clock, clock to output at every link and APB output as a table over the output load, and the clock tree paths of ``clk`` and ``pclk``. The reset pins carry a setup arc against their own clock, and the scan ports, which are constant or unused in func mode, carry none. Port delays, port loads, derates and uncertainty are left out of the arcs, so the chip applies its own.
 
-The clock-to-output arcs hold the late delay alone. The layout's own early clock-to-output is up to 0.401 ns shorter at the slow corner (at ``u_ready``, views of t74), so hold at the chip's registers after the block's outputs must be checked with that much less delay, or with flat timing.
+The clock-to-output arcs hold the late delay alone. The layout's own early clock-to-output is up to 0.173 ns shorter at the slow corner (at ``sp_data[62]``, views of s15), so hold at the chip's registers after the block's outputs must be checked with that much less delay, or with flat timing.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Slow corner, link ports (views of t74)
+   * - Slow corner, link ports (views of s15)
      - Worst budget slack
      - View against the routed block's flat timing
    * - input setup against ``clk`` at the pin
-     - +0.710 ns (``x_valid``)
-     - equal (largest gap 0.000 ns, ``u_data[34]``)
+     - +0.724 ns (``x_data[41]``)
+     - equal (largest gap 0.000 ns, ``v_data[57]``)
    * - input hold against ``clk`` at the pin
      - no budget
-     - equal (``u_data[48]``)
+     - equal (``u_data[58]``)
    * - clock to output at the ports' 20 fF
-     - +2.038 ns (``sp_data[50]``)
+     - +2.035 ns (``sp_data[50]``)
      - within 0.118 ns (``sp_data[39]``)
 
-The budget slack is the period less the uncertainty, the budget, the mean arrival and the arc. On the block's own sign-off timing (s13, with OCV and the slow clock driver), setup slack at the slow corner was +0.048 ns, the worst hold slack in func mode +0.084 ns, and removal in shift mode missed by 0.140 ns at the ``pclk`` reset synchronizer.
+The budget slack is the period less the uncertainty, the budget, the mean arrival and the arc. On the block's own sign-off timing (s15, with OCV and the slow clock driver), setup slack at the slow corner was +0.071 ns, the worst hold slack in func mode +0.084 ns, and the worst removal in shift mode +0.081 ns at the fast corner, at the ``pclk`` reset synchronizer.
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
 
 ``make accept-views`` reads the LEF and the slow Liberty view as the chip would, with a wrapper that places the block in a die (``tests/cases/views_wrapper.v``). It fails unless every port is in the LEF on its stated edge and layer and in the stated order, the pin file agrees with the LEF, both supplies have feeds on both edges, the LEF size equals the GDS box, every link and APB port has its arcs, and the link ports meet their budgets. It also compares the view's setup and hold at the link inputs and clock to output at the link outputs with flat timing of the routed block at the slow corner, on the layout's own extraction, and allows 2% of the period (0.190 ns). A copy of the LEF with ``u_valid`` moved to the west edge must fail it.
 
-On the views of t74 every check passed, and the moved-pin copy failed as it should. The reference timing reads the slow SPEF of the views, which comes from the same extraction as sign-off's. Setup and hold at the link inputs agree with the routed block's flat timing exactly, and clock to output within 0.118 ns (``sp_data[39]``), against the allowed 0.190 ns. The LEF is 3,300 x 1,728 um, equal to the GDS box, with 371 signal pins and both supplies.
+On the views of s15 every check passed, and the moved-pin copy failed as it should. The reference timing reads the slow SPEF of the views, which comes from the same extraction as sign-off's. Setup and hold at the link inputs agree with the routed block's flat timing exactly, and clock to output within 0.118 ns (``sp_data[39]``), against the allowed 0.190 ns. The LEF is 3,300 x 1,728 um, equal to the GDS box, with 371 signal pins and both supplies.
 
 Corners
 -------
@@ -364,8 +364,7 @@ Open items
 
 These are the open items, each with its figure and run.
 
-- The clock trunk has 1,232 exceptions to its layer and width rule on 1,471 trunk nets, the nets into the clock gates included (s13; 90 on 555 on s11, release 1.6). The ECO's 985 delay cells add as many trunk nets.
-- The ``clk`` skew is 0.656 ns at the slow corner, over the 0.6 ns limit, from the read-data registers at lane 3's table to lane 1's x array (s13).
-- Four register clock pins read up to 151.7 ps at the typical corner by sign-off's extraction, over the 150 ps limit (s13).
-- Removal in shift mode misses by 0.140 ns at the slow corner, from ``presetn`` to the ``pclk`` reset synchronizer (s13). Shift mode times ``presetn`` against ``pclk`` with no input delay, so the chip's tester timing must keep ``presetn`` away from the ``pclk`` edge by that much.
-- Global routing ends 9,543 tracks over the adjusted capacity, though detailed routing is clean (t74, whose layout s13 builds; 11,625 on s11).
+- The clock trunk has 508 exceptions to its layer and width rule on 857 trunk nets, the nets into the clock gates included (s15; 90 on 555 on s11, release 1.6). The ECO's 399 delay cells add as many trunk nets.
+- Global routing ends 9,543 tracks over the adjusted capacity, though detailed routing is clean (s15; 11,625 on s11).
+- Shift mode times ``presetn`` against ``pclk`` with no input delay, and removal at the ``pclk`` reset synchronizer holds by 0.081 ns at the fast corner (s15), so the chip's tester timing should keep ``presetn`` away from the ``pclk`` edge.
+- With the ageing on late delays alone, setup in func mode holds by 8 ps, on ``x_valid`` to the x link's ready register (s15).
