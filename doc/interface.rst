@@ -370,7 +370,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - both
      - Both domains are cleared. Either may be released first.
 
-Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. Link ready therefore rises at the fourth edge (at the first with ``test_mode`` at 1). The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. An access whose ACCESS phase begins before then ends at once with PSLVERR, and a later one is served. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
+Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. Link ready therefore rises at the fourth edge (at the first with ``test_mode`` at 1). The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. An access whose ACCESS phase begins before then ends with PSLVERR after one wait state, and a later one is served. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
 
 Slices lost to a reset
 ^^^^^^^^^^^^^^^^^^^^^^
