@@ -124,6 +124,7 @@ class Triplet:
 class Ingress:
     def __init__(self):
         self.synced = False
+        self.drop_tag = None
         self.open = None
         self.closed = deque()
 
@@ -137,11 +138,15 @@ class Ingress:
         tag = bits(word, 3, 0)
         is_marker = width == 0
 
-        # drop up to the first end marker after reset
+        # drop the slice cut by the reset, up to an end marker or a cluster of another tag
         if not self.synced:
-            if is_marker and charge == MARKER_END:
-                self.synced = True
-            return 0
+            if is_marker:
+                self.synced = charge == MARKER_END
+                return 0
+            if self.drop_tag is None or self.drop_tag == tag:
+                self.drop_tag = tag
+                return 0
+            self.synced = True
 
         if is_marker and charge != MARKER_END:
             return 0

@@ -523,6 +523,16 @@ def test_words_before_first_end_marker_are_dropped():
     assert read(former, ERRORS) == 0
 
 
+def test_cut_slice_ends_at_a_cluster_of_another_tag():
+    former = setup(SIMPLE_TABLE)
+    drive(former, "u", [cluster(100, 1, 15), cluster(300, 1, 15)] + simple_slice(0)["u"])
+    drive(former, "v", [marker(15)] + simple_slice(0)["v"])
+    drive(former, "x", [marker(15)] + simple_slice(0)["x"])
+
+    assert former.output == [simple_point(0), end_of_slice(0, 1, 1)]
+    assert read(former, DROPS) == 0
+
+
 def test_empty_slices():
     empty = {view: [marker(1)] for view in "uvx"}
     no_v = {

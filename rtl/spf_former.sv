@@ -168,7 +168,8 @@ module spf_former
   );
 
   // ingress and queues
-  logic [4:0]  waiting_slots [3];
+  logic [2:0]  position_known;
+  logic [3:0]  ended_tag [3];
   logic        load_start;
   logic [2:0]  oldest_valid;
   logic [3:0]  oldest_slot [3];
@@ -204,16 +205,18 @@ module spf_former
     .wr_en_b           (queue_wr_en_b[U]),
     .wr_addr_b         (queue_wr_addr_b[U]),
     .wr_data_b         (queue_wr_data_b[U]),
-    .waiting_slots     (waiting_slots[U]),
-    .peer_waiting_a    (waiting_slots[V]),
-    .peer_waiting_b    (waiting_slots[X]),
+    .position_known    (position_known[U]),
+    .ended_tag         (ended_tag[U]),
+    .peer_known_a      (position_known[V]),
+    .peer_ended_a      (ended_tag[V]),
+    .peer_known_b      (position_known[X]),
+    .peer_ended_b      (ended_tag[X]),
     .oldest_valid      (oldest_valid[U]),
     .oldest_slot       (oldest_slot[U]),
     .oldest_tag        (oldest_tag[U]),
     .oldest_count      (oldest_count[U]),
     .oldest_overflow   (oldest_overflow[U]),
     .oldest_tag_change (oldest_tag_change[U]),
-    .start             (load_start),
     .free              (slot_free[U]),
     .tag_change_closed (tag_change_closed[U])
   );
@@ -230,16 +233,18 @@ module spf_former
     .wr_en_b           (queue_wr_en_b[V]),
     .wr_addr_b         (queue_wr_addr_b[V]),
     .wr_data_b         (queue_wr_data_b[V]),
-    .waiting_slots     (waiting_slots[V]),
-    .peer_waiting_a    (waiting_slots[U]),
-    .peer_waiting_b    (waiting_slots[X]),
+    .position_known    (position_known[V]),
+    .ended_tag         (ended_tag[V]),
+    .peer_known_a      (position_known[U]),
+    .peer_ended_a      (ended_tag[U]),
+    .peer_known_b      (position_known[X]),
+    .peer_ended_b      (ended_tag[X]),
     .oldest_valid      (oldest_valid[V]),
     .oldest_slot       (oldest_slot[V]),
     .oldest_tag        (oldest_tag[V]),
     .oldest_count      (oldest_count[V]),
     .oldest_overflow   (oldest_overflow[V]),
     .oldest_tag_change (oldest_tag_change[V]),
-    .start             (load_start),
     .free              (slot_free[V]),
     .tag_change_closed (tag_change_closed[V])
   );
@@ -256,16 +261,18 @@ module spf_former
     .wr_en_b           (queue_wr_en_b[X]),
     .wr_addr_b         (queue_wr_addr_b[X]),
     .wr_data_b         (queue_wr_data_b[X]),
-    .waiting_slots     (waiting_slots[X]),
-    .peer_waiting_a    (waiting_slots[U]),
-    .peer_waiting_b    (waiting_slots[V]),
+    .position_known    (position_known[X]),
+    .ended_tag         (ended_tag[X]),
+    .peer_known_a      (position_known[U]),
+    .peer_ended_a      (ended_tag[U]),
+    .peer_known_b      (position_known[V]),
+    .peer_ended_b      (ended_tag[V]),
     .oldest_valid      (oldest_valid[X]),
     .oldest_slot       (oldest_slot[X]),
     .oldest_tag        (oldest_tag[X]),
     .oldest_count      (oldest_count[X]),
     .oldest_overflow   (oldest_overflow[X]),
     .oldest_tag_change (oldest_tag_change[X]),
-    .start             (load_start),
     .free              (slot_free[X]),
     .tag_change_closed (tag_change_closed[X])
   );

@@ -15,9 +15,12 @@ module spf_ingress
   output logic [8:0]  wr_addr_b,
   output logic [31:0] wr_data_b,
 
-  output logic [4:0]  waiting_slots,
-  input  logic [4:0]  peer_waiting_a,
-  input  logic [4:0]  peer_waiting_b,
+  output logic        position_known,
+  output logic [3:0]  ended_tag,
+  input  logic        peer_known_a,
+  input  logic [3:0]  peer_ended_a,
+  input  logic        peer_known_b,
+  input  logic [3:0]  peer_ended_b,
 
   output logic        oldest_valid,
   output logic [3:0]  oldest_slot,
@@ -25,7 +28,6 @@ module spf_ingress
   output logic [6:0]  oldest_count,
   output logic        oldest_overflow,
   output logic        oldest_tag_change,
-  input  logic        start,
   input  logic        free,
 
   output logic        tag_change_closed
@@ -49,10 +51,11 @@ module spf_ingress
   logic        push;
   logic        pop;
   logic [1:0]  beat_count_next;
-  logic [1:0]  push_ends;
 
   // slot state
   logic        dropping;
+  logic        drop_tag_valid;
+  logic [3:0]  drop_tag;
   logic        slot_open;
   logic [3:0]  open_tag;
   logic [6:0]  open_count;
@@ -60,9 +63,6 @@ module spf_ingress
   logic [3:0]  fill_slot;
   logic [3:0]  head_slot;
   logic [4:0]  closed_count;
-  logic        head_started;
-  logic        aligned;
-  logic [2:0]  pending_ends;
   slot_info_t  slot_info [SLOTS];
   logic        second_word;
 
@@ -77,12 +77,15 @@ module spf_ingress
   logic        slot_free;
 
   // first word of the cycle
+  logic        a_dropped;
   logic        a_stall;
   logic        a_close;
   logic        a_write;
   logic [5:0]  a_index;
   slot_info_t  a_closed_info;
   logic        dropping_after_a;
+  logic        drop_tag_valid_after_a;
+  logic [3:0]  drop_tag_after_a;
   logic        open_after_a;
   logic [3:0]  tag_after_a;
   logic [6:0]  count_after_a;
@@ -93,6 +96,8 @@ module spf_ingress
   logic        b_take;
   logic        b_write;
   logic        dropping_after_b;
+  logic        drop_tag_valid_after_b;
+  logic [3:0]  drop_tag_after_b;
   logic [6:0]  count_after_b;
   logic        overflow_after_b;
 
@@ -110,6 +115,9 @@ module spf_ingress
   // a slot neither closed nor open is left
   assign slot_free = ({1'b0, closed_count} + {5'd0, slot_open}) < 6'(SLOTS);
 
+  // the slice cut by a reset ends at an end marker or at a cluster of another tag
+  assign a_dropped = dropping && (a_marker || !drop_tag_valid || word_a.tag == drop_tag);
+
   always_comb begin
     a_stall = 1'b0;
     a_close = 1'b0;
@@ -117,15 +125,22 @@ module spf_ingress
     a_index = open_count[5:0];
     a_closed_info = '{tag: open_tag, count: open_count, overflow: open_overflow, tag_change: 1'b0};
     dropping_after_a = dropping;
+    drop_tag_valid_after_a = drop_tag_valid;
+    drop_tag_after_a = drop_tag;
     open_after_a = slot_open;
     tag_after_a = open_tag;
     count_after_a = open_count;
     overflow_after_a = open_overflow;
     slot_after_a = fill_slot;
 
-    if (dropping) begin
+    if (a_dropped) begin
       dropping_after_a = !a_end;
+      if (!a_marker) begin
+        drop_tag_valid_after_a = 1'b1;
+        drop_tag_after_a = word_a.tag;
+      end
     end else if (!a_marker) begin
+      dropping_after_a = 1'b0;
       if (!slot_open || word_a.tag != open_tag) begin
         a_stall = !slot_free;
         a_close = slot_open;
@@ -159,12 +174,21 @@ module spf_ingress
     b_take = 1'b0;
     b_write = 1'b0;
     dropping_after_b = dropping_after_a;
+    drop_tag_valid_after_b = drop_tag_valid_after_a;
+    drop_tag_after_b = drop_tag_after_a;
     count_after_b = count_after_a;
     overflow_after_b = overflow_after_a;
 
+    // a cluster that ends the drop waits for the next cycle, where it opens a slot
     if (dropping_after_a) begin
-      b_take = 1'b1;
-      dropping_after_b = !b_end;
+      if (b_marker || !drop_tag_valid_after_a || word_b.tag == drop_tag_after_a) begin
+        b_take = 1'b1;
+        dropping_after_b = !b_end;
+        if (!b_marker) begin
+          drop_tag_valid_after_b = 1'b1;
+          drop_tag_after_b = word_b.tag;
+        end
+      end
     end else if (b_marker) begin
       b_take = !b_end;
     end else if (open_after_a && word_b.tag == tag_after_a) begin
@@ -183,34 +207,81 @@ module spf_ingress
 
   assign beat_count_next = beat_count + {1'b0, push} - {1'b0, pop};
 
-  // lead limit
-  // ready reacts a cycle late, so it falls while one more beat of two end
-  // markers could take the view more than LEAD_LIMIT slices ahead
-  logic [4:0] peer_waiting_min;
-  logic [5:0] lead_base;
-  logic [5:0] lead_bound;
-  logic [1:0] lead_room_for;
-  logic       lead_room;
+  // link position, from the tags of the words that cross
+  // Before the first word crosses after a reset, the position comes from the
+  // beat that the sender holds, and every link waits until all three are known.
+  logic [3:0]  newest_tag;
+  logic        idle_seen;
+  logic [3:0]  ahead_a;
+  logic [3:0]  ahead_b;
+  logic [1:0]  lead_room_for;
+  logic        lead_room;
+  logic        idle_room;
 
-  function automatic logic is_end(input cluster_t word);
-    return (word.width == 4'd0) && (word.charge == END_CODE);
+  function automatic logic is_idle(input cluster_t word);
+    return (word.width == 4'd0) && (word.charge != END_CODE);
   endfunction
 
-  assign push_ends = {1'b0, is_end(link_data[31:0])} + {1'b0, is_end(link_data[63:32])};
+  cluster_t link_word_a;
+  cluster_t link_word_b;
+  logic     link_idle_a;
+  logic     link_idle_b;
 
-  assign peer_waiting_min = (peer_waiting_a < peer_waiting_b) ? peer_waiting_a : peer_waiting_b;
-  assign lead_base = {1'b0, waiting_slots} + {3'd0, pending_ends} + 6'd2;
+  assign link_word_a = link_data[31:0];
+  assign link_word_b = link_data[63:32];
+  assign link_idle_a = is_idle(link_word_a);
+  assign link_idle_b = is_idle(link_word_b);
 
-  // Until a slice has started after the reset the views' first slots may be
-  // different slices, and a peer's count may hold slots that the tag check
-  // will drop, so each view then holds at most one slot and the next beat.
-  assign lead_bound = aligned ? {1'b0, peer_waiting_min} + 6'(LEAD_LIMIT) : 6'd3;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_known <= 1'b0;
+      newest_tag <= 4'd0;
+      ended_tag <= 4'd0;
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= 1'b0;
+      if (push) begin
+        if (!link_idle_b) begin
+          position_known <= 1'b1;
+          newest_tag <= link_word_b.tag;
+          ended_tag <= link_word_b.tag - {3'd0, link_word_b.width != 4'd0};
+        end else if (!link_idle_a) begin
+          position_known <= 1'b1;
+          newest_tag <= link_word_a.tag;
+          ended_tag <= link_word_a.tag - {3'd0, link_word_a.width != 4'd0};
+        end
+      end else if (link_valid && !position_known) begin
+        if (!link_idle_a) begin
+          position_known <= 1'b1;
+          newest_tag <= link_word_a.tag - 4'd1;
+          ended_tag <= link_word_a.tag - 4'd1;
+        end else if (!link_idle_b) begin
+          position_known <= 1'b1;
+          newest_tag <= link_word_b.tag - 4'd1;
+          ended_tag <= link_word_b.tag - 4'd1;
+        end else begin
+          idle_seen <= 1'b1;
+        end
+      end
+    end
+  end
 
-  // a beat taken now counts as two end markers until they are counted, so
-  // that the link's data stays off the path to the ready register
-  assign lead_room_for[0] = lead_base <= lead_bound;
-  assign lead_room_for[1] = lead_base + 6'd2 <= lead_bound;
-  assign lead_room = push ? lead_room_for[1] : lead_room_for[0];
+  // lead limit
+  // Ready reacts a cycle late, and a beat can carry words of two slices, so
+  // ready falls while two more beats could take the newest slice more than
+  // LEAD_LIMIT past a peer's last ended one. A lead of 8 or more reads as behind.
+  assign ahead_a = newest_tag - peer_ended_a;
+  assign ahead_b = newest_tag - peer_ended_b;
+
+  assign lead_room_for[0] = (ahead_a[3] || ahead_a <= 4'(LEAD_LIMIT - 2))
+                         && (ahead_b[3] || ahead_b <= 4'(LEAD_LIMIT - 2));
+  assign lead_room_for[1] = (ahead_a[3] || ahead_a <= 4'(LEAD_LIMIT - 4))
+                         && (ahead_b[3] || ahead_b <= 4'(LEAD_LIMIT - 4));
+  assign lead_room = position_known && peer_known_a && peer_known_b
+                  && (push ? lead_room_for[1] : lead_room_for[0]);
+
+  // a held beat of two idle words moves no position
+  assign idle_room = !position_known && idle_seen && !push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,7 +297,7 @@ module spf_ingress
         beat_read_ptr <= !beat_read_ptr;
       end
       beat_count <= beat_count_next;
-      link_ready <= (beat_count_next < 2'd2) && lead_room;
+      link_ready <= (beat_count_next < 2'd2) && (lead_room || idle_room);
     end
   end
 
@@ -244,6 +315,8 @@ module spf_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropping <= 1'b1;
+      drop_tag_valid <= 1'b0;
+      drop_tag <= 4'd0;
       slot_open <= 1'b0;
       open_tag <= 4'd0;
       open_count <= 7'd0;
@@ -251,9 +324,6 @@ module spf_ingress
       fill_slot <= 4'd0;
       head_slot <= 4'd0;
       closed_count <= 5'd0;
-      head_started <= 1'b0;
-      aligned <= 1'b0;
-      pending_ends <= 3'd0;
       second_word <= 1'b0;
       tag_change_closed <= 1'b0;
     end else begin
@@ -265,10 +335,14 @@ module spf_ingress
         open_tag <= tag_after_a;
         if (second_word || !b_take) begin
           dropping <= dropping_after_a;
+          drop_tag_valid <= drop_tag_valid_after_a;
+          drop_tag <= drop_tag_after_a;
           open_count <= count_after_a;
           open_overflow <= overflow_after_a;
         end else begin
           dropping <= dropping_after_b;
+          drop_tag_valid <= drop_tag_valid_after_b;
+          drop_tag <= drop_tag_after_b;
           open_count <= count_after_b;
           open_overflow <= overflow_after_b;
         end
@@ -282,18 +356,6 @@ module spf_ingress
         head_slot <= head_slot + 4'd1;
       end
       closed_count <= closed_count + {4'd0, word_taken && a_close} - {4'd0, free};
-
-      // the oldest slot counts for the lead limit until a start takes it
-      if (start) begin
-        head_started <= 1'b1;
-        aligned <= 1'b1;
-      end else if (free) begin
-        head_started <= 1'b0;
-      end
-
-      pending_ends <= pending_ends + (push ? {1'b0, push_ends} : 3'd0)
-                    - {2'd0, word_taken && a_end}
-                    - {2'd0, word_taken && !second_word && b_take && b_end};
     end
   end
 
@@ -338,7 +400,6 @@ module spf_ingress
   end
 
   // oldest closed slot
-  assign waiting_slots = closed_count - {4'd0, head_started};
   assign oldest_valid = (closed_count != 5'd0);
   assign oldest_slot = head_slot;
   assign oldest_tag = slot_info[head_slot].tag;
