@@ -98,22 +98,31 @@ module spf_former_tb;
   int idle_percent;
   int transfers[VIEWS];
 
-  // link positions, the end markers after the flush marker that follows rst_n less the slots dropped
-  bit position_checks;
-  bit flushed[VIEWS];
-  int flush_label[VIEWS];
-  int markers_taken[VIEWS];
-  bit position_reported;
+  // sender slice numbers of the queued words, one for each half of a beat
+  word_queue beat_slices[VIEWS];
+  int half_slice[VIEWS];
+  int sending_slice[VIEWS];
+  int next_slice[VIEWS];
+  int last_sent_slice[VIEWS];
+  bit last_sent_end[VIEWS];
 
-  // u against held v and x links with empty queues
+  // link positions from the words that crossed, and the sender slice of the first slot after rst_n
+  int newest_slice[VIEWS];
+  int last_ended[VIEWS];
+  bit position_checks;
+  bit position_reported;
+  bit placed[VIEWS];
+  int first_place[VIEWS];
+
+  // u against held v and x links
   bit lead_watch;
-  int lead_markers;
   bit lead_reported;
 
   // sender slices of the slices started after rst_n
   bit source_checks;
   int started_slices;
   bit source_reported;
+  int first_source[VIEWS];
 
   // output side
   int sp_ready_percent;
@@ -128,6 +137,7 @@ module spf_former_tb;
 
   // reset tracking
   bit reset_checks;
+  bit ready_rise_reported;
   int core_resets;
   int preset_events;
   int core_edges_after_release;
@@ -236,14 +246,32 @@ module spf_former_tb;
   endtask
 
   // stimulus streams
+  function automatic void queue_beat(int view, logic [63:0] beat);
+    beats[view].push(beat);
+    beat_slices[view].push({2{32'(sending_slice[view])}});
+  endfunction
+
   function automatic void send_word(int view, logic [31:0] word);
     if (half_full[view]) begin
       beats[view].push({word, half_word[view]});
+      beat_slices[view].push({32'(sending_slice[view]), 32'(half_slice[view])});
       half_full[view] = 0;
     end else begin
       half_word[view] = word;
+      half_slice[view] = sending_slice[view];
       half_full[view] = 1;
     end
+    if (!is_idle(word)) begin
+      last_sent_slice[view] = sending_slice[view];
+      last_sent_end[view] = is_end_marker(word);
+    end
+  endfunction
+
+  // a word of a labelled slice, numbered by its label
+  function automatic void send_labelled_word(int view, logic [31:0] word);
+    sending_slice[view] = is_end_marker(word) ? centroid_of(word) : charge_of(word);
+    next_slice[view] = sending_slice[view] + 1;
+    send_word(view, word);
   endfunction
 
   function automatic void align_links();
@@ -254,6 +282,7 @@ module spf_former_tb;
 
   function automatic void send_plan(slice_plan plan);
     foreach (plan.words[v]) begin
+      sending_slice[v] = next_slice[v]++;
       for (int n = 0; n < plan.words[v].size(); n++) begin
         if (idle_percent > 0 && rng.chance(idle_percent))
           send_word(v, idle_word(int'(rng.next())));
@@ -264,9 +293,13 @@ module spf_former_tb;
     end
   endfunction
 
+  // the flush marker is numbered as the slice before the first one that follows it
   function automatic void send_flush_markers(int tag);
-    foreach (half_full[v])
+    foreach (half_full[v]) begin
+      sending_slice[v] = -1;
+      next_slice[v] = 0;
       send_word(v, end_marker(tag));
+    end
     align_links();
   endfunction
 
@@ -279,6 +312,59 @@ module spf_former_tb;
 
   function automatic int beats_queued(int view);
     return beats[view].size();
+  endfunction
+
+  function automatic bit is_end_marker(logic [31:0] word);
+    return word[18:15] == 0 && word[14:4] == 11'd1;
+  endfunction
+
+  function automatic bit is_idle(logic [31:0] word);
+    return word[18:15] == 0 && word[14:4] != 11'd1;
+  endfunction
+
+  // sender slice that would open the first slot of a link if rst_n fell now. the drop of the interface
+  // specification (Ingress) runs over the words that the sender has still to send, and beyond them every slice is
+  // taken to end with an end marker.
+  function automatic int link_place(int view);
+    bit dropping;
+    bit cluster_seen;
+    int drop_tag;
+    int last;
+    dropping = 1;
+    cluster_seen = 0;
+    drop_tag = 0;
+    last = 0;
+    for (int k = 0; k < 2 * beats[view].size() + int'(half_full[view]); k++) begin
+      logic [63:0] beat;
+      logic [63:0] numbers;
+      logic [31:0] word;
+      int number;
+      if (k < 2 * beats[view].size()) begin
+        beat = beats[view].at(k / 2);
+        numbers = beat_slices[view].at(k / 2);
+        word = beat[32 * (k % 2) +: 32];
+        number = int'(numbers[32 * (k % 2) +: 32]);
+      end else begin
+        word = half_word[view];
+        number = half_slice[view];
+      end
+      if (is_idle(word))
+        continue;
+      if (!dropping)
+        return number;
+      last = number;
+      if (is_end_marker(word)) begin
+        dropping = 0;
+      end else if (cluster_seen && int'(word[3:0]) != drop_tag) begin
+        return number;
+      end else begin
+        cluster_seen = 1;
+        drop_tag = int'(word[3:0]);
+      end
+    end
+    if (!dropping || cluster_seen)
+      return last + 1;
+    return last_sent_end[view] ? last_sent_slice[view] + 2 : last_sent_slice[view] + 1;
   endfunction
 
   // slice generators
@@ -442,63 +528,48 @@ module spf_former_tb;
     join_none
   endtask
 
-  function automatic bit is_end_marker(logic [31:0] word);
-    return word[18:15] == 0 && word[14:4] == 11'd1;
+  function automatic int u_lead();
+    int ended;
+    ended = last_ended[VIEW_V] < last_ended[VIEW_X] ? last_ended[VIEW_V] : last_ended[VIEW_X];
+    return newest_slice[VIEW_U] - ended;
   endfunction
 
-  // end markers of a beat taken on a link
-  task automatic track_markers(int view, logic [63:0] beat);
-    int ends;
-    ends = 0;
+  // newest and last ended slice of a link after a beat crosses
+  task automatic track_position(int view, logic [63:0] beat, logic [63:0] numbers);
+    // ready in a cycle follows from the position in the cycle before
+    if (lead_watch && view == VIEW_U && u_lead() > LEAD_LIMIT - 2 && !lead_reported) begin
+      mismatch($sformatf("u link took a beat with its newest slice %0d after the last ended slice of held v and x links, ready must be 0 above %0d",
+                         u_lead(), LEAD_LIMIT - 2));
+      lead_reported = 1;
+    end
     for (int half = 0; half < 2; half++) begin
       logic [31:0] word;
+      int number;
       word = beat[32 * half +: 32];
-      if (!is_end_marker(word))
+      number = int'(numbers[32 * half +: 32]);
+      if (is_idle(word))
         continue;
-      ends++;
-      if (flushed[view]) begin
-        markers_taken[view]++;
-      end else begin
-        flushed[view] = 1;
-        flush_label[view] = centroid_of(word);
-      end
-    end
-
-    // ready in a cycle follows from the count up to the cycle before
-    if (lead_watch && view == VIEW_U) begin
-      if (lead_markers > LEAD_LIMIT - 2 && !lead_reported) begin
-        mismatch($sformatf("u link took a beat with %0d end markers already taken ahead of held v and x links, ready must be 0 above %0d",
-                           lead_markers, LEAD_LIMIT - 2));
-        lead_reported = 1;
-      end
-      lead_markers += ends;
+      newest_slice[view] = number;
+      last_ended[view] = is_end_marker(word) ? number : number - 1;
     end
   endtask
 
-  // positions once every beat of the cycle is in the model. the design drops a slot no sooner than the model's tag
-  // check can decide it and no later than the model's start of the next slice at the output, so a view is placed as
-  // far back as its decided drops allow and the other as far forward as the drops that the model has made.
+  // places once the beats of the cycle have crossed and the senders have queued their next beats
   task automatic run_position_check();
     forever begin
-      int decided[VIEWS];
-      int lowest[VIEWS];
-      int highest[VIEWS];
+      int place[VIEWS];
       @(posedge clk);
-      #(DRIVE_DELAY / 2.0);
+      #(0.75 * DRIVE_DELAY);
       if (!position_checks || position_reported)
         continue;
-      model.decided_drops(decided);
-      foreach (lowest[v]) begin
-        lowest[v] = markers_taken[v] - decided[v];
-        highest[v] = markers_taken[v] - model.dropped[v];
-      end
-      foreach (lowest[view])
-        foreach (highest[other])
-          if (!position_reported && lowest[view] > highest[other] + LEAD_LIMIT) begin
-            mismatch($sformatf("%s link at position %0d, %0d ahead of the %s link at %0d (%0d and %0d end markers after the flush marker, less %0d and %0d slots dropped)",
-                               view_name(view), lowest[view], lowest[view] - highest[other], view_name(other),
-                               highest[other], markers_taken[view], markers_taken[other], decided[view],
-                               model.dropped[other]));
+      foreach (place[v])
+        place[v] = link_place(v);
+      foreach (place[view])
+        foreach (place[other])
+          if (!position_reported && place[view] > place[other] + LEAD_LIMIT) begin
+            mismatch($sformatf("%s link at place %0d, %0d ahead of the %s link at %0d (the sender slice that would open the first slot if rst_n fell now)",
+                               view_name(view), place[view], place[view] - place[other], view_name(other),
+                               place[other]));
             position_reported = 1;
           end
     end
@@ -513,7 +584,11 @@ module spf_former_tb;
       if (link_valid(view) && link_ready(view)) begin
         model.push_beat(view, link_data(view));
         transfers[view]++;
-        track_markers(view, link_data(view));
+        if (!placed[view]) begin
+          first_place[view] = link_place(view);
+          placed[view] = 1;
+        end
+        track_position(view, link_data(view), beat_slices[view].pop());
         void'(beats[view].pop());
         moved = 1;
       end
@@ -527,31 +602,44 @@ module spf_former_tb;
     end
   endtask
 
-  // sender slice of a slot, from its closing end marker and the charge of its clusters
+  // sender slice of a slot, from its closing end marker and the charge of its clusters, or from the charge alone
+  // where a cluster of the next slice closed it
   function automatic int slot_source(slot s);
-    if (s.label < 0)
+    int source;
+    source = s.label;
+    if (source < 0 && s.clusters.size() > 0)
+      source = charge_of(s.clusters[0]);
+    if (source < 0)
       return -1;
     foreach (s.clusters[n])
-      if (charge_of(s.clusters[n]) != (s.label & 2047))
+      if (charge_of(s.clusters[n]) != (source & 2047))
         return -1;
-    return s.label;
+    return source;
   endfunction
 
-  // after rst_n the first slice started is the first sender slice that all three links sent after their flush
-  // markers, and the later ones follow it in order
+  // the tag check drops the views that are behind, so the first slice after rst_n is the highest first slot
+  function automatic int first_common_slice();
+    int first;
+    first = first_place[0];
+    foreach (first_place[v])
+      if (first_place[v] > first)
+        first = first_place[v];
+    return first;
+  endfunction
+
+  // after rst_n the first slice started is the highest of the links' first slots, and the later ones follow it in
+  // order
   task automatic check_slice_source();
     int expected;
     int sources[VIEWS];
     started_slices++;
-    if (!source_checks || source_reported)
-      return;
-    expected = 0;
-    foreach (flush_label[v])
-      if (flush_label[v] + 1 > expected)
-        expected = flush_label[v] + 1;
-    expected += started_slices - 1;
     foreach (sources[v])
       sources[v] = slot_source(model.last_started[v]);
+    if (started_slices == 1)
+      first_source = sources;
+    if (!source_checks || source_reported)
+      return;
+    expected = first_common_slice() + started_slices - 1;
     if (sources[VIEW_U] != expected || sources[VIEW_V] != expected || sources[VIEW_X] != expected) begin
       mismatch($sformatf("slice %0d after rst_n formed from sender slices u %0d, v %0d, x %0d, expected %0d on every view",
                          started_slices, sources[VIEW_U], sources[VIEW_V], sources[VIEW_X], expected));
@@ -607,7 +695,8 @@ module spf_former_tb;
     end
   endtask
 
-  // ready and sp_valid low from rst_n assertion until the third clk edge after release
+  // ready and sp_valid low from rst_n assertion until the third clk edge after release, and ready until the fifth,
+  // or the second in test mode. a sample at an edge sees what the edge before left.
   task automatic check_core_outputs_low(string when);
     if (u_ready !== 1'b0 || v_ready !== 1'b0 || x_ready !== 1'b0 || sp_valid !== 1'b0)
       mismatch($sformatf("%s: u_ready %b v_ready %b x_ready %b sp_valid %b, expected all 0", when, u_ready, v_ready, x_ready, sp_valid));
@@ -619,6 +708,12 @@ module spf_former_tb;
         @(posedge clk);
         if (reset_checks && (!rst_n || (!test_mode && core_edges_after_release < 3)))
           check_core_outputs_low(rst_n ? "clk edge after rst_n release" : "clk edge in rst_n");
+        else if (reset_checks && !ready_rise_reported && core_edges_after_release < (test_mode ? 2 : 5)
+                 && (u_ready !== 1'b0 || v_ready !== 1'b0 || x_ready !== 1'b0)) begin
+          ready_rise_reported = 1;
+          mismatch($sformatf("u_ready %b v_ready %b x_ready %b after clk edge %0d from the rst_n release, ready may rise at edge %0d at the earliest",
+                             u_ready, v_ready, x_ready, core_edges_after_release, test_mode ? 2 : 5));
+        end
         if (rst_n && core_edges_after_release < 1000)
           core_edges_after_release++;
       end
@@ -642,9 +737,9 @@ module spf_former_tb;
     core_resets++;
     core_edges_after_release = 0;
     model.reset_core();
-    foreach (flushed[v]) begin
-      flushed[v] = 0;
-      markers_taken[v] = 0;
+    foreach (placed[v]) begin
+      placed[v] = 0;
+      first_source[v] = -1;
     end
     position_reported = 0;
     started_slices = 0;
@@ -1132,7 +1227,7 @@ module spf_former_tb;
 
   // labelled slices carry their sender slice number in the charge of every cluster and in the centroid field of
   // the end marker. cluster k of u pairs with cluster k of v alone.
-  function automatic void labelled_words(word_queue words, int view, int number, int clusters);
+  function automatic void labelled_words(word_queue words, int view, int number, int clusters, bit marked = 1);
     for (int k = 0; k < clusters; k++) begin
       int centroid;
       case (view)
@@ -1142,7 +1237,8 @@ module spf_former_tb;
       endcase
       words.push(64'(cluster_word(centroid, 1 + k % 15, number, number)));
     end
-    words.push(64'(end_marker(number) | {13'(number), 19'd0}));
+    if (marked)
+      words.push(64'(end_marker(number) | {13'(number), 19'd0}));
   endfunction
 
   function automatic void send_labelled(int view, int number, int clusters);
@@ -1150,18 +1246,29 @@ module spf_former_tb;
     words = new();
     labelled_words(words, view, number, clusters);
     for (int n = 0; n < words.size(); n++)
-      send_word(view, 32'(words.at(n)));
+      send_labelled_word(view, 32'(words.at(n)));
   endfunction
 
+  // next u beat from the stream, topped up with labelled slices
+  task automatic offer_u_beat(word_queue stream, ref int number, input int cluster_low, input int cluster_high);
+    while (stream.size() < 2) begin
+      int clusters;
+      clusters = rng.range(cluster_low, cluster_high);
+      labelled_words(stream, VIEW_U, number, clusters);
+      number++;
+    end
+    send_labelled_word(VIEW_U, 32'(stream.pop()));
+    send_labelled_word(VIEW_U, 32'(stream.pop()));
+  endtask
+
   // u sends labelled slices ahead of held v and x links, one beat at a time so that valid stays 1, until it has
-  // taken no beat for 200 cycles. the queues must be empty, so that the lead count is the u markers taken.
+  // taken no beat for 200 cycles
   task automatic run_u_ahead(string what, word_queue stream, ref int number, input int cluster_low,
                              input int cluster_high);
     int count;
     longint moved;
     link_hold[VIEW_V] = 1;
     link_hold[VIEW_X] = 1;
-    lead_markers = 0;
     lead_reported = 0;
     lead_watch = 1;
     count = transfers[VIEW_U];
@@ -1177,27 +1284,16 @@ module spf_former_tb;
         count = transfers[VIEW_U];
         moved = cycle;
       end
-      if (beats_queued(VIEW_U) == 0) begin
-        logic [63:0] low;
-        logic [63:0] high;
-        while (stream.size() < 2) begin
-          int clusters;
-          clusters = rng.range(cluster_low, cluster_high);
-          labelled_words(stream, VIEW_U, number, clusters);
-          number++;
-        end
-        low = stream.pop();
-        high = stream.pop();
-        beats[VIEW_U].push({high[31:0], low[31:0]});
-      end
+      if (beats_queued(VIEW_U) == 0)
+        offer_u_beat(stream, number, cluster_low, cluster_high);
     end
     lead_watch = 0;
 
-    // ready stays 1 while the count is LEAD_LIMIT - 2 or less, so u stops 5 or 6 markers ahead
-    $display("%s: u link stopped %0d end markers ahead of held v and x links", what, lead_markers);
-    if (lead_markers < LEAD_LIMIT - 1)
-      mismatch($sformatf("%s: u link stopped %0d end markers ahead of held v and x links, ready must stay 1 up to %0d",
-                         what, lead_markers, LEAD_LIMIT - 2));
+    // ready stays 1 while u is LEAD_LIMIT - 2 slices ahead or less, so u stops 5 or 6 slices ahead
+    $display("%s: u link stopped %0d slices ahead of held v and x links", what, u_lead());
+    if (u_lead() < LEAD_LIMIT - 1)
+      mismatch($sformatf("%s: u link stopped %0d slices ahead of held v and x links, ready must stay 1 up to %0d",
+                         what, u_lead(), LEAD_LIMIT - 2));
   endtask
 
   // waits for the links to empty, and takes back the beats of a link that stays stopped
@@ -1215,6 +1311,7 @@ module spf_former_tb;
     #(DRIVE_DELAY + 0.5);
     foreach (beats[v]) begin
       beats[v].clear();
+      beat_slices[v].clear();
       half_full[v] = 0;
       drive_link_signals(v, 0, 0);
     end
@@ -1237,6 +1334,27 @@ module spf_former_tb;
     check_quiescent({what, ", before rst_n"});
   endtask
 
+  task automatic restart_after_reset();
+    repeat (8) @(posedge pclk);
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
+    set_enable(1);
+  endtask
+
+  // every link goes on with its own sequence up to the last slice, u with the rest of its stream first
+  function automatic void go_on(word_queue stream, int u_from, int u_clusters, int v_from, int last);
+    link_hold[VIEW_V] = 0;
+    link_hold[VIEW_X] = 0;
+    while (stream.size() > 0)
+      send_labelled_word(VIEW_U, 32'(stream.pop()));
+    for (int n = u_from; n <= last; n++)
+      send_labelled(VIEW_U, n, u_clusters);
+    for (int n = v_from; n <= last; n++) begin
+      send_labelled(VIEW_V, n, 2);
+      send_labelled(VIEW_X, n, 2);
+    end
+    align_links();
+  endfunction
+
   // drops, slice sources and every sender slice up to the last one out, once the links have settled
   task automatic judge_reset(string what, int last);
     logic [31:0] drops;
@@ -1250,18 +1368,16 @@ module spf_former_tb;
     if (drops[7:0] > LEAD_LIMIT || drops[15:8] > LEAD_LIMIT || drops[23:16] > LEAD_LIMIT)
       mismatch($sformatf("%s: DROPS u %0d, v %0d, x %0d after rst_n, above %0d", what, drops[7:0], drops[15:8],
                          drops[23:16], LEAD_LIMIT));
-    first_common = 0;
-    foreach (flushed[v])
-      if (!flushed[v])
-        mismatch($sformatf("%s: %s link took no end marker after rst_n", what, view_name(v)));
-      else if (flush_label[v] + 1 > first_common)
-        first_common = flush_label[v] + 1;
+    foreach (placed[v])
+      if (!placed[v])
+        mismatch($sformatf("%s: %s link took no beat after rst_n", what, view_name(v)));
+    first_common = first_common_slice();
     expected = last - first_common + 1;
-    $display("%s: flush markers of sender slices u %0d, v %0d, x %0d, DROPS u %0d, v %0d, x %0d, %0d slices out",
-             what, flush_label[VIEW_U], flush_label[VIEW_V], flush_label[VIEW_X], drops[7:0], drops[15:8], drops[23:16],
-             eos_count);
+    $display("%s: first slots from sender slices u %0d, v %0d, x %0d, first slice from u %0d, v %0d, x %0d, DROPS u %0d, v %0d, x %0d, %0d of %0d slices out",
+             what, first_place[VIEW_U], first_place[VIEW_V], first_place[VIEW_X], first_source[VIEW_U],
+             first_source[VIEW_V], first_source[VIEW_X], drops[7:0], drops[15:8], drops[23:16], eos_count, expected);
     if (eos_count != expected)
-      mismatch($sformatf("%s: %0d slices out after rst_n, of the %0d sender slices %0d to %0d that every link sent after its flush marker",
+      mismatch($sformatf("%s: %0d slices out after rst_n, of the %0d sender slices %0d to %0d from the highest first slot on",
                          what, eos_count, expected, first_common, last));
     check_quiescent({what, ", after rst_n"});
   endtask
@@ -1278,25 +1394,81 @@ module spf_former_tb;
     number = held;
     run_u_ahead(what, stream, number, cluster_low, cluster_high);
 
-    // rst_n with u ahead
     #(3.3);
     pulse_core_reset(reset_length());
-    repeat (8) @(posedge pclk);
-    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
-    set_enable(1);
+    restart_after_reset();
     source_checks = 1;
-    link_hold[VIEW_V] = 0;
-    link_hold[VIEW_X] = 0;
     last = held + 40;
-    while (stream.size() > 0)
-      send_word(VIEW_U, 32'(stream.pop()));
-    for (int n = number; n <= last; n++)
-      send_labelled(VIEW_U, n, 2);
+    go_on(stream, number, 2, held, last);
+    judge_reset(what, last);
+  endtask
+
+  // u ahead of held v and x links, then two rst_n with no slice started between them. u offers its next beats
+  // throughout, and v and x send nothing until the second rst_n has been released.
+  task automatic reset_twice(string what, int clusters);
+    word_queue stream;
+    int held;
+    int number;
+    int last;
+    bit setting;
+
+    align_views(what, held);
+    stream = new();
+    number = held;
+    run_u_ahead(what, stream, number, clusters, clusters);
+
+    repeat (2) begin
+      #(3.3);
+      pulse_core_reset(reset_length());
+      setting = 1;
+      fork
+        begin
+          restart_after_reset();
+          wait_clk(100);
+          setting = 0;
+        end
+        while (setting) begin
+          @(posedge clk);
+          #(DRIVE_DELAY / 2.0);
+          if (beats_queued(VIEW_U) == 0)
+            offer_u_beat(stream, number, clusters, clusters);
+        end
+      join
+    end
+    source_checks = 1;
+    last = held + 40;
+    go_on(stream, number, 2, held, last);
+    judge_reset(what, last);
+  endtask
+
+  // u sends 10 slices of one cluster without end markers, so that the cluster of each next slice closes the slot,
+  // and then slices with end markers. v and x hold the same slices with their end markers.
+  task automatic reset_after_clusters(string what);
+    word_queue stream;
+    int held;
+    int number;
+    int last;
+
+    align_views(what, held);
+    link_hold[VIEW_V] = 1;
+    link_hold[VIEW_X] = 1;
+    last = held + 40;
     for (int n = held; n <= last; n++) begin
-      send_labelled(VIEW_V, n, 2);
-      send_labelled(VIEW_X, n, 2);
+      send_labelled(VIEW_V, n, 1);
+      send_labelled(VIEW_X, n, 1);
     end
     align_links();
+    stream = new();
+    for (int n = held; n < held + 10; n++)
+      labelled_words(stream, VIEW_U, n, 1, 0);
+    number = held + 10;
+    run_u_ahead(what, stream, number, 1, 1);
+
+    #(3.3);
+    pulse_core_reset(reset_length());
+    restart_after_reset();
+    source_checks = 1;
+    go_on(stream, number, 1, last + 1, last);
     judge_reset(what, last);
   endtask
 
@@ -1304,39 +1476,18 @@ module spf_former_tb;
   task automatic judge_first_start(string what, slot first[VIEWS], int drops_ahead[VIEWS]);
     int expected;
     int sources[VIEWS];
-    int position[VIEWS];
-    bit reported;
     if (drops_ahead[VIEW_U] > LEAD_LIMIT || drops_ahead[VIEW_V] > LEAD_LIMIT || drops_ahead[VIEW_X] > LEAD_LIMIT)
       mismatch($sformatf("%s: %0d, %0d and %0d slots of u, v and x dropped ahead of the first start, above %0d", what,
                          drops_ahead[VIEW_U], drops_ahead[VIEW_V], drops_ahead[VIEW_X], LEAD_LIMIT));
-
-    expected = 0;
-    foreach (flush_label[v])
-      if (flush_label[v] + 1 > expected)
-        expected = flush_label[v] + 1;
+    expected = first_common_slice();
     foreach (sources[v])
       sources[v] = slot_source(first[v]);
     if (sources[VIEW_U] != expected || sources[VIEW_V] != expected || sources[VIEW_X] != expected)
       mismatch($sformatf("%s: first slice formed from sender slices u %0d, v %0d, x %0d, expected %0d on every view",
                          what, sources[VIEW_U], sources[VIEW_V], sources[VIEW_X], expected));
-
-    // the design has made the drops ahead of the start, so every link stands at its exact position
-    foreach (position[v])
-      position[v] = markers_taken[v] - drops_ahead[v];
-    reported = 0;
-    foreach (position[view])
-      foreach (position[other])
-        if (!reported && position[view] > position[other] + LEAD_LIMIT) begin
-          mismatch($sformatf("%s: %s link at position %0d after the first start, %0d ahead of the %s link at %0d (%0d and %0d end markers after the flush marker, less %0d and %0d slots dropped)",
-                             what, view_name(view), position[view], position[view] - position[other],
-                             view_name(other), position[other], markers_taken[view], markers_taken[other],
-                             drops_ahead[view], drops_ahead[other]));
-          reported = 1;
-        end
-    $display("%s: flush markers of sender slices u %0d, v %0d, x %0d, first slice from u %0d, v %0d, x %0d, %0d, %0d and %0d slots dropped ahead of it, positions u %0d, v %0d, x %0d",
-             what, flush_label[VIEW_U], flush_label[VIEW_V], flush_label[VIEW_X], sources[VIEW_U], sources[VIEW_V],
-             sources[VIEW_X], drops_ahead[VIEW_U], drops_ahead[VIEW_V], drops_ahead[VIEW_X], position[VIEW_U],
-             position[VIEW_V], position[VIEW_X]);
+    $display("%s: first slots from sender slices u %0d, v %0d, x %0d, first slice from u %0d, v %0d, x %0d, %0d, %0d and %0d slots dropped ahead of it",
+             what, first_place[VIEW_U], first_place[VIEW_V], first_place[VIEW_X], sources[VIEW_U], sources[VIEW_V],
+             sources[VIEW_X], drops_ahead[VIEW_U], drops_ahead[VIEW_V], drops_ahead[VIEW_X]);
   endtask
 
   // registers set again after rst_n, and ENABLE written so that it takes effect about 150 cycles after the release
@@ -1374,7 +1525,7 @@ module spf_former_tb;
       if (v != VIEW_U) begin
         labelled_words(rest[v], v, cut, 63);
         repeat (32)
-          send_word(v, 32'(rest[v].pop()));
+          send_labelled_word(v, 32'(rest[v].pop()));
       end
     end
     drain();
@@ -1388,7 +1539,7 @@ module spf_former_tb;
     last = cut + 24;
     foreach (rest[v])
       while (rest[v].size() > 0)
-        send_word(v, 32'(rest[v].pop()));
+        send_labelled_word(v, 32'(rest[v].pop()));
     for (int n = cut + 1; n <= last; n++) begin
       send_labelled(VIEW_V, n, 63);
       send_labelled(VIEW_X, n, 63);
@@ -1482,7 +1633,7 @@ module spf_former_tb;
       link_hold[VIEW_V] = 0;
       link_hold[VIEW_X] = 0;
       while (stream.size() > 0)
-        send_word(VIEW_U, 32'(stream.pop()));
+        send_labelled_word(VIEW_U, 32'(stream.pop()));
       for (int n = first; n < tag; n++) begin
         send_labelled(VIEW_V, n, 2);
         send_labelled(VIEW_X, n, 2);
@@ -1497,6 +1648,9 @@ module spf_former_tb;
     lead_reset("rst_n after one cluster and one end marker a beat", 1, 1);
     lead_reset("rst_n after slices of up to 12 clusters", 0, 12);
     reset_before_enable("rst_n before ENABLE and again after the first start");
+    reset_twice("two rst_n with u ahead, two end markers a beat", 0);
+    reset_twice("two rst_n with u ahead, one cluster and one end marker a beat", 1);
+    reset_after_clusters("rst_n after slots closed by a cluster of a new tag");
   endtask
 
   task automatic test_tags();
@@ -2004,7 +2158,7 @@ module spf_former_tb;
             default: reg_write(a[15:0], b[31:0]);
           endcase
         end
-        8'h10, 8'h11, 8'h12: beats[int'(a[57:56])].push(b);
+        8'h10, 8'h11, 8'h12: queue_beat(int'(a[57:56]), b);
         8'h20: file_words.push_back(b);
         default: mismatch($sformatf("case %s: unknown record kind %h", name, a[63:56]));
       endcase
@@ -2572,6 +2726,7 @@ module spf_former_tb;
     record_words = 0;
     reader_stop = 0;
     reset_checks = 0;
+    ready_rise_reported = 0;
     position_checks = 0;
     position_reported = 0;
     lead_watch = 0;
@@ -2601,8 +2756,17 @@ module spf_former_tb;
       link_gap_percent[v] = 0;
       transfers[v] = 0;
       beats[v] = new();
-      flushed[v] = 0;
-      markers_taken[v] = 0;
+      beat_slices[v] = new();
+      half_slice[v] = 0;
+      sending_slice[v] = -1;
+      next_slice[v] = 0;
+      last_sent_slice[v] = -2;
+      last_sent_end[v] = 1;
+      newest_slice[v] = -1;
+      last_ended[v] = -1;
+      placed[v] = 0;
+      first_place[v] = 0;
+      first_source[v] = -1;
     end
 
     period_ns = 9.523;

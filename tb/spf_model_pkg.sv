@@ -216,11 +216,15 @@ package spf_model_pkg;
 
   class view_ingress;
     bit discarding;
+    bit discard_tagged;
+    int discard_tag;
     slot open_slot;
     slot closed[$];
 
     function new();
       discarding = 1;
+      discard_tagged = 0;
+      discard_tag = 0;
       open_slot = null;
     endfunction
 
@@ -244,7 +248,6 @@ package spf_model_pkg;
     view_ingress ingress[VIEWS];
 
     int drops[VIEWS];
-    int dropped[VIEWS];
     int tag_changes;
     int overflow_slices;
     int pair_cycles_floor;
@@ -270,10 +273,8 @@ package spf_model_pkg;
 
     // rst_n clears queues, registers and counters, and keeps the tables
     function void reset_core();
-      foreach (ingress[v]) begin
+      foreach (ingress[v])
         ingress[v] = new();
-        dropped[v] = 0;
-      end
       set_window(WINDOW_RESET);
       set_weights(WEIGHTS_RESET);
       expected.delete();
@@ -316,10 +317,20 @@ package spf_model_pkg;
       g = ingress[view];
       tag = int'(word[3:0]);
 
+      // after rst_n the words up to the first end marker are dropped, or up to a cluster of a new tag, which opens
+      // the first slot
       if (g.discarding) begin
-        if (word[18:15] == 0 && word[14:4] == 1)
-          g.discarding = 0;
-        return;
+        if (word[18:15] == 0) begin
+          if (word[14:4] == 1)
+            g.discarding = 0;
+          return;
+        end
+        if (!g.discard_tagged || g.discard_tag == tag) begin
+          g.discard_tagged = 1;
+          g.discard_tag = tag;
+          return;
+        end
+        g.discarding = 0;
       end
 
       if (word[18:15] == 0) begin
@@ -386,41 +397,9 @@ package spf_model_pkg;
         foreach (behind[v]) begin
           if (behind[v]) begin
             ingress[v].drop_oldest();
-            dropped[v]++;
             if (drops[v] < 255)
               drops[v]++;
           end
-        end
-      end
-    endfunction
-
-    // slots that the tag check has dropped, and will drop among the slots closed so far once the slices ahead of
-    // them start. no state changes, since the design drops only while it is enabled and has room for a slice.
-    function void decided_drops(output int total[VIEWS]);
-      int head[VIEWS];
-      int tags[VIEWS];
-      bit behind[VIEWS];
-      foreach (total[v]) begin
-        total[v] = dropped[v];
-        head[v] = 0;
-      end
-      forever begin
-        foreach (head[v])
-          if (head[v] >= ingress[v].closed.size())
-            return;
-        foreach (tags[v])
-          tags[v] = ingress[v].closed[head[v]].tag;
-        if (tags[0] == tags[1] && tags[1] == tags[2]) begin
-          foreach (head[v])
-            head[v]++;
-        end else begin
-          if (!find_behind(tags, behind))
-            return;
-          foreach (behind[v])
-            if (behind[v]) begin
-              head[v]++;
-              total[v]++;
-            end
         end
       end
     endfunction
