@@ -76,7 +76,7 @@ Ports
      - ``clk`` or ``pclk``
      - scan chains. ``scan_out`` is 0 until scan is inserted.
 
-A transfer on a link takes place at a rising edge of ``clk`` where both valid and ready are 1. A sender must hold valid and data until the transfer. The former never takes back ``sp_valid`` or changes ``sp_data`` before the transfer.
+A transfer on a link takes place at a rising edge of ``clk`` where both valid and ready are 1. A sender must hold valid and data until the transfer, and must not wait for ready before it asserts valid. The former never takes back ``sp_valid`` or changes ``sp_data`` before the transfer.
 
 Data formats
 ------------
@@ -239,11 +239,11 @@ Each view has a queue of 16 slots of 64 clusters. Clusters are numbered in order
 4. A cluster beyond the 64th of its slot is dropped, and the slot's overflow flag is set.
 5. An end marker closes the open slot. With no slot open, it opens and closes an empty slot that takes the marker's tag. A marker whose tag differs from the open slot's tag still closes the slot, and sets its tag-change flag.
 
-Link ready is 0 while the queue has no free slot for the next word, and while the next beat could take the link more than 6 slices ahead of another link (the lead limit). Ready is driven by a register, so a two-entry skid buffer takes the beats that are already on their way when the ingress stops.
+Link ready is 0 while the skid buffer could not take another beat, as happens once the queue has no free slot for the next word, and while the next beat could take the link more than 6 slices ahead of another link (the lead limit). Ready is driven by a register, so a two-entry skid buffer takes the beats that are already on their way when the ingress stops.
 
-The lead limit reads each link's position from the tags of the words that have crossed it, idle words aside, and not from the queue, so a reset loses no position. After the last such word the link's newest slice is that word's tag. Its last ended slice is the same tag after an end marker and the tag before it after a cluster, since the cluster's slice may go on. Ready in the next cycle is 1 only while the link's newest slice is at most 4 slices after the last ended slice of each other link, or at most 2 after it when a beat crosses in the current cycle, since a beat can carry words of two slices. Distances are read modulo 16, and one of 8 or more counts as behind. Until a word has crossed a link after a reset, its position is read from the first word that is not idle in the beat that the sender presents and holds: the slice before that word's tag is then both its newest and its last ended slice. Ready stays 0 on every link until each link's position is known. A presented beat of two idle words is taken while the position of its own link is still unknown, two cycles after it is first presented.
+The lead limit reads each link's position from the tags of the words that have crossed it, idle words aside, and not from the queue, so a reset loses no position. After the last such word the link's newest slice is that word's tag. Its last ended slice is the same tag after an end marker and the tag before it after a cluster, since the cluster's slice may go on. Ready in the next cycle is 1 only while the link's newest slice is at most 4 slices after the last ended slice of each other link, or at most 2 after it when a beat crosses in the current cycle, since a beat can carry words of two slices. Distances are read modulo 16, and one of 8 or more counts as behind. Until a word has crossed a link after a reset, its position is read from the first word that is not idle in the beat that the sender presents and holds: the slice before that word's tag is then both its newest and its last ended slice. Ready stays 0 on every link until each link's position is known. A presented beat of two idle words is taken while the position of its own link is still unknown, two cycles after it is first presented. Where all three links are held by the lead limit at once, which tags that follow one another never give, each link may take its next beat.
 
-With each link's slices carrying consecutive tags, the limit keeps every link within 6 slices of every other, where a link's place is the slice that would open its first slot if ``rst_n`` fell at that moment. This holds for every sequence of resets, so the oldest tags of the three views never lie more than 6 apart.
+With each link's slices carrying consecutive tags, and the senders' held beats within 6 slices of each other at the first release, the limit keeps every link within 6 slices of every other, where a link's place is the slice that would open its first slot if ``rst_n`` fell at that moment. This holds for every sequence of resets, so the oldest tags of the three views never lie more than 6 apart. A slice cut by a reset that ends with an end marker of another tag (its own marker lost, then an empty slice) is dropped with that marker, so the link's first slot can then lie 7 slices from another's, which the tag check still reads correctly. A wrong tag moves a link's position by up to 15 slices until a later word corrects it, and the other links are then held to that position. A link whose tags stay 8 away from the others' is behind both ways, so every view is dropped at every check while that lasts.
 
 After ``rst_n`` each ingress drops the words of the slice in progress, so that a slice cut by the reset is never paired. It drops every word up to and including the first end marker, or up to the first cluster whose tag differs from that of the clusters dropped before it, which then opens the first slot.
 

@@ -170,6 +170,7 @@ module spf_former
   // ingress and queues
   logic [2:0]  position_known;
   logic [3:0]  ended_tag [3];
+  logic [2:0]  lead_held;
   logic        load_start;
   logic [2:0]  oldest_valid;
   logic [3:0]  oldest_slot [3];
@@ -211,6 +212,9 @@ module spf_former
     .peer_ended_a      (ended_tag[V]),
     .peer_known_b      (position_known[X]),
     .peer_ended_b      (ended_tag[X]),
+    .lead_held         (lead_held[U]),
+    .peer_held_a       (lead_held[V]),
+    .peer_held_b       (lead_held[X]),
     .oldest_valid      (oldest_valid[U]),
     .oldest_slot       (oldest_slot[U]),
     .oldest_tag        (oldest_tag[U]),
@@ -239,6 +243,9 @@ module spf_former
     .peer_ended_a      (ended_tag[U]),
     .peer_known_b      (position_known[X]),
     .peer_ended_b      (ended_tag[X]),
+    .lead_held         (lead_held[V]),
+    .peer_held_a       (lead_held[U]),
+    .peer_held_b       (lead_held[X]),
     .oldest_valid      (oldest_valid[V]),
     .oldest_slot       (oldest_slot[V]),
     .oldest_tag        (oldest_tag[V]),
@@ -267,6 +274,9 @@ module spf_former
     .peer_ended_a      (ended_tag[U]),
     .peer_known_b      (position_known[V]),
     .peer_ended_b      (ended_tag[V]),
+    .lead_held         (lead_held[X]),
+    .peer_held_a       (lead_held[U]),
+    .peer_held_b       (lead_held[V]),
     .oldest_valid      (oldest_valid[X]),
     .oldest_slot       (oldest_slot[X]),
     .oldest_tag        (oldest_tag[X]),

@@ -21,6 +21,9 @@ module spf_ingress
   input  logic [3:0]  peer_ended_a,
   input  logic        peer_known_b,
   input  logic [3:0]  peer_ended_b,
+  output logic        lead_held,
+  input  logic        peer_held_a,
+  input  logic        peer_held_b,
 
   output logic        oldest_valid,
   output logic [3:0]  oldest_slot,
@@ -277,8 +280,11 @@ module spf_ingress
                          && (ahead_b[3] || ahead_b <= 4'(LEAD_LIMIT - 2));
   assign lead_room_for[1] = (ahead_a[3] || ahead_a <= 4'(LEAD_LIMIT - 4))
                          && (ahead_b[3] || ahead_b <= 4'(LEAD_LIMIT - 4));
+  // With tags that follow one another, the link with the lowest newest slice
+  // always has room, so all three held means a wrong tag, and all three go on.
+  assign lead_held = position_known && peer_known_a && peer_known_b && !lead_room_for[0];
   assign lead_room = position_known && peer_known_a && peer_known_b
-                  && (push ? lead_room_for[1] : lead_room_for[0]);
+                  && ((push ? lead_room_for[1] : lead_room_for[0]) || (lead_held && peer_held_a && peer_held_b));
 
   // a held beat of two idle words moves no position
   assign idle_room = !position_known && idle_seen && !push;
