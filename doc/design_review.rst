@@ -106,8 +106,8 @@ Second review
    * - S1
      - After ``rst_n`` the 4-bit tags can pair views 16 slices apart, since the queues let one view run up to 16 slices ahead of another.
      - serious
-     - the lead limit: a view's count is its closed slots that no started slice holds plus the end markers in its skid buffer and in the beat taken, and ready falls while the next beat could take that count more than 6 above another view's closed slots, so that the oldest tags stay within 6 of each other
-     - ``test=queue``: u sent ahead of held v and x links with one and with two end markers a beat and with slices of up to 12 clusters, then ``rst_n``; u must stop exactly where the limit puts it, no position may run more than 6 ahead, ``DROPS`` stays at 6 or below, and every slice started after the reset comes from one sender slice on all three views. ``test=tags`` for the tag check
+     - the lead limit: each link's position is read from the tags of the words that cross it, and from the beat that its sender holds until a word has crossed after a reset. Ready falls while two more beats could take a link's newest slice more than 6 past another link's last ended slice, and no link takes a beat until all three positions are known, so that the oldest tags stay within 6 of each other for every sequence of resets (commit ``dd72641``). Where all three links are held at once, which consecutive tags never give, each may take its next beat (commit ``cd41fb4``)
+     - ``test=queue``: u sent ahead of held v and x links with one and with two end markers a beat and with slices of up to 12 clusters, then ``rst_n``, and the cases of D1 to D3; u must stop exactly where the limit puts it, no link's place may run more than 6 ahead, ``DROPS`` stays at 6 or below, and every slice started after the reset comes from one sender slice on all three views. ``test=tags`` for the tag check
    * - S2
      - Clearing a bridge half asynchronously to the other clock can change a table address inside the setup window and write an entry that was not addressed. The ``clk`` domain's own ``rst_n`` did the same through the register that enables the table port.
      - serious
@@ -433,18 +433,18 @@ The lead limit's count of the skid buffer's end markers, the clocked assertion o
    * - D1
      - u's sender is 4 slices ahead at a ``rst_n``, and ENABLE, which the reset clears, is set 150 cycles later, so the tag check drops nothing meanwhile. The lead limit compares u's count with v's, which still holds the 4 slots that the check will drop, so u is 8 slices ahead once the first slice starts. A second ``rst_n`` then leaves the oldest tags 8 apart, and every view is dropped on every check.
      - serious
-     - until a slice has started after a reset each view takes beats only while its count is at most 1 (commit ``5c43dea``)
-     - ``test=queue``: ``rst_n`` before ENABLE and again after the first start; it failed on the earlier ingress (u 8 ahead, ``DROPS`` 10 on every view, no slice out)
+     - positions read from the tags, which a reset does not clear (commit ``dd72641``). The first fix, a count of at most 1 until a slice had started (commit ``5c43dea``), still let each reset before a start add up to 4 slices.
+     - ``test=queue``: ``rst_n`` before ENABLE and again after the first start, and two ``rst_n`` with no start between them at one and at two end markers a beat. On the count of queued slots the second case paired u's sender slice N + 18 with v's and x's N + 2, and the third dropped every slice.
    * - D2
      - A tag distance of exactly 8 reads as behind both ways, so every view is dropped on every check and the distance never changes.
      - moderate
-     - none. The lead limit keeps the first slots after a reset within 6 slices where a slice had started since the previous reset, and two resets before a start add at most 4, so 8 needs a link fault.
+     - none. The lead limit keeps the first slots after any sequence of resets within 6 slices, so 8 needs a link fault, such as tags that jump.
      - ``test=tags`` (tags eight apart on one slice, which the next slices resolve)
    * - D3
-     - A slot that a cluster of a new tag closes, with its end marker lost, is not counted while its words wait in the skid buffer, so a view reached 8 slots ahead.
-     - minor
-     - none: it needs a lost end marker, and the tag check then drops the slice that lost it
-     - ``test=tags`` (lost markers)
+     - A slot that a cluster of a new tag closes, with its end marker lost, is not counted while its words wait in the skid buffer, so a view reached 8 slots ahead. After ten lost markers u closed 9 slots ahead of held v and x links, and after a ``rst_n``, which dropped u's words up to its next end marker, the tag check paired u's sender slice N + 18 with v's and x's N + 2.
+     - serious
+     - positions read from the tags, so a cluster of a new tag moves a link's position as an end marker does, and the drop after ``rst_n`` also ends at such a cluster (commit ``dd72641``)
+     - ``test=queue``: slots closed by a cluster of a new tag, then ``rst_n``. On the count of queued slots u stopped 10 ahead and its sender slice N + 18 was paired with v's and x's N + 2. ``test=tags`` (lost markers)
    * - D4
      - The skid buffer's end-marker flags were written and never read.
      - minor
@@ -472,3 +472,50 @@ The lead limit's count of the skid buffer's end markers, the clocked assertion o
      - none needed
 
 The reviewer's cases that held: the lead with the views aligned, a started slice freed at different cycles for u and for v and x, the reset's flush and a full queue, which only make the limit stricter, no state that stops all three links for good, normal throughput, tag distances up to 7, the table port's enable, write enable, address and data coming only from register-file flops, no request taken in part or twice, an access cut by the reset ending with PSLVERR and 0, power-up with the clock running, the strap pair's geometry, the clearance of the met5 pattern, every queue's supply connections, the five balanced channels, and the ageing check's derates and failure on missing inputs.
+
+Lead limit from tags review
+---------------------------
+
+The lead limit that reads each link's position from its tags (commit ``dd72641``) was reviewed by a reviewer who had only the requirements, the revised interface sections and the RTL of the ingress and the tag check. The reviewer simulated the ingress, the reset stages and the tag check without the rest of the former, in 700 random runs of 300,000 cycles with consecutive tags and in the directed cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The slice cut by a reset lost its end marker, and the next slice is empty (u holds ``[cluster 6, end marker 7]``). The drop takes the marker of tag 7 as the end of slice 6, so u's first slot is slice 8, 7 slices from v's, and v is dropped 7 times. The tag check still starts the same slice on all three views.
+     - minor
+     - none. Rule 5 of the ingress reads a marker of another tag as the end of the open slot, and the drop follows it. The interface specification states the distance of 7.
+     - the reviewer's simulation; not in the bench
+   * - L2
+     - The senders' held beats are 5 to 9 slices apart at the release (tags 4, 15 and 10), so each link reads the next as ahead round the three, and no link is ready for good.
+     - moderate
+     - where all three links are held by the lead limit at once, each may take its next beat (commit ``cd41fb4``). The interface specification asks for held beats within 6 slices at the first release.
+     - the reviewer's simulation on ``cd41fb4``: the links go on
+   * - L3
+     - One wrong tag (u's end marker of slice 8 carries tag 15) reads u 15, v 5 and x 10 once v resumes, so u waits on x, x on v and v on u, for good. Other single wrong tags led to every slice dropped, or to slices paired 16 apart after the next ``rst_n``.
+     - serious
+     - the same release of all three links (commit ``cd41fb4``). The pairing that follows a wrong tag is left to the tag check, and the interface specification states what a wrong tag does to the positions.
+     - ``test=tags`` (a wrong end-marker tag that stopped every link on ``dd72641``)
+   * - L4
+     - A sender that raises valid only after it sees ready never sends after ``rst_n``, since the position is read from the held beat.
+     - moderate
+     - the interface specification asks every sender to assert valid without waiting for ready
+     - none needed
+   * - L5
+     - With ENABLE at 0 and 16 closed slots, a beat still crossed into the skid buffer, where the interface specification said that ready is 0 once the queue has no free slot.
+     - minor
+     - the specification says that ready follows the skid buffer
+     - none needed
+   * - L6
+     - A sender whose tags stay 8 away from the others' is behind both ways, so every view is dropped at every check for as long as it lasts.
+     - minor
+     - none. The interface specification states it (see D2).
+     - ``test=tags`` (tags eight apart on one slice)
+
+The reviewer's cases that held: with consecutive tags, no place more than 6 above another and no more than 6 drops in any of the 700 random runs, among them bursts of two to four resets with no start between them, resets during the drop and while a beat is held, lost end markers on slices of one cluster, empty slices, idle words and beats of two idle words, a link stalled for up to 3,000 cycles and ENABLE set up to 5,000 cycles late; every first slot as the drop rule predicts, a cluster in word 1 that ends the drop included; ready at the fifth edge after the release; skipped slices and single tag offsets up to 7; and no ready lost to the lead limit with full slices streaming in step or one link up to 20 cycles late. With full slices the links take 0.970 beats a cycle, since an end marker or the next slice's first cluster in word 1 waits a cycle.
