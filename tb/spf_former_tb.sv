@@ -109,6 +109,8 @@ module spf_former_tb;
   // link positions from the words that crossed, and the sender slice of the first slot after rst_n
   int newest_slice[VIEWS];
   int last_ended[VIEWS];
+  logic [3:0] newest_tag[VIEWS];
+  logic [3:0] ended_tag[VIEWS];
   bit position_checks;
   bit position_reported;
   bit placed[VIEWS];
@@ -551,8 +553,19 @@ module spf_former_tb;
         continue;
       newest_slice[view] = number;
       last_ended[view] = is_end_marker(word) ? number : number - 1;
+      newest_tag[view] = word[3:0];
+      ended_tag[view] = is_end_marker(word) ? word[3:0] : word[3:0] - 4'd1;
     end
   endtask
+
+  // a link held by the lead limit as read from the tags, whatever the sender slices
+  function automatic bit tag_held(int view);
+    foreach (ended_tag[other])
+      if (other != view && newest_tag[view] - ended_tag[other] > 4'(LEAD_LIMIT - 2)
+          && newest_tag[view] - ended_tag[other] < 4'd8)
+        return 1;
+    return 0;
+  endfunction
 
   // places once the beats of the cycle have crossed and the senders have queued their next beats
   task automatic run_position_check();
@@ -1653,6 +1666,106 @@ module spf_former_tb;
     reset_after_clusters("rst_n after slots closed by a cluster of a new tag");
   endtask
 
+  // slices of one cluster and an end marker, one a beat. v stops after two beats while u and x run on to the lead
+  // limit, and u's end marker of slice first + 8 carries the tag of first + 15. once v goes on, the positions read
+  // from the tags hold u on x, x on v and v on u.
+  task automatic wrong_tag_round(string what, int first);
+    word_queue words;
+    logic [31:0] marker;
+    logic [31:0] drops;
+    int last;
+    int slices_before;
+    int start_transfers[VIEWS];
+    int expected_transfers[VIEWS];
+    longint resumed;
+    longint held_cycle;
+    bit settled;
+    bit stopped;
+
+    last = first + 31;
+    slices_before = eos_count;
+    start_transfers = transfers;
+
+    // every slice of the case is formed from one sender slice on all three views, in order from the first
+    foreach (first_place[v])
+      first_place[v] = first;
+    started_slices = 0;
+    source_reported = 0;
+    source_checks = 1;
+
+    for (int n = first; n <= last; n++) begin
+      send_labelled(VIEW_X, n, 1);
+      if (n != first + 8) begin
+        send_labelled(VIEW_U, n, 1);
+        continue;
+      end
+      words = new();
+      labelled_words(words, VIEW_U, n, 1);
+      marker = 32'(words.at(1));
+      marker[3:0] = 4'(n + 7);
+      send_labelled_word(VIEW_U, 32'(words.at(0)));
+      send_labelled_word(VIEW_U, marker);
+    end
+    send_labelled(VIEW_V, first, 1);
+    send_labelled(VIEW_V, first + 1, 1);
+    wait_clk(400);
+    $display("%s: %0d, %0d and %0d beats taken on u, v and x before v goes on", what,
+             transfers[VIEW_U] - start_transfers[VIEW_U], transfers[VIEW_V] - start_transfers[VIEW_V],
+             transfers[VIEW_X] - start_transfers[VIEW_X]);
+
+    for (int n = first + 2; n <= last; n++)
+      send_labelled(VIEW_V, n, 1);
+    foreach (expected_transfers[v])
+      expected_transfers[v] = transfers[v] + beats_queued(v);
+    resumed = cycle;
+    held_cycle = -1;
+    settled = 0;
+    fork
+      begin
+        settle_links(what, 5000);
+        settled = 1;
+      end
+      while (!settled) begin
+        @(posedge clk);
+        #(0.75 * DRIVE_DELAY);
+        if (held_cycle < 0 && tag_held(VIEW_U) && tag_held(VIEW_V) && tag_held(VIEW_X))
+          held_cycle = cycle;
+      end
+    join
+    if (held_cycle < 0)
+      mismatch($sformatf("%s: the tags never held all three links at once", what));
+    else
+      $display("%s: the tags held all three links at once %0d cycles after v went on", what, held_cycle - resumed);
+    stopped = 0;
+    foreach (expected_transfers[v])
+      if (transfers[v] < expected_transfers[v])
+        stopped = 1;
+    if (!stopped)
+      $display("%s: every link took its last beat %0d cycles after v went on", what, cycle - resumed);
+    drain();
+    source_checks = 0;
+
+    reg_read(ADDR_DROPS, drops);
+    $display("%s: %0d of %0d slices out, DROPS u %0d, v %0d, x %0d", what, eos_count - slices_before,
+             last - first + 1, drops[7:0], drops[15:8], drops[23:16]);
+    if (eos_count - slices_before != last - first + 1)
+      mismatch($sformatf("%s: %0d slices out, of the %0d sender slices %0d to %0d", what, eos_count - slices_before,
+                         last - first + 1, first, last));
+    check_quiescent(what);
+
+    // stopped links stay stopped, so the rest of the run starts again from rst_n
+    if (stopped) begin
+      $display("%s: links stopped with the newest sender slices u %0d, v %0d, x %0d, read as tags %0d, %0d and %0d",
+               what, newest_slice[VIEW_U], newest_slice[VIEW_V], newest_slice[VIEW_X], newest_tag[VIEW_U],
+               newest_tag[VIEW_V], newest_tag[VIEW_X]);
+      pulse_core_reset(reset_length());
+      repeat (8) @(posedge pclk);
+      reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 4, 600));
+      set_enable(1);
+      send_flush_markers(15);
+    end
+  endtask
+
   task automatic test_tags();
     slice_plan first;
     slice_plan second;
@@ -1716,6 +1829,7 @@ module spf_former_tb;
     align_links();
     drain();
     check_quiescent("tag checks");
+    wrong_tag_round("wrong tag while v lags", 2);
 
     // counters saturate: u slots behind v and x, each closed by a tag change
     send_plan(empty_slice(2));
@@ -2764,6 +2878,8 @@ module spf_former_tb;
       last_sent_end[v] = 1;
       newest_slice[v] = -1;
       last_ended[v] = -1;
+      newest_tag[v] = 0;
+      ended_tag[v] = 0;
       placed[v] = 0;
       first_place[v] = 0;
       first_source[v] = -1;
