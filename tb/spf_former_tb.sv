@@ -116,9 +116,9 @@ module spf_former_tb;
   bit placed[VIEWS];
   int first_place[VIEWS];
 
-  // u against held v and x links
+  // running links against held ones
   bit lead_watch;
-  bit lead_reported;
+  bit lead_reported[VIEWS];
 
   // sender slices of the slices started after rst_n
   bit source_checks;
@@ -530,19 +530,36 @@ module spf_former_tb;
     join_none
   endtask
 
-  function automatic int u_lead();
-    int ended;
-    ended = last_ended[VIEW_V] < last_ended[VIEW_X] ? last_ended[VIEW_V] : last_ended[VIEW_X];
-    return newest_slice[VIEW_U] - ended;
+  // how far the newest slice of a link lies past the last ended slice of the held links
+  function automatic int held_lead(int view);
+    int lead;
+    lead = 0;
+    foreach (link_hold[other])
+      if (link_hold[other] && other != view && newest_slice[view] - last_ended[other] > lead)
+        lead = newest_slice[view] - last_ended[other];
+    return lead;
+  endfunction
+
+  function automatic string held_links();
+    string names;
+    int count;
+    names = "";
+    count = 0;
+    foreach (link_hold[v])
+      if (link_hold[v]) begin
+        names = count == 0 ? view_name(v) : {names, " and ", view_name(v)};
+        count++;
+      end
+    return {"held ", names, count > 1 ? " links" : " link"};
   endfunction
 
   // newest and last ended slice of a link after a beat crosses
   task automatic track_position(int view, logic [63:0] beat, logic [63:0] numbers);
     // ready in a cycle follows from the position in the cycle before
-    if (lead_watch && view == VIEW_U && u_lead() > LEAD_LIMIT - 2 && !lead_reported) begin
-      mismatch($sformatf("u link took a beat with its newest slice %0d after the last ended slice of held v and x links, ready must be 0 above %0d",
-                         u_lead(), LEAD_LIMIT - 2));
-      lead_reported = 1;
+    if (lead_watch && !link_hold[view] && held_lead(view) > LEAD_LIMIT - 2 && !lead_reported[view]) begin
+      mismatch($sformatf("%s link took a beat with its newest slice %0d after the last ended slice of %s, ready must be 0 above %0d",
+                         view_name(view), held_lead(view), held_links(), LEAD_LIMIT - 2));
+      lead_reported[view] = 1;
     end
     for (int half = 0; half < 2; half++) begin
       logic [31:0] word;
@@ -1262,51 +1279,112 @@ module spf_former_tb;
       send_labelled_word(view, 32'(words.at(n)));
   endfunction
 
-  // next u beat from the stream, topped up with labelled slices
-  task automatic offer_u_beat(word_queue stream, ref int number, input int cluster_low, input int cluster_high);
+  // next beat of a link from its stream, topped up with labelled slices
+  task automatic offer_beat(int view, word_queue stream, ref int number, input int cluster_low,
+                            input int cluster_high);
     while (stream.size() < 2) begin
       int clusters;
       clusters = rng.range(cluster_low, cluster_high);
-      labelled_words(stream, VIEW_U, number, clusters);
+      labelled_words(stream, view, number, clusters);
       number++;
     end
-    send_labelled_word(VIEW_U, 32'(stream.pop()));
-    send_labelled_word(VIEW_U, 32'(stream.pop()));
+    send_labelled_word(view, 32'(stream.pop()));
+    send_labelled_word(view, 32'(stream.pop()));
   endtask
 
-  // u sends labelled slices ahead of held v and x links, one beat at a time so that valid stays 1, until it has
-  // taken no beat for 200 cycles
-  task automatic run_u_ahead(string what, word_queue stream, ref int number, input int cluster_low,
-                             input int cluster_high);
-    int count;
-    longint moved;
-    link_hold[VIEW_V] = 1;
-    link_hold[VIEW_X] = 1;
-    lead_reported = 0;
+  // the links marked ahead send labelled slices while the others are held, one beat at a time so that valid stays
+  // 1, until each has taken no beat for 200 cycles
+  task automatic run_ahead(string what, bit ahead[VIEWS], word_queue streams[VIEWS], ref int numbers[VIEWS],
+                           input int cluster_low, input int cluster_high);
+    int count[VIEWS];
+    longint moved[VIEWS];
+    bit running;
+    foreach (link_hold[v])
+      link_hold[v] = !ahead[v];
+    foreach (lead_reported[v])
+      lead_reported[v] = 0;
     lead_watch = 1;
-    count = transfers[VIEW_U];
-    moved = cycle;
-    for (int waited = 0; cycle - moved < 200; waited++) begin
+    count = transfers;
+    foreach (moved[v])
+      moved[v] = cycle;
+    running = 1;
+    for (int waited = 0; running; waited++) begin
       if (waited == 10000) begin
-        mismatch($sformatf("%s: u link still taking beats after 10000 cycles", what));
+        mismatch($sformatf("%s: links still taking beats after 10000 cycles", what));
         break;
       end
       @(posedge clk);
       #(DRIVE_DELAY / 2.0);
-      if (transfers[VIEW_U] != count) begin
-        count = transfers[VIEW_U];
-        moved = cycle;
+      running = 0;
+      foreach (ahead[v]) begin
+        if (!ahead[v])
+          continue;
+        if (transfers[v] != count[v]) begin
+          count[v] = transfers[v];
+          moved[v] = cycle;
+        end
+        if (cycle - moved[v] < 200)
+          running = 1;
+        if (beats_queued(v) == 0)
+          offer_beat(v, streams[v], numbers[v], cluster_low, cluster_high);
       end
-      if (beats_queued(VIEW_U) == 0)
-        offer_u_beat(stream, number, cluster_low, cluster_high);
     end
     lead_watch = 0;
 
-    // ready stays 1 while u is LEAD_LIMIT - 2 slices ahead or less, so u stops 5 or 6 slices ahead
-    $display("%s: u link stopped %0d slices ahead of held v and x links", what, u_lead());
-    if (u_lead() < LEAD_LIMIT - 1)
-      mismatch($sformatf("%s: u link stopped %0d slices ahead of held v and x links, ready must stay 1 up to %0d",
-                         what, u_lead(), LEAD_LIMIT - 2));
+    // ready stays 1 while a link is LEAD_LIMIT - 2 slices ahead or less, so it stops 5 or 6 slices ahead
+    foreach (ahead[v]) begin
+      if (!ahead[v])
+        continue;
+      $display("%s: %s link stopped %0d slices ahead of %s", what, view_name(v), held_lead(v), held_links());
+      if (held_lead(v) < LEAD_LIMIT - 1)
+        mismatch($sformatf("%s: %s link stopped %0d slices ahead of %s, ready must stay 1 up to %0d",
+                           what, view_name(v), held_lead(v), held_links(), LEAD_LIMIT - 2));
+    end
+  endtask
+
+  task automatic run_u_ahead(string what, word_queue stream, ref int number, input int cluster_low,
+                             input int cluster_high);
+    bit ahead[VIEWS];
+    word_queue streams[VIEWS];
+    int numbers[VIEWS];
+    foreach (ahead[v])
+      ahead[v] = v == VIEW_U;
+    streams[VIEW_U] = stream;
+    numbers[VIEW_U] = number;
+    run_ahead(what, ahead, streams, numbers, cluster_low, cluster_high);
+    number = numbers[VIEW_U];
+  endtask
+
+  // the links marked ahead run until the lead limit stops them, and the held links then send the same slices
+  task automatic lead_limit_case(string what, bit ahead[VIEWS], int clusters, ref int tag);
+    word_queue streams[VIEWS];
+    int numbers[VIEWS];
+    int first;
+    int last;
+    first = tag;
+    foreach (streams[v]) begin
+      streams[v] = new();
+      numbers[v] = tag;
+    end
+    run_ahead(what, ahead, streams, numbers, clusters, clusters);
+
+    // up to the last slice that any link began
+    last = first;
+    foreach (numbers[v])
+      if (ahead[v] && numbers[v] > last)
+        last = numbers[v];
+    foreach (link_hold[v])
+      link_hold[v] = 0;
+    foreach (streams[v]) begin
+      while (streams[v].size() > 0)
+        send_labelled_word(v, 32'(streams[v].pop()));
+      for (int n = ahead[v] ? numbers[v] : first; n < last; n++)
+        send_labelled(v, n, ahead[v] ? clusters : 2);
+    end
+    tag = last;
+    align_links();
+    drain();
+    check_quiescent(what);
   endtask
 
   // waits for the links to empty, and takes back the beats of a link that stays stopped
@@ -1444,7 +1522,7 @@ module spf_former_tb;
           @(posedge clk);
           #(DRIVE_DELAY / 2.0);
           if (beats_queued(VIEW_U) == 0)
-            offer_u_beat(stream, number, clusters, clusters);
+            offer_beat(VIEW_U, stream, number, clusters, clusters);
         end
       join
     end
@@ -1584,10 +1662,9 @@ module spf_former_tb;
 
   task automatic test_queue();
     slice_plan plan;
-    word_queue stream;
     int tag;
-    int first;
     int mark[VIEWS];
+    bit ahead[VIEWS];
     position_checks = 1;
     reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
     set_enable(1);
@@ -1636,25 +1713,17 @@ module spf_former_tb;
     drain();
     check_quiescent("queue full");
 
-    // lead limit, with one end marker a beat and with two
-    for (int phase = 0; phase < 2; phase++) begin
-      string what;
-      what = phase == 0 ? "lead limit, one end marker a beat" : "lead limit, two end markers a beat";
-      stream = new();
-      first = tag;
-      run_u_ahead(what, stream, tag, 1 - phase, 1 - phase);
-      link_hold[VIEW_V] = 0;
-      link_hold[VIEW_X] = 0;
-      while (stream.size() > 0)
-        send_labelled_word(VIEW_U, 32'(stream.pop()));
-      for (int n = first; n < tag; n++) begin
-        send_labelled(VIEW_V, n, 2);
-        send_labelled(VIEW_X, n, 2);
-      end
-      align_links();
-      drain();
-      check_quiescent(what);
-    end
+    // lead limit, u ahead of held v and x links
+    foreach (ahead[v])
+      ahead[v] = v == VIEW_U;
+    lead_limit_case("lead limit, one end marker a beat", ahead, 1, tag);
+    lead_limit_case("lead limit, two end markers a beat", ahead, 0, tag);
+
+    // v and x ahead together of a held u link
+    foreach (ahead[v])
+      ahead[v] = v != VIEW_U;
+    lead_limit_case("lead limit on v and x, one end marker a beat", ahead, 1, tag);
+    lead_limit_case("lead limit on v and x, two end markers a beat", ahead, 0, tag);
 
     // rst_n while u is ahead
     lead_reset("rst_n after two end markers a beat", 0, 0);
