@@ -1299,6 +1299,7 @@ module spf_former_tb;
     int count[VIEWS];
     longint moved[VIEWS];
     bit running;
+    int number;
     foreach (link_hold[v])
       link_hold[v] = !ahead[v];
     foreach (lead_reported[v])
@@ -1325,8 +1326,13 @@ module spf_former_tb;
         end
         if (cycle - moved[v] < 200)
           running = 1;
-        if (beats_queued(v) == 0)
-          offer_beat(v, streams[v], numbers[v], cluster_low, cluster_high);
+        // pass the slice number through a local. Verilator hands offer_beat a copy of an element of the ref
+        // array that is written back but never loaded, so the slices would be numbered from 0.
+        if (beats_queued(v) == 0) begin
+          number = numbers[v];
+          offer_beat(v, streams[v], number, cluster_low, cluster_high);
+          numbers[v] = number;
+        end
       end
     end
     lead_watch = 0;
