@@ -7,6 +7,7 @@ source $flow_dir/corners.tcl
 # their estimates, through detours round the crowded west margin (1.1 ns of slew at a queue's read
 # capture register).
 set eco_round [expr {[info exists ::env(SPF_ECO_ROUND)] ? $::env(SPF_ECO_ROUND) : 1}]
+set delay_cell_prefix [expr {$eco_round == 1 ? "clk_delay_eco_" : "clk_delay_eco_r${eco_round}_"}]
 open_stage_corners [expr {$eco_round == 1 ? "finish" : "eco"}]
 set block [ord::get_db_block]
 set ::flow_scan_free 1
@@ -104,6 +105,51 @@ proc clock_gate {inst} {
   return [string match *sdlclkp* [[$inst getMaster] getName]]
 }
 
+# A gate already at the largest size whose clock pins still pass the limit is split in two, the new
+# copy taking the half of the flops east or west of their median, on the gate's own clock, enable and
+# test enable nets. On t76 a gate copy of lane 2's x array drove 8 flops in a 50 um box at 0.281 ns,
+# and 160 ps at typical.
+set gate_splits 0
+proc split_clock_gate {gate net} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set half [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set name clk_gate_split_r${::eco_round}_[incr ::gate_splits]
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    dict set ::rerouted_nets [[[$gate findITerm $pin] getNet] getName] 1
+  }
+  set new_net [odb::dbNet_create $block clknet_$name]
+  $new_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $new_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $half {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $new_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+  $copy setPlacementStatus PLACED
+  dict set ::rerouted_nets [$net getName] 1
+  dict set ::rerouted_nets [$new_net getName] 1
+  puts "eco: [$gate getName] split, [llength $half] of [llength $sinks] clock pins to $name"
+  return 1
+}
+
 proc size_up_clock_cells {{gates_only 0}} {
   set resized 0
   foreach name [clock_tree_nets] {
@@ -132,6 +178,10 @@ proc size_up_clock_cells {{gates_only 0}} {
     if {$bigger eq "" && !$gates_only && [llength [$net getITerms]] == 2 && $worst > $::clock_move_slew} {
       puts "eco: no larger cell for [$driver getName] at [format %.3f $worst] ns, to move after the repairs"
       lappend ::moved_clock_cells $driver
+      continue
+    }
+    if {$bigger eq "" && $sinks && [clock_gate $driver] && $::eco_round >= 2} {
+      incr resized [split_clock_gate $driver $net]
       continue
     }
     if {$bigger eq ""} {
@@ -321,23 +371,78 @@ proc add_early_delay_cells {} {
     set input [leaf_input $driver]
     lassign [[$driver findITerm $input] getAvgXY] found x y
     set count 0
-    while {$early < $latest - $::eco_balance_window} {
-      set buffer [insert_buffer -buffer_cell $::eco_delay_cell -load_pins [list [get_pins "[$driver getName]/$input"]] \
-        -location [list [um $x] [um $y]] -buffer_name clk_delay_eco_$added -net_name clk_delay_eco_$added]
+    set cells $::eco_delay_cells
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    while {$early < $latest - $::eco_balance_window && [llength $cells]} {
+      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list [get_pins "[$driver getName]/$input"]] \
+        -location [list [um $x] [um $y]] -buffer_name $::delay_cell_prefix$added -net_name $::delay_cell_prefix$added]
       set arrivals [sink_arrivals $pins]
       if {[tcl::mathfunc::max {*}$arrivals] > $latest - $::eco_balance_guard || [launch_slack $pins] < $::eco_delay_setup_margin} {
         remove_delay_cell [[ord::get_db_block] findInst [get_full_name $buffer]]
-        break
+        set cells [lrange $cells 1 end]
+        continue
       }
       set early [tcl::mathfunc::min {*}$arrivals]
       incr added
       incr count
     }
+    $driver setDoNotTouch $held
     if {$count} {
       puts [format "eco: %d delay cells ahead of %s, group from %.3f to %.3f ns" $count [$driver getName] [lindex $group 0] $early]
     }
   }
   puts [format "eco: %d delay cells added, latest sink %.3f ns" $added $latest]
+}
+
+# A register that still misses setup on extracted wires takes one delay cell ahead of its leaf cell,
+# where the paths that its group launches keep the margin and the group stays no later than the
+# latest sink, or within the skew aim of the earliest. On t76 the head sets' write_next[5] missed by
+# 0.203 ns at the end of a wire-bound path that the repairs left as it was. A leaf held from an
+# earlier round is let go for the insertion alone.
+proc delay_late_captures {} {
+  set groups [leaf_delay_groups]
+  set earliest [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+  set bound [expr {max($latest, $earliest + $::eco_capture_skew)}]
+  set group_of [dict create]
+  foreach group $groups {
+    foreach pin [lindex $group 4] {
+      dict set group_of [get_full_name [get_cells -of_objects $pin]] $group
+    }
+  }
+  set added 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path_end endpoint]
+    set cell [get_full_name [get_cells -of_objects $endpoint]]
+    if {![dict exists $group_of $cell]} {
+      continue
+    }
+    lassign [dict get $group_of $cell] early late chain driver pins
+    dict unset group_of $cell
+    set slack [get_property $endpoint slack_max]
+    set input [leaf_input $driver]
+    lassign [[$driver findITerm $input] getAvgXY] found x y
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    foreach delay_cell $::eco_delay_cells {
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list [get_pins "[$driver getName]/$input"]] \
+        -location [list [um $x] [um $y]] -buffer_name clk_delay_capture_r${::eco_round}_$added \
+        -net_name clk_delay_capture_r${::eco_round}_$added]
+      set arrivals [sink_arrivals $pins]
+      if {[tcl::mathfunc::max {*}$arrivals] > $bound || [launch_slack $pins] < $::eco_delay_setup_margin
+          || [get_property $endpoint slack_max] <= $slack} {
+        remove_delay_cell [[ord::get_db_block] findInst [get_full_name $buffer]]
+        continue
+      }
+      puts [format "eco: %s ahead of %s for %s, setup %.3f to %.3f ns" $delay_cell [$driver getName] $cell \
+        $slack [get_property $endpoint slack_max]]
+      incr added
+      break
+    }
+    $driver setDoNotTouch $held
+  }
+  puts "eco: $added delay cells ahead of late captures"
 }
 
 # The first round repairs on estimates, and the setup margin that sign-off and the late-only ageing
@@ -528,6 +633,14 @@ if {$eco_round == 1} {
   # gates over the limit take the next size.
   if {$eco_round <= 3} {
     size_up_clock_cells 1
+  }
+
+  # Round 1 balances on the finished layout's wires, and its new routes can move a group again. On
+  # t76 one group under clk_tap_273 read 2.994 ns after it, 0.75 ns ahead of the latest sink, so
+  # the later rounds take the same pass on the extracted wires.
+  if {$eco_round <= 3} {
+    add_early_delay_cells
+    delay_late_captures
   }
   # The second round mends data nets only. Without a hold on the tree, its repairs took back the
   # first round's sizes on the clock nets.

@@ -196,12 +196,19 @@ set clock_tap_balance_slew 0.31
 
 # the ECO delays leaf groups, gated or not, that start more than this ahead of the latest sink
 set eco_balance_window 0.45
-set eco_delay_cell sky130_fd_sc_hd__clkbuf_4
+# The smaller cell, ahead of one leaf input, is the shorter delay, for a group whose launched paths
+# cannot take the usual one. On t76 the group of lanes 2 and 3's table read registers sat 0.75 ns
+# ahead of the latest sink, with 0.267 ns of setup slack on one path that it launches. There clkbuf_4
+# added 0.223 ns, clkbuf_16 0.232 ns and clkbuf_2 0.174 ns.
+set eco_delay_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 # and adds none that leaves a path launched from the group with less setup slack than this
 set eco_delay_setup_margin 0.05
 # A delay cell keeps its group this far ahead of the latest sink, since routing its new nets made
 # groups up to 0.039 ns later than their estimates (s13).
 set eco_balance_guard 0.05
+# A capture group delayed for setup stays no later than the latest sink, or within this of the earliest
+# one, short of the 0.6 ns skew limit.
+set eco_capture_skew 0.55
 # and the taps ahead of groups within this of the latest sink are sized up first
 set eco_latest_tap_window 0.06
 set eco_latest_tap_passes 3
