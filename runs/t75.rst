@@ -37,3 +37,38 @@ e6 gave the balance a second delay cell, clkbuf_2, which added 0.174 ns ahead of
    eco: sky130_fd_sc_hd__clkbuf_4 ahead of clk_gate_copy_245 for gen_lane[0].u_lane.block4[2][7]$_DFF_P_, setup -0.078 to 0.146 ns
 
 On e6 sign-off's slack group passed every item, with setup at +0.026 ns, and the clock-tree check read 0.578 ns of skew. The clock pins of ``clk_gate_copy_1124`` still read 150.96 ps at typical in sign-off's ``clocks`` group and 160 ps in the project's check. e7 then splits a gate at the largest size whose clock pins pass the sizing limit of 0.23 ns: a copy on the same clock, enable and test enable nets takes the half of its flops east of their median.
+
+On e7 the second round split eight gates, and the third round four of their copies again, since a copy placed at the centre of its half hangs from the same tap net at a longer wire and its clock input slews more. Setup on the flow's extraction read -0.100 ns after the ECO, against -0.203 ns on t76.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t76
+     - e6
+     - e7
+   * - setup, flow's extraction after the ECO
+     - -0.203 ns
+     - -0.102 ns
+     - -0.100 ns
+   * - setup, sign-off
+     - -0.135 ns (FAIL)
+     - +0.026 ns
+     - not run (see s16)
+   * - insertion / skew, slow, own check
+     - 3.746 / 0.751 ns (FAIL)
+     - 3.759 / 0.578 ns
+     - 3.779 / 0.596 ns
+   * - clock pins, typical, own check / sign-off
+     - 160 ps / not run
+     - 160 / 150.96 ps (FAIL)
+     - 150.0 ps (2 pins over, FAIL) / not run
+   * - trunk exceptions
+     - 339 on 795 nets
+     - not run
+     - 493 on 880 nets
+
+The split leaves two clock pins of lane 2's x array at 150.0 ps in the project's check. The split copies take a longer clock input wire from the tap, and the gate's output slew follows the input slew as much as the load, so splitting again gains little. Placing a copy nearer its tap was not tried. The whole sign-off run s16 takes the ECO as committed in ``587c50f``, whose gate copies carry the round in their names, so its layout may differ from e7's in the order of the router's nets.
