@@ -496,7 +496,7 @@ The lead limit that reads each link's position from its tags (commit ``dd72641``
      - The senders' held beats are 5 to 9 slices apart at the release (tags 4, 15 and 10), so each link reads the next as ahead round the three, and no link is ready for good.
      - moderate
      - where all three links are held by the lead limit at once, each may take its next beat (commit ``cd41fb4``). The interface specification asks for held beats within 6 slices at the first release.
-     - the reviewer's simulation on ``cd41fb4``: the links go on
+     - the reviewer's testbench run again on ``cd41fb4``, where the links go on; not in the bench
    * - L3
      - One wrong tag (u's end marker of slice 8 carries tag 15) reads u 15, v 5 and x 10 once v resumes, so u waits on x, x on v and v on u, for good. Other single wrong tags led to every slice dropped, or to slices paired 16 apart after the next ``rst_n``.
      - serious

@@ -208,7 +208,7 @@ These arrivals count from an ideal edge at the pin. Sign-off run s4 gives a mean
 
 At the slow corner the ``clk`` tree of s15 has an insertion delay of 3.751 ns and a skew of 0.517 ns, counting the SRAM clock pins, and the ``pclk`` tree 1.343 ns and 0.122 ns. The worst tree slew is 0.369 ns at the slow corner, and the worst slew on a register clock pin 145 ps at the typical corner by the flow's extraction and 141.5 ps by sign-off's. These figures come from the clock-tree check and sign-off's ``clocks`` check of s15, and include the clock pin's drive, which the views leave out.
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset. After ``rst_n``, link ready stays 0 on every link until all three links present a beat, so the cluster finders must assert valid without waiting for ready, as the interface specification (Ports, Ingress) requires.
 
 Scan
 ----
