@@ -148,6 +148,7 @@ t75    2026-12-27  dd72641      route       not read  not read  not read   9,744
 t76    2026-12-27  cd41fb4      eco         -0.203    -0.308    +0.109     9,732     0    not read
 e6     2026-12-27  cd41fb4+     eco         -0.102    not read  +0.109     9,732     0    not read
 e7     2026-12-27  cd41fb4+     eco         -0.100    not read  +0.109     9,732     0    not read
+s16    2026-12-27  d391b27      eco, gds    -0.100    not read  +0.109     9,732     0    4.38 / 83.1%
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -261,6 +262,7 @@ e5     3.75 ns    0.52 ns  0.369 ns    145 ps           508
 t76    3.75 ns    0.75 ns  0.352 ns    160 ps           339
 e6     3.76 ns    0.58 ns  0.352 ns    160 ps           not run
 e7     3.78 ns    0.60 ns  0.352 ns    150 ps           493
+s16    3.78 ns    0.60 ns  0.352 ns    150 ps           493
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -308,6 +310,7 @@ Records
 - ``e1.rst``: the ECO run again on s13's finished layout, with the late-only round in shift mode, the clock pins' sizing limit, and the taps ahead of the latest groups sized up (e1 to e4)
 - ``s14.rst``: the whole sign-off run s14 from a clean checkout of ``ec2a794`` (layout e4), which failed ``electrical`` on one net, and the fourth ECO round that mends it (e5)
 - ``s15.rst``: the whole sign-off run s15 from a clean checkout of ``ad1b3b6`` (layout e5), which gave ``SIGNOFF PASS``
+- ``s16.rst``: the whole sign-off run s16 from a clean checkout of ``d391b27`` (layout t76 with the ECO of e7's scripts), which gave ``SIGNOFF PASS``
 - ``t75.rst``: the layouts of the lead limit from tags (t75, stopped in detailed routing, and t76), and the ECO's shorter delay cell, later balance, capture delays and gate split (e6, e7)
 - ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), taps held at size (t62), and the review's fixes (t63, t64)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
