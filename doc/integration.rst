@@ -1,9 +1,9 @@
 Space-point former integration
 ==============================
 
-The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 93,670 synthesized cells (the netlist of releases 1.1 to 1.6) and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
+The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 94,526 synthesized cells and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
 
-The delivered layout is that of the whole sign-off run s15, ``make signoff`` from a clean checkout of commit ``ad1b3b6``, which gave ``SIGNOFF PASS``. It carries the mends of the lead limit and of the table port under ``rst_n`` and the power grid of that commit, and it is not signed off, since the project's trunk check fails on it and global routing leaves overflow, as listed under Open items. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold, and the timing figures of the views come from the views of s15. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
+The delivered layout is that of the whole sign-off run s16, ``make signoff`` from a clean checkout of commit ``d391b27``, which gave ``SIGNOFF PASS``. It carries the lead limit that reads each link's position from its tags, and it is not signed off, since the project's trunk, late-only ageing and typical clock-pin checks fail on it and global routing leaves overflow, as listed under Open items. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold. The views were built again from s16's layout and passed ``make accept-views`` (mean ``clk`` arrival 2.767, 1.476 and 0.998 ns at the slow, typical and fast corners, budget slack +0.945 ns at ``v_data[49]`` and +1.816 ns at ``sp_data[24]``, output gap 0.117 ns, early arc up to 0.141 ns below the late one). The tables of view timing and IR below still give the figures of s15's views and layout, which were not read again for s16, except where a row names s16. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
 
 Views
 -----
@@ -206,7 +206,7 @@ The chip's clock tree is balanced to the mean clock arrival at the block's regis
 
 These arrivals count from an ideal edge at the pin. Sign-off run s4 gives a mean ``clk`` arrival of 3.871 ns (``pclk`` 1.504 ns) at the slow corner on r27, where its constraints drive the clock pin from a ``buf_4``, which the views leave out.
 
-At the slow corner the ``clk`` tree of s15 has an insertion delay of 3.751 ns and a skew of 0.517 ns, counting the SRAM clock pins, and the ``pclk`` tree 1.343 ns and 0.122 ns. The worst tree slew is 0.369 ns at the slow corner, and the worst slew on a register clock pin 145 ps at the typical corner by the flow's extraction and 141.5 ps by sign-off's. These figures come from the clock-tree check and sign-off's ``clocks`` check of s15, and include the clock pin's drive, which the views leave out.
+At the slow corner the ``clk`` tree of s16 has an insertion delay of 3.779 ns and a skew of 0.596 ns, counting the SRAM clock pins, and the ``pclk`` tree 1.353 ns and 0.109 ns. The worst tree slew is 0.352 ns at the slow corner, and the worst slew on a register clock pin 150.0 ps at the typical corner by the flow's extraction and 138.51 ps by sign-off's. These figures come from the clock-tree check and sign-off's ``clocks`` check of s16, and include the clock pin's drive, which the views leave out.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset. After ``rst_n``, link ready stays 0 on every link until all three links present a beat, so the cluster finders must assert valid without waiting for ready, as the interface specification (Ports, Ingress) requires.
 
@@ -256,7 +256,7 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Each lies within one cl
      - 93
      - ``u_bridge.held_address[14]``
 
-The chains hold all 26,449 scan flops of the final netlist. A shift simulation of the routed netlist of s15 after the ECO passed on all eight chains. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
+The chains hold all 26,479 scan flops of the final netlist. A shift simulation of the routed netlist of s16 after the ECO passed on all eight chains. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
 
 Timing views and port budgets
 -----------------------------
@@ -364,7 +364,8 @@ Open items
 
 These are the open items, each with its figure and run.
 
-- The clock trunk has 508 exceptions to its layer and width rule on 857 trunk nets, the nets into the clock gates included (s15; 90 on 555 on s11, release 1.6). The ECO's 399 delay cells add as many trunk nets.
-- Global routing ends 9,543 tracks over the adjusted capacity, though detailed routing is clean (s15; 11,625 on s11).
-- Shift mode times ``presetn`` against ``pclk`` with no input delay, and removal at the ``pclk`` reset synchronizer holds by 0.081 ns at the fast corner (s15), so the chip's tester timing should keep ``presetn`` away from the ``pclk`` edge.
-- With the ageing on late delays alone, setup in func mode holds by 8 ps, on ``x_valid`` to the x link's ready register (s15).
+- The clock trunk has 493 exceptions to its layer and width rule on 880 trunk nets, the nets into the clock gates included (s16; 508 on 857 on s15, 90 on 555 on s11, release 1.6). The ECO's 399 delay cells add as many trunk nets.
+- Global routing ends 9,732 tracks over the adjusted capacity, though detailed routing is clean (s16; 9,543 on s15, 11,625 on s11).
+- Shift mode times ``presetn`` against ``pclk`` with no input delay, and removal at the ``pclk`` reset synchronizer holds by 0.106 ns at the fast corner (s16), so the chip's tester timing should keep ``presetn`` away from the ``pclk`` edge.
+- With the ageing on late delays alone, setup in func mode misses by 0.031 ns, on ``u_ranker.pick_score[1]`` to the head sets' ``write_next[5]``, a register placed 550 um south of its logic (s16). Sign-off's aged corner reads +0.026 ns on that path.
+- Two register clock pins of lane 2's x array read 150.0 ps at typical by the flow's extraction, just over the limit of 150 ps, and 138.51 ps by sign-off's (s16).
