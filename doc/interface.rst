@@ -241,9 +241,13 @@ Each view has a queue of 16 slots of 64 clusters. Clusters are numbered in order
 
 Link ready is 0 while the skid buffer could not take another beat, as happens once the queue has no free slot for the next word, and while the next beat could take the link more than 6 slices ahead of another link (the lead limit). Ready is driven by a register, so a two-entry skid buffer takes the beats that are already on their way when the ingress stops.
 
-The lead limit reads each link's position from the tags of the words that have crossed it, idle words aside, and not from the queue, so a reset loses no position. After the last such word the link's newest slice is that word's tag. Its last ended slice is the same tag after an end marker and the tag before it after a cluster, since the cluster's slice may go on. Ready in the next cycle is 1 only while the link's newest slice is at most 4 slices after the last ended slice of each other link, or at most 2 after it when a beat crosses in the current cycle, since a beat can carry words of two slices. Distances are read modulo 16, and one of 8 or more counts as behind. Until a word has crossed a link after a reset, its position is read from the first word that is not idle in the beat that the sender presents and holds: the slice before that word's tag is then both its newest and its last ended slice. Ready stays 0 on every link until each link's position is known. A presented beat of two idle words is taken while the position of its own link is still unknown, two cycles after it is first presented. Where all three links are held by the lead limit at once, which tags that follow one another never give, each link may take its next beat.
+The lead limit reads each link's position from the tags of the words that have crossed it, idle words aside, and not from the queue. After the last such word the link's newest slice is that word's tag. Its last ended slice is the same tag after an end marker and the tag before it after a cluster, since the cluster's slice may go on. Ready in the next cycle is 1 only while the link's newest slice is at most 4 slices after the last ended slice of each other link, or at most 2 after it when a beat crosses in the current cycle, since a beat can carry words of two slices. Distances are read modulo 16, and one of 8 or more counts as behind.
 
-With each link's slices carrying consecutive tags, and the senders' held beats within 6 slices of each other at the first release, the limit keeps every link within 6 slices of every other, where a link's place is the slice that would open its first slot if ``rst_n`` fell at that moment. This holds for every sequence of resets, so the oldest tags of the three views never lie more than 6 apart. A slice cut by a reset that ends with an end marker of another tag (its own marker lost, then an empty slice) is dropped with that marker, so the link's first slot can then lie 7 slices from another's, which the tag check still reads correctly. A wrong tag moves a link's position by up to 15 slices until a later word corrects it, and the other links are then held to that position. A link whose tags stay 8 away from the others' is behind both ways, so every view is dropped at every check while that lasts.
+A ``rst_n`` alone moves no sender, so every position is kept over it, and the limit holds after the reset exactly the links that it held before. A reset of both domains together, as at power-up, clears the positions (see Resets). Until a word has crossed a link after that, its position is read from the first word that is not idle in the beat that the sender presents and holds: the slice before that word's tag is then both its newest and its last ended slice. Ready then stays 0 on every link until each link's position is known, and a presented beat of two idle words is taken while the position of its own link is still unknown, two cycles after it is first presented.
+
+With each link's slices carrying consecutive tags, and the senders' held beats within 6 slices of each other when the positions were last cleared, the limit keeps every link within 6 slices of every other (7 after a lost end marker before an empty slice), where a link's place is the slice that would open its first slot if ``rst_n`` fell at that moment. This holds for every sequence of resets, so the oldest tags of the three views never lie further apart. The distance of 7 arises when a slice cut by a reset ends with an end marker of another tag (its own marker lost, then an empty slice). That slice is dropped with the marker, and the tag check still reads the distance correctly.
+
+A wrong tag moves a link's position by up to 15 slices until a later word corrects it, and the other links are then held to that position. A wrong tag that reads its link 5 to 7 slices ahead of another holds that link as well, until the others have taken up to 3 more slices. Where every link is stopped at once, each by the lead limit or by a queue with no free slot for its next word, which tags that follow one another never give, each link held by the lead limit may take its next beat. A link held by a wrong position waits for words on the links that hold it, so a sender that sends its next words only after the held link has taken its own stops every link until the tags are corrected. A link whose tags stay 8 away from the others' is behind both ways, so every view is dropped at every check while that lasts.
 
 After ``rst_n`` each ingress drops the words of the slice in progress, so that a slice cut by the reset is never paired. It drops every word up to and including the first end marker, or up to the first cluster whose tag differs from that of the clusters dropped before it, which then opens the first slot.
 
@@ -368,18 +372,18 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Clears the ``clk`` domain: queues, arrays, lanes, ranker, free map, head sets, arbiter, output FIFO, registers and counters. ``u_ready``, ``v_ready``, ``x_ready`` and ``sp_valid`` are 0 from the assertion until the domain leaves reset. The tables keep their contents. Slices held in the queues are lost, and each ingress then drops the slice in progress on its link (see Ingress). The APB slave keeps running, and clears its half of the bridge through a synchronizer. An access that ends at one of the first three ``pclk`` edges after the assertion may end normally. Any other access in progress, or started while the ``clk`` domain is in reset, ends with PSLVERR and reads 0. A write that it carried may or may not have been done. A table write cut by the reset leaves the addressed entry with its old or its new word, the same in every copy, and no other entry changes.
+     - Clears the ``clk`` domain: queues, arrays, lanes, ranker, free map, head sets, arbiter, output FIFO, registers and counters. ``u_ready``, ``v_ready``, ``x_ready`` and ``sp_valid`` are 0 from the assertion until the domain leaves reset. The tables and the lead limit's link positions keep their contents. Slices held in the queues are lost, and each ingress then drops the slice in progress on its link (see Ingress). The APB slave keeps running, and clears its half of the bridge through a synchronizer. An access that ends at one of the first three ``pclk`` edges after the assertion may end normally. Any other access in progress, or started while the ``clk`` domain is in reset, ends with PSLVERR and reads 0. A write that it carried may or may not have been done. A table write cut by the reset leaves the addressed entry with its old or its new word, the same in every copy, and no other entry changes.
    * - ``presetn`` alone
      - Clears the APB slave and the ``pclk`` half of the bridge. The ``clk`` half of the bridge is cleared through a synchronizer, at a ``clk`` edge, so that no register or table sees a partly cleared request. The requester is reset with ``presetn`` as well, since PRESETn is the APB bus reset, so an access in progress at the assertion is abandoned. A write that it carried may or may not be done, and is never done twice. Traffic on the links is not affected.
    * - both
-     - Both domains are cleared. Either may be released first.
+     - Both domains are cleared, and so are the lead limit's link positions (see Ingress). Either may be released first.
 
-Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. Each ingress reads the presented words from the fourth edge on (the first with ``test_mode`` at 1), so link ready rises at the fifth edge at the earliest, once every link's position is known. The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. An access whose ACCESS phase begins before then ends with PSLVERR after one wait state, and a later one is served. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
+Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. Link ready rises at the fourth edge (the first with ``test_mode`` at 1) on every link that the lead limit and its skid buffer allow. After a reset of both domains together it rises there at the earliest, once every link's position is known. Both domains are reset together when ``rst_n`` and ``presetn`` are low at the same rising edge of ``clk``. Where they overlap by less than one cycle of ``clk``, the positions may or may not be cleared. The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. An access whose ACCESS phase begins before then ends with PSLVERR after one wait state, and a later one is served. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
 
 Slices lost to a reset
 ^^^^^^^^^^^^^^^^^^^^^^
 
-A ``rst_n`` loses every slice held in the queues, and also each link's slice in progress at the reset, or the next slice if the reset falls between two slices. The lead limit keeps the first slots after the reset within 6 slices of each other, whatever resets came before it, so the tag check then drops at most 6 more slices from a view that is behind before all three agree, and the first slice started after the reset is the same slice of every link. A ``presetn`` loses no slice.
+A ``rst_n`` loses every slice held in the queues, and also each link's slice in progress at the reset, or the next slice if the reset falls between two slices. The lead limit keeps the first slots after the reset within 6 slices of each other (7 after a lost end marker before an empty slice), whatever resets came before it, so the tag check then drops at most 6 more slices (7 in that case) from a view that is behind before all three agree, and the first slice started after the reset is the same slice of every link. A ``presetn`` loses no slice.
 
 Requests that meet
 ------------------
