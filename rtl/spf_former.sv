@@ -69,6 +69,19 @@ module spf_former
     .rst_n_out (config_rst_n)
   );
 
+  // a reset of both domains together, as at power-up, clears the link positions
+  logic presetn_clocked_n;
+  logic clear_positions;
+
+  spf_reset_sync #(.CLOCKED_ASSERTION(1'b1)) u_power_up_sync (
+    .clk       (clk),
+    .rst_n     (presetn),
+    .test_mode (test_mode),
+    .rst_n_out (presetn_clocked_n)
+  );
+
+  assign clear_positions = !config_rst_n && !presetn_clocked_n;
+
   // one more reset stage beside each unit, so that the release reaches its flops within a cycle
   logic ingress_u_rst_n;
 
@@ -170,7 +183,7 @@ module spf_former
   // ingress and queues
   logic [2:0]  position_known;
   logic [3:0]  ended_tag [3];
-  logic [2:0]  lead_held;
+  logic [2:0]  link_stopped;
   logic        load_start;
   logic [2:0]  oldest_valid;
   logic [3:0]  oldest_slot [3];
@@ -197,6 +210,7 @@ module spf_former
   spf_ingress u_ingress_u (
     .clk               (clk),
     .rst_n             (ingress_u_rst_n),
+    .clear_positions   (clear_positions),
     .link_data         (u_data),
     .link_valid        (u_valid),
     .link_ready        (u_ready),
@@ -212,9 +226,9 @@ module spf_former
     .peer_ended_a      (ended_tag[V]),
     .peer_known_b      (position_known[X]),
     .peer_ended_b      (ended_tag[X]),
-    .lead_held         (lead_held[U]),
-    .peer_held_a       (lead_held[V]),
-    .peer_held_b       (lead_held[X]),
+    .stopped           (link_stopped[U]),
+    .peer_stopped_a    (link_stopped[V]),
+    .peer_stopped_b    (link_stopped[X]),
     .oldest_valid      (oldest_valid[U]),
     .oldest_slot       (oldest_slot[U]),
     .oldest_tag        (oldest_tag[U]),
@@ -228,6 +242,7 @@ module spf_former
   spf_ingress u_ingress_v (
     .clk               (clk),
     .rst_n             (ingress_v_rst_n),
+    .clear_positions   (clear_positions),
     .link_data         (v_data),
     .link_valid        (v_valid),
     .link_ready        (v_ready),
@@ -243,9 +258,9 @@ module spf_former
     .peer_ended_a      (ended_tag[U]),
     .peer_known_b      (position_known[X]),
     .peer_ended_b      (ended_tag[X]),
-    .lead_held         (lead_held[V]),
-    .peer_held_a       (lead_held[U]),
-    .peer_held_b       (lead_held[X]),
+    .stopped           (link_stopped[V]),
+    .peer_stopped_a    (link_stopped[U]),
+    .peer_stopped_b    (link_stopped[X]),
     .oldest_valid      (oldest_valid[V]),
     .oldest_slot       (oldest_slot[V]),
     .oldest_tag        (oldest_tag[V]),
@@ -259,6 +274,7 @@ module spf_former
   spf_ingress u_ingress_x (
     .clk               (clk),
     .rst_n             (ingress_x_rst_n),
+    .clear_positions   (clear_positions),
     .link_data         (x_data),
     .link_valid        (x_valid),
     .link_ready        (x_ready),
@@ -274,9 +290,9 @@ module spf_former
     .peer_ended_a      (ended_tag[U]),
     .peer_known_b      (position_known[V]),
     .peer_ended_b      (ended_tag[V]),
-    .lead_held         (lead_held[X]),
-    .peer_held_a       (lead_held[U]),
-    .peer_held_b       (lead_held[V]),
+    .stopped           (link_stopped[X]),
+    .peer_stopped_a    (link_stopped[U]),
+    .peer_stopped_b    (link_stopped[V]),
     .oldest_valid      (oldest_valid[X]),
     .oldest_slot       (oldest_slot[X]),
     .oldest_tag        (oldest_tag[X]),

@@ -3,6 +3,7 @@ module spf_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_positions,
 
   input  logic [63:0] link_data,
   input  logic        link_valid,
@@ -21,9 +22,9 @@ module spf_ingress
   input  logic [3:0]  peer_ended_a,
   input  logic        peer_known_b,
   input  logic [3:0]  peer_ended_b,
-  output logic        lead_held,
-  input  logic        peer_held_a,
-  input  logic        peer_held_b,
+  output logic        stopped,
+  input  logic        peer_stopped_a,
+  input  logic        peer_stopped_b,
 
   output logic        oldest_valid,
   output logic [3:0]  oldest_slot,
@@ -211,13 +212,17 @@ module spf_ingress
   assign beat_count_next = beat_count + {1'b0, push} - {1'b0, pop};
 
   // link position, from the tags of the words that cross
-  // Before the first word crosses after a reset, the position comes from the
-  // beat that the sender holds, and every link waits until all three are known.
+  // rst_n moves no sender, so it keeps the position. Only a reset of both
+  // domains clears it, and until the next word crosses the position then
+  // comes from the beat that the sender holds, with every link waiting until
+  // all three are known.
   logic [3:0]  newest_tag;
   logic        idle_seen;
   logic [3:0]  ahead_a;
   logic [3:0]  ahead_b;
   logic [1:0]  lead_room_for;
+  logic        lead_held;
+  logic        queue_stopped;
   logic        lead_room;
   logic        idle_room;
 
@@ -235,14 +240,12 @@ module spf_ingress
   assign link_idle_a = is_idle(link_word_a);
   assign link_idle_b = is_idle(link_word_b);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (clear_positions) begin
       position_known <= 1'b0;
       newest_tag <= 4'd0;
       ended_tag <= 4'd0;
-      idle_seen <= 1'b0;
     end else begin
-      idle_seen <= 1'b0;
       if (push) begin
         if (!link_idle_b) begin
           position_known <= 1'b1;
@@ -262,11 +265,16 @@ module spf_ingress
           position_known <= 1'b1;
           newest_tag <= link_word_b.tag - 4'd1;
           ended_tag <= link_word_b.tag - 4'd1;
-        end else begin
-          idle_seen <= 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      idle_seen <= 1'b0;
+    else
+      idle_seen <= !push && link_valid && !position_known && link_idle_a && link_idle_b;
   end
 
   // lead limit
@@ -280,11 +288,15 @@ module spf_ingress
                          && (ahead_b[3] || ahead_b <= 4'(LEAD_LIMIT - 2));
   assign lead_room_for[1] = (ahead_a[3] || ahead_a <= 4'(LEAD_LIMIT - 4))
                          && (ahead_b[3] || ahead_b <= 4'(LEAD_LIMIT - 4));
-  // With tags that follow one another, the link with the lowest newest slice
-  // always has room, so all three held means a wrong tag, and all three go on.
   assign lead_held = position_known && peer_known_a && peer_known_b && !lead_room_for[0];
+
+  // With tags that follow one another, the link with the lowest newest slice
+  // always has room and a free slot, so three links stopped at once, by the
+  // lead limit or by a full queue, means a wrong tag, and the held ones go on.
+  assign queue_stopped = (beat_count != 2'd0) && a_stall;
+  assign stopped = lead_held || queue_stopped;
   assign lead_room = position_known && peer_known_a && peer_known_b
-                  && ((push ? lead_room_for[1] : lead_room_for[0]) || (lead_held && peer_held_a && peer_held_b));
+                  && ((push ? lead_room_for[1] : lead_room_for[0]) || (lead_held && peer_stopped_a && peer_stopped_b));
 
   // a held beat of two idle words moves no position
   assign idle_room = !position_known && idle_seen && !push;
