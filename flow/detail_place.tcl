@@ -219,6 +219,59 @@ foreach stage [find_insts "*u_reset_*.released*"] {
 set_dont_touch $reset_tree
 puts "reset tree: [dict size $groups] groups, [dict size $regions] regions"
 
+# A register between a deep cone and an SRAM input has time to spare on its output wire, but both of
+# its nets have two pins, so the placer may leave it anywhere between its logic and the macro. The
+# head sets' write_next sat 550 um south of its logic, beside the store, and its wire took the 0.9 ns
+# that the cone lacked under the late-only ageing (s16). Such a register moves to its data driver,
+# ahead of the port buffers and repairs, while it still drives the macro pin itself.
+estimate_parasitics -placement
+set pulled 0
+set seen [dict create]
+foreach sram [find_insts "*" $sram_masters] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set register ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+        set register [$driver getInst]
+        set output [$driver getMTerm]
+      }
+    }
+    if {$register eq "" || [dict exists $seen [$register getName]]
+        || [set data [$register findITerm D]] eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    dict set seen [$register getName] 1
+    set source ""
+    foreach driver [[$data getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set source [$driver getInst]
+      }
+    }
+    if {$source eq "" || [[$source getMaster] isBlock]} {
+      continue
+    }
+    set name [$register getName]
+    set data_slack [get_property [get_pins $name/D] slack_max]
+    set output_slack [get_property [get_pins $name/[$output getName]] slack_max]
+    lassign [$register getLocation] register_x register_y
+    lassign [$source getLocation] source_x source_y
+    set distance [um [expr {abs($register_x - $source_x) + abs($register_y - $source_y)}]]
+    if {$data_slack >= $sram_input_pull_slack || $output_slack < $data_slack + $sram_input_pull_spare
+        || $distance <= $sram_input_pull_distance} {
+      continue
+    }
+    $register setLocation $source_x $source_y
+    incr pulled
+    puts [format "sram input register %s moved %.0f um to its logic (data slack %.3f ns, output %.3f ns)" \
+      $name $distance $data_slack $output_slack]
+  }
+}
+puts "sram input registers moved to their logic: $pulled"
+
 # a buffer at every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 

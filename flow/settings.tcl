@@ -164,6 +164,12 @@ set sync_first_stage {*sync.stage1*}
 set apb_region_width 130
 set apb_region_margin 20
 
+# registers ahead of SRAM inputs that move to their logic: data input slack at placement under this
+# (ns), output slack at least this much more, and further than this from the driver (um)
+set sram_input_pull_slack 1.0
+set sram_input_pull_spare 2.0
+set sram_input_pull_distance 50
+
 # clock tree
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 # a tap drives a light net, and its small input keeps the column-half nets light
