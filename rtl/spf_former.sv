@@ -184,6 +184,7 @@ module spf_former
   logic [2:0]  position_known;
   logic [3:0]  ended_tag [3];
   logic [2:0]  link_stopped;
+  logic        slot_missing;
   logic        load_start;
   logic [2:0]  oldest_valid;
   logic [3:0]  oldest_slot [3];
@@ -193,6 +194,8 @@ module spf_former
   logic [2:0]  oldest_tag_change;
   logic [2:0]  slot_free;
   logic [2:0]  tag_change_closed;
+
+  assign slot_missing = !(&oldest_valid);
 
   logic        queue_wr_en_a [3];
   logic [8:0]  queue_wr_addr_a [3];
@@ -227,6 +230,7 @@ module spf_former
     .peer_known_b      (position_known[X]),
     .peer_ended_b      (ended_tag[X]),
     .stopped           (link_stopped[U]),
+    .slot_missing      (slot_missing),
     .peer_stopped_a    (link_stopped[V]),
     .peer_stopped_b    (link_stopped[X]),
     .oldest_valid      (oldest_valid[U]),
@@ -259,6 +263,7 @@ module spf_former
     .peer_known_b      (position_known[X]),
     .peer_ended_b      (ended_tag[X]),
     .stopped           (link_stopped[V]),
+    .slot_missing      (slot_missing),
     .peer_stopped_a    (link_stopped[U]),
     .peer_stopped_b    (link_stopped[X]),
     .oldest_valid      (oldest_valid[V]),
@@ -291,6 +296,7 @@ module spf_former
     .peer_known_b      (position_known[V]),
     .peer_ended_b      (ended_tag[V]),
     .stopped           (link_stopped[X]),
+    .slot_missing      (slot_missing),
     .peer_stopped_a    (link_stopped[U]),
     .peer_stopped_b    (link_stopped[V]),
     .oldest_valid      (oldest_valid[X]),

@@ -25,6 +25,7 @@ module spf_ingress
   output logic        stopped,
   input  logic        peer_stopped_a,
   input  logic        peer_stopped_b,
+  input  logic        slot_missing,
 
   output logic        oldest_valid,
   output logic [3:0]  oldest_slot,
@@ -291,9 +292,11 @@ module spf_ingress
   assign lead_held = position_known && peer_known_a && peer_known_b && !lead_room_for[0];
 
   // With tags that follow one another, the link with the lowest newest slice
-  // always has room and a free slot, so three links stopped at once, by the
-  // lead limit or by a full queue, means a wrong tag, and the held ones go on.
-  assign queue_stopped = (beat_count != 2'd0) && a_stall;
+  // always has room, and a full queue waits only for the tag check, so three
+  // links stopped at once means a wrong tag, and the held ones go on. A full
+  // queue counts only while some view has no closed slot, since the tag check
+  // frees one otherwise, or ENABLE is 0 and nothing should move.
+  assign queue_stopped = (beat_count != 2'd0) && a_stall && slot_missing;
   assign stopped = lead_held || queue_stopped;
   assign lead_room = position_known && peer_known_a && peer_known_b
                   && ((push ? lead_room_for[1] : lead_room_for[0]) || (lead_held && peer_stopped_a && peer_stopped_b));
