@@ -106,7 +106,7 @@ Second review
    * - S1
      - After ``rst_n`` the 4-bit tags can pair views 16 slices apart, since the queues let one view run up to 16 slices ahead of another.
      - serious
-     - the lead limit: each link's position is read from the tags of the words that cross it, and from the beat that its sender holds until a word has crossed after a reset. Ready falls while two more beats could take a link's newest slice more than 6 past another link's last ended slice, and no link takes a beat until all three positions are known, so that the oldest tags stay within 6 of each other for every sequence of resets (commit ``dd72641``). Where all three links are held at once, which consecutive tags never give, each may take its next beat (commit ``cd41fb4``)
+     - the lead limit: each link's position is read from the tags of the words that cross it and kept over ``rst_n`` alone. After a reset of both domains it is read from the beat that the sender holds until a word has crossed, and no link takes a beat until all three positions are known. Ready falls while two more beats could take a link's newest slice more than 6 past another link's last ended slice, so that the oldest tags stay within 6 of each other (7 after a lost end marker before an empty slice) for every sequence of resets (commits ``dd72641`` and ``b2e942a``). Where every link is stopped at once, by the lead limit or by a full queue, which consecutive tags never give, each link held by the limit may take its next beat (commits ``cd41fb4`` and ``b2e942a``)
      - ``test=queue``: u sent ahead of held v and x links with one and with two end markers a beat and with slices of up to 12 clusters, then ``rst_n``, and the cases of D1 to D3; u must stop exactly where the limit puts it, no link's place may run more than 6 ahead, ``DROPS`` stays at 6 or below, and every slice started after the reset comes from one sender slice on all three views. ``test=tags`` for the tag check
    * - S2
      - Clearing a bridge half asynchronously to the other clock can change a table address inside the setup window and write an entry that was not addressed. The ``clk`` domain's own ``rst_n`` did the same through the register that enables the table port.
@@ -495,12 +495,12 @@ The lead limit that reads each link's position from its tags (commit ``dd72641``
    * - L2
      - The senders' held beats are 5 to 9 slices apart at the release (tags 4, 15 and 10), so each link reads the next as ahead round the three, and no link is ready for good.
      - moderate
-     - where all three links are held by the lead limit at once, each may take its next beat (commit ``cd41fb4``). The interface specification asks for held beats within 6 slices at the first release.
+     - where every link is stopped at once, by the lead limit or by a full queue, each link held by the limit may take its next beat (commits ``cd41fb4`` and ``b2e942a``). The interface specification asks for held beats within 6 slices when the positions are cleared.
      - the reviewer's testbench run again on ``cd41fb4``, where the links go on; not in the bench
    * - L3
      - One wrong tag (u's end marker of slice 8 carries tag 15) reads u 15, v 5 and x 10 once v resumes, so u waits on x, x on v and v on u, for good. Other single wrong tags led to every slice dropped, or to slices paired 16 apart after the next ``rst_n``.
      - serious
-     - the same release of all three links (commit ``cd41fb4``). The pairing that follows a wrong tag is left to the tag check, and the interface specification states what a wrong tag does to the positions.
+     - the same release of the stopped links (commit ``cd41fb4``, and ``b2e942a`` for a link stopped by its full queue). The pairing that follows a wrong tag is left to the tag check, and the interface specification states what a wrong tag does to the positions.
      - ``test=tags`` (a wrong end-marker tag that stopped every link on ``dd72641``)
    * - L4
      - A sender that raises valid only after it sees ready never sends after ``rst_n``, since the position is read from the held beat.
@@ -518,4 +518,56 @@ The lead limit that reads each link's position from its tags (commit ``dd72641``
      - none. The interface specification states it (see D2).
      - ``test=tags`` (tags eight apart on one slice)
 
-The reviewer's cases that held: with consecutive tags, no place more than 6 above another and no more than 6 drops in any of the 700 random runs, among them bursts of two to four resets with no start between them, resets during the drop and while a beat is held, lost end markers on slices of one cluster, empty slices, idle words and beats of two idle words, a link stalled for up to 3,000 cycles and ENABLE set up to 5,000 cycles late; every first slot as the drop rule predicts, a cluster in word 1 that ends the drop included; ready at the fifth edge after the release; skipped slices and single tag offsets up to 7; and no ready lost to the lead limit with full slices streaming in step or one link up to 20 cycles late. With full slices the links take 0.970 beats a cycle, since an end marker or the next slice's first cluster in word 1 waits a cycle.
+The reviewer's cases that held: with consecutive tags, no place more than 6 above another and no more than 6 drops in any of the 700 random runs, among them bursts of two to four resets with no start between them, resets during the drop and while a beat is held, lost end markers on slices of one cluster, empty slices, idle words and beats of two idle words, a link stalled for up to 3,000 cycles and ENABLE set up to 5,000 cycles late; every first slot as the drop rule predicts, a cluster in word 1 that ends the drop included; skipped slices and single tag offsets up to 7; and no ready lost to the lead limit with full slices streaming in step or one link up to 20 cycles late. With full slices the links take 0.970 beats a cycle, since an end marker or the next slice's first cluster in word 1 waits a cycle.
+
+Kept link positions review
+--------------------------
+
+Two faults of the lead limit from tags came from the cases below (K1, K2). Their mend keeps each link's position over ``rst_n`` alone, clears it only when both domains are reset together, and counts a link stopped by its full queue in the release of stopped links (commit ``b2e942a``). That mend was reviewed by a reviewer who had only the requirements, the revised interface sections and the RTL of the ingress, the reset stages and the tag check. The reviewer simulated three ingresses with the tag check and a stand-in for the lanes, and the whole former for the reset edges (K3 to K6). K7 was found by reasoning over the revised rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A source hands each slice to all three senders while each holds fewer than 60 words. x presents a beat in one cycle of seven, v runs ahead within the limit and has sent every word that it holds. A ``rst_n`` cleared every position, and ready waited for a beat on each link, so u and x waited for v, whose sender waited for x, for good.
+     - serious
+     - ``rst_n`` alone keeps the positions, since it moves no sender, and only a reset of both domains clears them (commit ``b2e942a``). The interface specification (Resets) gives the edge at which ready rises.
+     - BENCH_K1
+   * - K2
+     - v sends 16 lone slots of slice P and then slice P+1, while u and x send nothing, and then u and x send slices P+7 onwards. u and x stop at P+7, held by v's position, and v is stopped by its full queue, since the tag check has no closed slot on u or x. No link took a beat again.
+     - moderate
+     - a link stopped by its full queue counts in the release of stopped links (commit ``b2e942a``, narrowed by K3)
+     - BENCH_K2
+   * - K3
+     - With ENABLE at 0, u and x fill their 16 slots while v is held by the lead limit 6 slices ahead. All three then counted as stopped, so v took beats until its skid buffer was full, 8 or 9 slices ahead. After a later ``rst_n`` every view was behind at every check, or slices 16 apart started with one tag, and with smaller v slices 7 slices were dropped.
+     - serious
+     - a full queue counts as stopped only while some view has no closed slot, since the tag check frees one otherwise, or ENABLE is 0 and nothing should move (commit ``39aa65f``). Consecutive tags then never give three stopped links.
+     - BENCH_K3
+   * - K4
+     - ``rst_n`` falls just before a rising edge at which a beat crosses. Link ready falls asynchronously, so the sender may count the beat while the position flops miss it, or the other way. The kept position is then one beat off, up to 2 slices, and the places can lie 8 apart.
+     - moderate
+     - none. Ready must be 0 from the assertion and known through the reset, and a ready that fell at a ``clk`` edge left it unknown for two cycles after power-up in the reset xcheck. The interface specification (Ingress) states the exception.
+     - none. A zero-delay simulation cannot show it.
+   * - K5
+     - A power-up with ``rst_n`` alone, or with ``presetn`` low only while ``clk`` is stopped, never clears the positions, so ready stays unknown in a four-state simulation.
+     - minor
+     - the interface specification (Resets) asks for both resets low together for 4 cycles of ``clk`` at power-up
+     - ``make reset-xcheck``, which starts from an unknown state with both resets
+   * - K6
+     - With ``test_mode`` at 1, ready rose at the second edge after a reset of both domains, which the specification did not state.
+     - minor
+     - the interface specification (Resets) states it
+     - the reviewer's simulation
+   * - K7
+     - A wrong tag reads v 5 to 7 slices ahead of u and x, and the source, which hands each slice to all three senders at once, waits for v's sender, which holds the words that the lead limit holds back. u and x have nothing to send, so nothing moves.
+     - moderate
+     - none. The former cannot tell a sender that waits for another link from a slow one, and releasing v while its peers present nothing would break the bound with consecutive tags. The interface specification (Ingress) states it.
+     - none
+
+The reviewer's cases that held: with consecutive tags and ENABLE at 1, 22 random runs of 4 to 45 resets each, mixing ``rst_n`` alone and resets of both domains, with random gaps, idle words and empty slices, never put a place more than 6 above another and never started mismatched slices; ready rose at the fourth edge after ``rst_n`` alone and after a reset of both domains, and at the first edge with ``test_mode`` at 1 after ``rst_n`` alone; a four-state power-up with both resets left no output unknown in functional or test mode; ``presetn`` alone left the positions as they were; the clear of the positions is one signal from flops, so it never clears part of a position, and it ends one edge before the ingress leaves reset; the thresholds, the position read from a held beat and the rule for a beat of two idle words match the specification.

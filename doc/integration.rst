@@ -208,7 +208,7 @@ These arrivals count from an ideal edge at the pin. Sign-off run s4 gives a mean
 
 At the slow corner the ``clk`` tree of s16 has an insertion delay of 3.779 ns and a skew of 0.596 ns, counting the SRAM clock pins, and the ``pclk`` tree 1.353 ns and 0.109 ns. The worst tree slew is 0.352 ns at the slow corner, and the worst slew on a register clock pin 150.0 ps at the typical corner by the flow's extraction and 138.51 ps by sign-off's. These figures come from the clock-tree check and sign-off's ``clocks`` check of s16, and include the clock pin's drive, which the views leave out.
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset. After ``rst_n``, link ready stays 0 on every link until all three links present a beat, so the cluster finders must assert valid without waiting for ready, as the interface specification (Ports, Ingress) requires.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset. A ``rst_n`` alone keeps the lead limit's link positions, so link ready rises at the fourth ``clk`` edge after the release on every link that the limit allows. A reset of both domains together clears them, and link ready then stays 0 on every link until all three links present a beat, so the cluster finders must assert valid without waiting for ready, as the interface specification (Ports, Ingress) requires. Both resets together should therefore be given only at power-up or with the cluster finders reset as well, because a finder that is ahead and has nothing to send holds the other two links until it sends.
 
 Scan
 ----

@@ -245,9 +245,9 @@ The lead limit reads each link's position from the tags of the words that have c
 
 A ``rst_n`` alone moves no sender, so every position is kept over it, and the limit holds after the reset exactly the links that it held before. A reset of both domains together, as at power-up, clears the positions (see Resets). Until a word has crossed a link after that, its position is read from the first word that is not idle in the beat that the sender presents and holds: the slice before that word's tag is then both its newest and its last ended slice. Ready then stays 0 on every link until each link's position is known, and a presented beat of two idle words is taken while the position of its own link is still unknown, two cycles after it is first presented.
 
-With each link's slices carrying consecutive tags, and the senders' held beats within 6 slices of each other when the positions were last cleared, the limit keeps every link within 6 slices of every other (7 after a lost end marker before an empty slice), where a link's place is the slice that would open its first slot if ``rst_n`` fell at that moment. This holds for every sequence of resets, so the oldest tags of the three views never lie further apart. The distance of 7 arises when a slice cut by a reset ends with an end marker of another tag (its own marker lost, then an empty slice). That slice is dropped with the marker, and the tag check still reads the distance correctly.
+With each link's slices carrying consecutive tags, and the senders' held beats within 6 slices of each other when the positions were last cleared, the limit keeps every link within 6 slices of every other (7 after a lost end marker before an empty slice), where a link's place is the slice that would open its first slot if ``rst_n`` fell at that moment. This holds for every sequence of resets, so the oldest tags of the three views never lie further apart, except where ``rst_n`` falls so close before a rising edge of ``clk`` at which a beat crosses that the sender and the former disagree on whether it crossed. Link ready falls asynchronously, so the kept position can then be one beat off, and the places up to 8 apart. The distance of 7 arises when a slice cut by a reset ends with an end marker of another tag (its own marker lost, then an empty slice). That slice is dropped with the marker, and the tag check still reads the distance correctly.
 
-A wrong tag moves a link's position by up to 15 slices until a later word corrects it, and the other links are then held to that position. A wrong tag that reads its link 5 to 7 slices ahead of another holds that link as well, until the others have taken up to 3 more slices. Where every link is stopped at once, each by the lead limit or by a queue with no free slot for its next word, which tags that follow one another never give, each link held by the lead limit may take its next beat. A link held by a wrong position waits for words on the links that hold it, so a sender that sends its next words only after the held link has taken its own stops every link until the tags are corrected. A link whose tags stay 8 away from the others' is behind both ways, so every view is dropped at every check while that lasts.
+A wrong tag moves a link's position by up to 15 slices until a later word corrects it, and the other links are then held to that position. A wrong tag that reads its link 5 to 7 slices ahead of another holds that link as well, until the others have taken up to 3 more slices. Where every link is stopped at once, each by the lead limit or by a queue with no free slot for its next word while some view has no closed slot, which tags that follow one another never give, each link held by the lead limit may take a beat in every cycle that this lasts. A link held by a wrong position waits for words on the links that hold it, so a sender that sends its next words only after the held link has taken its own stops every link until the tags are corrected. A link whose tags stay 8 away from the others' is behind both ways, so every view is dropped at every check while that lasts.
 
 After ``rst_n`` each ingress drops the words of the slice in progress, so that a slice cut by the reset is never paired. It drops every word up to and including the first end marker, or up to the first cluster whose tag differs from that of the clusters dropped before it, which then opens the first slot.
 
@@ -378,7 +378,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - both
      - Both domains are cleared, and so are the lead limit's link positions (see Ingress). Either may be released first.
 
-Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. Link ready rises at the fourth edge (the first with ``test_mode`` at 1) on every link that the lead limit and its skid buffer allow. After a reset of both domains together it rises there at the earliest, once every link's position is known. Both domains are reset together when ``rst_n`` and ``presetn`` are low at the same rising edge of ``clk``. Where they overlap by less than one cycle of ``clk``, the positions may or may not be cleared. The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. An access whose ACCESS phase begins before then ends with PSLVERR after one wait state, and a later one is served. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
+Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk`` (160 ns at the nominal clocks), which covers the two-stage synchronizer in its own domain and the two-stage path of the assertion into the other domain's half of the bridge. After ``rst_n`` rises, the register file and the bridge leave reset on the third rising edge of ``clk``, and every other unit on the fourth, since each unit takes the release through a register of its own. Link ready rises at the fourth edge (the first with ``test_mode`` at 1) on every link that the lead limit and its skid buffer allow. After a reset of both domains together it rises at the fourth edge at the earliest (the second with ``test_mode`` at 1), once every link's position is known. Both domains are reset together when ``rst_n`` and ``presetn`` are low at the same rising edge of ``clk``. Where they overlap by less than one cycle of ``clk``, the positions may or may not be cleared. At power-up both resets must be held low together for at least 4 cycles of ``clk`` with ``clk`` running, since a ``rst_n`` alone leaves the positions undefined. The APB slave sees the ``clk`` domain out of reset within 3 further cycles of ``pclk``. An access whose ACCESS phase begins before then ends with PSLVERR after one wait state, and a later one is served. After ``presetn`` rises, the APB slave leaves reset on the third rising edge of ``pclk``, and an access started before that is held with PREADY at 0 until it can be served.
 
 Slices lost to a reset
 ^^^^^^^^^^^^^^^^^^^^^^
