@@ -106,7 +106,13 @@ module spf_former_tb;
   int last_sent_slice[VIEWS];
   bit last_sent_end[VIEWS];
 
-  // link positions from the words that crossed, and the sender slice of the first slot after rst_n
+  // link positions from the words that crossed, and the sender slice of the first slot after rst_n. rst_n alone
+  // keeps them, and a reset of both domains clears them. after a random start they are untraced until a word
+  // crosses, since the design may keep whatever it drew.
+  localparam int POSITION_CLEARED = 0;
+  localparam int POSITION_KNOWN = 1;
+  localparam int POSITION_UNTRACED = 2;
+  int position_state[VIEWS];
   int newest_slice[VIEWS];
   int last_ended[VIEWS];
   logic [3:0] newest_tag[VIEWS];
@@ -140,6 +146,11 @@ module spf_former_tb;
   // reset tracking
   bit reset_checks;
   bit ready_rise_reported;
+  bit ready_kept_reported;
+  bit joint_reset;
+  bit rise_traced;
+  bit rise_expected[VIEWS];
+  int rises_checked;
   int core_resets;
   int preset_events;
   int core_edges_after_release;
@@ -222,8 +233,8 @@ module spf_former_tb;
   endfunction
 
   task automatic finish_run();
-    $display("checked %0d output words, %0d APB accesses, %0d rst_n and %0d presetn pulses", words_seen, apb_answers,
-             core_resets, preset_events);
+    $display("checked %0d output words, %0d APB accesses, %0d rst_n and %0d presetn pulses, ready judged at %0d releases of rst_n alone",
+             words_seen, apb_answers, core_resets, preset_events, rises_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -568,6 +579,7 @@ module spf_former_tb;
       number = int'(numbers[32 * half +: 32]);
       if (is_idle(word))
         continue;
+      position_state[view] = POSITION_KNOWN;
       newest_slice[view] = number;
       last_ended[view] = is_end_marker(word) ? number : number - 1;
       newest_tag[view] = word[3:0];
@@ -575,13 +587,41 @@ module spf_former_tb;
     end
   endtask
 
-  // a link held by the lead limit as read from the tags, whatever the sender slices
-  function automatic bit tag_held(int view);
+  // with the positions cleared, the first word that is not idle in the presented beat gives the slice before it
+  function automatic void learn_position(int view, logic [63:0] beat, logic [63:0] numbers);
+    for (int half = 0; half < 2; half++) begin
+      logic [31:0] word;
+      word = beat[32 * half +: 32];
+      if (is_idle(word))
+        continue;
+      position_state[view] = POSITION_KNOWN;
+      newest_slice[view] = int'(numbers[32 * half +: 32]) - 1;
+      last_ended[view] = newest_slice[view];
+      newest_tag[view] = word[3:0] - 4'd1;
+      ended_tag[view] = newest_tag[view];
+      return;
+    end
+  endfunction
+
+  // room by the lead limit when no beat crossed in the cycle before
+  function automatic bit lead_room(int view);
     foreach (ended_tag[other])
       if (other != view && newest_tag[view] - ended_tag[other] > 4'(LEAD_LIMIT - 2)
           && newest_tag[view] - ended_tag[other] < 4'd8)
-        return 1;
-    return 0;
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit positions_known();
+    foreach (position_state[v])
+      if (position_state[v] != POSITION_KNOWN)
+        return 0;
+    return 1;
+  endfunction
+
+  // a link held by the lead limit as read from the tags, whatever the sender slices
+  function automatic bit tag_held(int view);
+    return !lead_room(view);
   endfunction
 
   // places once the beats of the cycle have crossed and the senders have queued their next beats
@@ -611,6 +651,8 @@ module spf_former_tb;
       bit moved;
       @(posedge clk);
       moved = 0;
+      if (!rst_n && !presetn)
+        position_state[view] = POSITION_CLEARED;
       if (link_valid(view) && link_ready(view)) begin
         model.push_beat(view, link_data(view));
         transfers[view]++;
@@ -621,6 +663,9 @@ module spf_former_tb;
         track_position(view, link_data(view), beat_slices[view].pop());
         void'(beats[view].pop());
         moved = 1;
+      end else if (position_state[view] == POSITION_CLEARED && (rst_n || presetn) && link_valid(view)
+                   && beat_slices[view].size() > 0) begin
+        learn_position(view, link_data(view), beat_slices[view].front());
       end
       #(DRIVE_DELAY);
       if (moved || !link_valid(view)) begin
@@ -725,30 +770,74 @@ module spf_former_tb;
     end
   endtask
 
-  // ready and sp_valid low from rst_n assertion until the third clk edge after release, and ready until the fifth,
-  // or the second in test mode. a sample at an edge sees what the edge before left.
+  // ready and sp_valid low from rst_n assertion until the third clk edge after release, and ready until the fourth,
+  // or the first in test mode. a sample at an edge sees what the edge before left.
   task automatic check_core_outputs_low(string when);
     if (u_ready !== 1'b0 || v_ready !== 1'b0 || x_ready !== 1'b0 || sp_valid !== 1'b0)
       mismatch($sformatf("%s: u_ready %b v_ready %b x_ready %b sp_valid %b, expected all 0", when, u_ready, v_ready, x_ready, sp_valid));
   endtask
 
+  function automatic string position_text(int view);
+    string text;
+    text = $sformatf("newest tag %0d, last ended tags", newest_tag[view]);
+    foreach (ended_tag[other])
+      if (other != view)
+        text = {text, $sformatf(" %0d on %s", ended_tag[other], view_name(other))};
+    return text;
+  endfunction
+
+  // after rst_n alone the kept positions decide ready at the rising edge. where the limit holds all three links,
+  // each may go on, so none is judged.
+  task automatic check_ready_rise(int rise_edge);
+    bit all_held;
+    all_held = 1;
+    foreach (rise_expected[v])
+      if (rise_expected[v])
+        all_held = 0;
+    if (all_held)
+      return;
+    rises_checked++;
+    foreach (rise_expected[v]) begin
+      if (!ready_kept_reported && link_ready(v) != rise_expected[v]) begin
+        ready_kept_reported = 1;
+        mismatch($sformatf("%s_ready %b after clk edge %0d from the rst_n release with the kept positions (%s), expected %0d",
+                           view_name(v), link_ready(v), rise_edge, position_text(v), rise_expected[v]));
+      end
+    end
+  endtask
+
   task automatic run_reset_watch();
     fork
       forever begin
+        int rise_edge;
         @(posedge clk);
+        rise_edge = test_mode ? 1 : 4;
+        if (!rst_n && !presetn)
+          joint_reset = 1;
         if (reset_checks && (!rst_n || (!test_mode && core_edges_after_release < 3)))
           check_core_outputs_low(rst_n ? "clk edge after rst_n release" : "clk edge in rst_n");
-        else if (reset_checks && !ready_rise_reported && core_edges_after_release < (test_mode ? 2 : 5)
+        else if (reset_checks && !ready_rise_reported && core_edges_after_release < rise_edge
                  && (u_ready !== 1'b0 || v_ready !== 1'b0 || x_ready !== 1'b0)) begin
           ready_rise_reported = 1;
           mismatch($sformatf("u_ready %b v_ready %b x_ready %b after clk edge %0d from the rst_n release, ready may rise at edge %0d at the earliest",
-                             u_ready, v_ready, x_ready, core_edges_after_release, test_mode ? 2 : 5));
+                             u_ready, v_ready, x_ready, core_edges_after_release, rise_edge));
+        end else if (reset_checks && rise_traced && core_edges_after_release == rise_edge) begin
+          check_ready_rise(rise_edge);
+        end
+
+        // no beat crosses before the rising edge, so the positions seen one edge ahead of it are those it uses
+        if (rst_n && core_edges_after_release == rise_edge - 1) begin
+          rise_traced = !joint_reset && positions_known();
+          foreach (rise_expected[v])
+            rise_expected[v] = lead_room(v);
         end
         if (rst_n && core_edges_after_release < 1000)
           core_edges_after_release++;
       end
       forever begin
         @(negedge rst_n);
+        joint_reset = 0;
+        rise_traced = 0;
         #(0.1);
         if (reset_checks)
           check_core_outputs_low("rst_n assertion");
@@ -1406,12 +1495,24 @@ module spf_former_tb;
     mismatch($sformatf("%s: links stopped for %0d cycles with %0d, %0d and %0d beats left on u, v and x", what, limit,
                        beats[VIEW_U].size(), beats[VIEW_V].size(), beats[VIEW_X].size()));
     #(DRIVE_DELAY + 0.5);
-    foreach (beats[v]) begin
-      beats[v].clear();
-      beat_slices[v].clear();
-      half_full[v] = 0;
-      drive_link_signals(v, 0, 0);
-    end
+    foreach (beats[v])
+      take_back(v);
+  endtask
+
+  task automatic take_back(int view);
+    beats[view].clear();
+    beat_slices[view].clear();
+    half_full[view] = 0;
+    drive_link_signals(view, 0, 0);
+  endtask
+
+  // both resets clear the positions as at power-up, which frees links that rst_n alone would leave stopped
+  task automatic restart_links(logic [31:0] weights);
+    pulse_both(reset_length(), 0.0, 0);
+    repeat (8) @(posedge pclk);
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights);
+    set_enable(1);
+    send_flush_markers(15);
   endtask
 
   // rst_n, the registers set again and 6 to 20 slices on all three links, drained
@@ -1666,6 +1767,158 @@ module spf_former_tb;
     judge_reset({what, ", second rst_n"}, last);
   endtask
 
+  // one source for all three senders, as a readout that throttles on its fullest buffer
+  int source_next;
+  int source_last;
+  bit source_running;
+
+  function automatic int words_held(int view);
+    return 2 * beats[view].size() + int'(half_full[view]);
+  endfunction
+
+  task automatic run_source();
+    while (source_running) begin
+      @(posedge clk);
+      #(DRIVE_DELAY / 2.0);
+      if (source_next > source_last || words_held(VIEW_U) >= 60 || words_held(VIEW_V) >= 60
+          || words_held(VIEW_X) >= 60)
+        continue;
+      send_labelled(VIEW_U, source_next, rng.range(16, 20));
+      send_labelled(VIEW_V, source_next, rng.range(10, 14));
+      send_labelled(VIEW_X, source_next, rng.range(16, 20));
+      align_links();
+      source_next++;
+    end
+  endtask
+
+  // the source hands each slice to u, v and x at once, while each holds fewer than 60 words, and every sender
+  // presents a beat whenever it holds one. x presents a beat in about one cycle of seven, so v sends all it holds
+  // and waits with valid at 0 while x still holds slices that v has sent. rst_n then falls, and x presents a beat
+  // in every cycle.
+  task automatic reset_while_source_waits(string what);
+    int held;
+    int v_waiting;
+    int first_after;
+    int rises_before;
+    bit reached;
+    longint enabled;
+
+    align_views(what, held);
+    source_next = held;
+    source_last = held + 1000;
+    source_running = 1;
+    link_gap_percent[VIEW_X] = 86;
+    fork
+      run_source();
+    join_none
+
+    // u mid-slice, v empty for two cycles and the source waiting on x
+    reached = 0;
+    v_waiting = 0;
+    for (int waited = 0; waited < 20000 && !reached; waited++) begin
+      @(posedge clk);
+      #(DRIVE_DELAY + 0.2);
+      v_waiting = (words_held(VIEW_V) == 0 && !v_valid) ? v_waiting + 1 : 0;
+      reached = source_next - held >= 6 && v_waiting >= 2 && words_held(VIEW_X) > 60 && u_valid;
+    end
+    if (!reached) begin
+      mismatch($sformatf("%s: v never waited with x holding more than 60 words in 20000 cycles", what));
+      source_running = 0;
+      link_gap_percent[VIEW_X] = 0;
+      settle_links(what, 10000);
+      return;
+    end
+    $display("%s: at rst_n the source has handed slices %0d to %0d, u holds %0d words, v none, x %0d, newest slices u %0d, v %0d, x %0d, last ended u %0d, v %0d, x %0d",
+             what, held, source_next - 1, words_held(VIEW_U), words_held(VIEW_X), newest_slice[VIEW_U],
+             newest_slice[VIEW_V], newest_slice[VIEW_X], last_ended[VIEW_U], last_ended[VIEW_V], last_ended[VIEW_X]);
+    if (newest_slice[VIEW_V] != source_next - 1 || last_ended[VIEW_V] != source_next - 1)
+      mismatch($sformatf("%s: v waits at newest slice %0d, last ended %0d, not at the last slice handed, %0d", what,
+                         newest_slice[VIEW_V], last_ended[VIEW_V], source_next - 1));
+
+    first_after = source_next;
+    source_last = source_next + 11;
+    rises_before = rises_checked;
+    pulse_core_reset(reset_length());
+    link_gap_percent[VIEW_X] = 0;
+    restart_after_reset();
+    enabled = cycle;
+    source_checks = 1;
+    if (rises_checked == rises_before)
+      mismatch($sformatf("%s: ready at the fourth clk edge after rst_n was not judged, the positions being untraced or all held", what));
+
+    // a stopped former would hold the source for good
+    while (eos_count == 0 && cycle - enabled < 5000)
+      @(posedge clk);
+    if (eos_count == 0) begin
+      mismatch($sformatf("%s: no slice out within 5000 clk cycles of the ENABLE write, %0d, %0d and %0d beats left on u, v and x, ready %b %b %b",
+                         what, beats[VIEW_U].size(), beats[VIEW_V].size(), beats[VIEW_X].size(), u_ready, v_ready,
+                         x_ready));
+      source_last = source_next - 1;
+    end
+    while (source_next <= source_last && cycle - enabled < 20000)
+      @(posedge clk);
+    if (source_next <= source_last) begin
+      mismatch($sformatf("%s: the source handed %0d of the 12 slices after rst_n in 20000 cycles", what,
+                         source_next - first_after));
+      source_last = source_next - 1;
+    end
+    source_running = 0;
+    judge_reset(what, source_next - 1);
+  endtask
+
+  // u ahead of held v and x links at two end markers a beat, then both resets. the senders start again as at
+  // power-up, u's beats are taken back, and every link presents slice N + 1 alone, so that a position left from
+  // before the resets would hold u 5 slices past v and x for good.
+  task automatic both_resets_while_ahead(string what);
+    word_queue stream;
+    int held;
+    int number;
+    int last;
+    int start_transfers[VIEWS];
+    int expected_transfers[VIEWS];
+    longint released;
+
+    align_views(what, held);
+    stream = new();
+    number = held;
+    run_u_ahead(what, stream, number, 0, 0);
+
+    #(3.3);
+    fork
+      pulse_both(reset_length(), 0.0, 0);
+      begin
+        #(reset_length() / 2.0);
+        take_back(VIEW_U);
+        foreach (link_hold[v])
+          link_hold[v] = 0;
+        foreach (beats[v])
+          send_labelled(v, held, 2);
+        align_links();
+        start_transfers = transfers;
+        foreach (expected_transfers[v])
+          expected_transfers[v] = transfers[v] + beats_queued(v);
+      end
+    join
+    released = cycle;
+    restart_after_reset();
+    while ((transfers[VIEW_U] < expected_transfers[VIEW_U] || transfers[VIEW_V] < expected_transfers[VIEW_V]
+            || transfers[VIEW_X] < expected_transfers[VIEW_X]) && cycle - released < 2000)
+      @(posedge clk);
+    foreach (expected_transfers[v])
+      if (transfers[v] < expected_transfers[v])
+        mismatch($sformatf("%s: %s link took %0d of its %0d beats of slice %0d in 2000 cycles after the release, though the cleared positions give it room (newest slice %0d, last ended slices %0d, %0d and %0d on u, v and x)",
+                           what, view_name(v), transfers[v] - start_transfers[v], expected_transfers[v] - start_transfers[v], held,
+                           newest_slice[v], last_ended[VIEW_U], last_ended[VIEW_V], last_ended[VIEW_X]));
+
+    source_checks = 1;
+    last = held + 40;
+    for (int n = held + 1; n <= last; n++)
+      foreach (beats[v])
+        send_labelled(v, n, 2);
+    align_links();
+    judge_reset(what, last);
+  endtask
+
   task automatic test_queue();
     slice_plan plan;
     int tag;
@@ -1739,6 +1992,8 @@ module spf_former_tb;
     reset_twice("two rst_n with u ahead, two end markers a beat", 0);
     reset_twice("two rst_n with u ahead, one cluster and one end marker a beat", 1);
     reset_after_clusters("rst_n after slots closed by a cluster of a new tag");
+    reset_while_source_waits("rst_n while the source waits on a slow x link");
+    both_resets_while_ahead("both resets with u ahead and its beats taken back");
   endtask
 
   // slices of one cluster and an end marker, one a beat. v stops after two beats while u and x run on to the lead
@@ -1828,17 +2083,106 @@ module spf_former_tb;
                          last - first + 1, first, last));
     check_quiescent(what);
 
-    // stopped links stay stopped, so the rest of the run starts again from rst_n
+    // stopped links stay stopped, so the rest of the run starts again from both resets
     if (stopped) begin
       $display("%s: links stopped with the newest sender slices u %0d, v %0d, x %0d, read as tags %0d, %0d and %0d",
                what, newest_slice[VIEW_U], newest_slice[VIEW_V], newest_slice[VIEW_X], newest_tag[VIEW_U],
                newest_tag[VIEW_V], newest_tag[VIEW_X]);
-      pulse_core_reset(reset_length());
-      repeat (8) @(posedge pclk);
-      reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 4, 600));
-      set_enable(1);
-      send_flush_markers(15);
+      restart_links(weights_value(16, 4, 600));
     end
+  endtask
+
+  // after slice first, v fills its queue with 16 lone slots of that slice and takes the first two beats of the
+  // next one into its skid buffer, while u and x send nothing, so the tag check has nothing to compare. u and x then
+  // go on from first + 7, so that the lead limit holds them on v's last ended slice while v is stopped by its full
+  // queue. v goes on with its own later slices once it can.
+  task automatic full_queue_behind(string what, int first);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int last;
+    int slices_before;
+    int start_transfers[VIEWS];
+    int expected_transfers[VIEWS];
+    int expected_drops[VIEWS];
+    longint resumed;
+    longint settled;
+    bit stopped;
+
+    last = first + 15;
+    foreach (beats[v])
+      send_labelled(v, first, 8);
+    align_links();
+    drain();
+    check_quiescent({what, ", slice before"});
+    reg_read(ADDR_DROPS, drops_before);
+    slices_before = eos_count;
+
+    // 16 closed slots and two beats in the skid buffer
+    start_transfers = transfers;
+    repeat (QUEUE_SLOTS)
+      send_labelled(VIEW_V, first, 1);
+    send_labelled(VIEW_V, first + 1, 8);
+    align_links();
+    wait_clk(200);
+    if (transfers[VIEW_V] - start_transfers[VIEW_V] != QUEUE_SLOTS + 2)
+      mismatch($sformatf("%s: v took %0d beats into a full queue, expected the %0d of its slots and 2 in the skid buffer",
+                         what, transfers[VIEW_V] - start_transfers[VIEW_V], QUEUE_SLOTS));
+
+    // every slice from first + 7 on is formed from one sender slice on all three views, in order
+    foreach (first_place[v])
+      first_place[v] = first + 7;
+    started_slices = 0;
+    source_reported = 0;
+    source_checks = 1;
+
+    for (int n = first + 7; n <= last; n++) begin
+      send_labelled(VIEW_U, n, 8);
+      send_labelled(VIEW_X, n, 8);
+    end
+    for (int n = first + 2; n <= last; n++)
+      send_labelled(VIEW_V, n, 8);
+    align_links();
+    foreach (expected_transfers[v])
+      expected_transfers[v] = transfers[v] + beats_queued(v);
+    resumed = cycle;
+    fork
+      begin
+        wait_clk(200);
+        $display("%s: %0d, %0d and %0d beats taken on u, v and x in the 200 cycles after u and x go on", what,
+                 transfers[VIEW_U] - start_transfers[VIEW_U],
+                 transfers[VIEW_V] - start_transfers[VIEW_V] - QUEUE_SLOTS - 2, transfers[VIEW_X] - start_transfers[VIEW_X]);
+      end
+      begin
+        settle_links(what, 5000);
+        settled = cycle;
+      end
+    join
+    stopped = 0;
+    foreach (expected_transfers[v])
+      if (transfers[v] < expected_transfers[v])
+        stopped = 1;
+    if (!stopped)
+      $display("%s: every link took its last beat %0d cycles after u and x went on", what, settled - resumed);
+    drain();
+    source_checks = 0;
+
+    // v's 16 slots of first and its slots first + 1 to first + 6 are behind u and x
+    reg_read(ADDR_DROPS, drops_after);
+    expected_drops[VIEW_U] = 0;
+    expected_drops[VIEW_V] = QUEUE_SLOTS + 6;
+    expected_drops[VIEW_X] = 0;
+    foreach (expected_drops[v])
+      if (int'(drops_after[8 * v +: 8]) - int'(drops_before[8 * v +: 8]) != expected_drops[v])
+        mismatch($sformatf("%s: DROPS %s rose by %0d, expected %0d", what, view_name(v),
+                           int'(drops_after[8 * v +: 8]) - int'(drops_before[8 * v +: 8]), expected_drops[v]));
+    $display("%s: %0d of %0d slices out, DROPS u %0d, v %0d, x %0d", what, eos_count - slices_before, last - first - 6,
+             drops_after[7:0], drops_after[15:8], drops_after[23:16]);
+    if (eos_count - slices_before != last - first - 6)
+      mismatch($sformatf("%s: %0d slices out, of the %0d sender slices %0d to %0d", what, eos_count - slices_before,
+                         last - first - 6, first + 7, last));
+    check_quiescent(what);
+    if (stopped)
+      restart_links(weights_value(16, 4, 600));
   endtask
 
   task automatic test_tags();
@@ -1905,6 +2249,7 @@ module spf_former_tb;
     drain();
     check_quiescent("tag checks");
     wrong_tag_round("wrong tag while v lags", 2);
+    full_queue_behind("v queue full behind u and x", 34);
 
     // counters saturate: u slots behind v and x, each closed by a tag change
     send_plan(empty_slice(2));
@@ -2916,6 +3261,10 @@ module spf_former_tb;
     reader_stop = 0;
     reset_checks = 0;
     ready_rise_reported = 0;
+    ready_kept_reported = 0;
+    rises_checked = 0;
+    joint_reset = start_mode == "";
+    rise_traced = 0;
     position_checks = 0;
     position_reported = 0;
     lead_watch = 0;
@@ -2951,6 +3300,8 @@ module spf_former_tb;
       next_slice[v] = 0;
       last_sent_slice[v] = -2;
       last_sent_end[v] = 1;
+      position_state[v] = start_mode == "" ? POSITION_CLEARED : POSITION_UNTRACED;
+      rise_expected[v] = 0;
       newest_slice[v] = -1;
       last_ended[v] = -1;
       newest_tag[v] = 0;
