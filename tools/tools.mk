@@ -48,7 +48,7 @@ synth: $(SYNTH_DIR)/synth.v
 # layout
 
 LAYOUT_DIR ?= build/spf_former
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= 7
 LAYOUT_STAGES := floorplan macros pins pdn scan_swap place scan_stitch detail_place
 LAYOUT_COMMON := flow/settings.tcl flow/procs.tcl
 TRUNK_HOOK := tools/trunk_layers.tcl
