@@ -243,7 +243,7 @@ Link ready is 0 while the skid buffer could not take another beat, as happens on
 
 The lead limit reads each link's position from the tags of the words that have crossed it, idle words aside, and not from the queue. After the last such word the link's newest slice is that word's tag. Its last ended slice is the same tag after an end marker and the tag before it after a cluster, since the cluster's slice may go on. Ready in the next cycle is 1 only while the link's newest slice is at most 4 slices after the last ended slice of each other link, or at most 2 after it when a beat crosses in the current cycle, since a beat can carry words of two slices. Distances are read modulo 16, and one of 8 or more counts as behind.
 
-A ``rst_n`` alone moves no sender, so every position is kept over it, and the limit holds after the reset exactly the links that it held before. A reset of both domains together, as at power-up, clears the positions (see Resets). Until a word has crossed a link after that, its position is read from the first word that is not idle in the beat that the sender presents and holds: the slice before that word's tag is then both its newest and its last ended slice. Ready then stays 0 on every link until each link's position is known, and a presented beat of two idle words is taken while the position of its own link is still unknown, two cycles after it is first presented.
+A ``rst_n`` alone moves no sender, so every position is kept over it, and after the reset the limit holds a link only while its newest slice is more than 4 slices after another link's last ended slice. A reset of both domains together, as at power-up, clears the positions (see Resets). Until a word has crossed a link after that, its position is read from the first word that is not idle in the beat that the sender presents and holds: the slice before that word's tag is then both its newest and its last ended slice. Ready then stays 0 on every link until each link's position is known, and a presented beat of two idle words is taken while the position of its own link is still unknown, two cycles after it is first presented.
 
 With each link's slices carrying consecutive tags, and the senders' held beats within 6 slices of each other when the positions were last cleared, the limit keeps every link within 6 slices of every other (7 after a lost end marker before an empty slice), where a link's place is the slice that would open its first slot if ``rst_n`` fell at that moment. This holds for every sequence of resets, so the oldest tags of the three views never lie further apart, except where ``rst_n`` falls so close before a rising edge of ``clk`` at which a beat crosses that the sender and the former disagree on whether it crossed. Link ready falls asynchronously, so the kept position can then be one beat off, and the places up to 8 apart. The distance of 7 arises when a slice cut by a reset ends with an end marker of another tag (its own marker lost, then an empty slice). That slice is dropped with the marker, and the tag check still reads the distance correctly.
 
