@@ -122,8 +122,9 @@ module spf_former_tb;
   bit placed[VIEWS];
   int first_place[VIEWS];
 
-  // running links against held ones
+  // running links against held ones, or against every other link
   bit lead_watch;
+  bit limit_watch;
   bit lead_reported[VIEWS];
 
   // sender slices of the slices started after rst_n
@@ -551,6 +552,24 @@ module spf_former_tb;
     return lead;
   endfunction
 
+  // the same against every other link, and the link that gives it
+  function automatic int free_lead(int view, output int from);
+    int lead;
+    lead = 0;
+    from = view;
+    foreach (last_ended[other])
+      if (other != view && newest_slice[view] - last_ended[other] > lead) begin
+        lead = newest_slice[view] - last_ended[other];
+        from = other;
+      end
+    return lead;
+  endfunction
+
+  function automatic string closed_slots();
+    return $sformatf("closed slots u %0d, v %0d, x %0d", model.ingress[VIEW_U].closed.size(),
+                     model.ingress[VIEW_V].closed.size(), model.ingress[VIEW_X].closed.size());
+  endfunction
+
   function automatic string held_links();
     string names;
     int count;
@@ -571,6 +590,17 @@ module spf_former_tb;
       mismatch($sformatf("%s link took a beat with its newest slice %0d after the last ended slice of %s, ready must be 0 above %0d",
                          view_name(view), held_lead(view), held_links(), LEAD_LIMIT - 2));
       lead_reported[view] = 1;
+    end
+    if (limit_watch && !lead_reported[view]) begin
+      int from;
+      int lead;
+      lead = free_lead(view, from);
+      if (lead > LEAD_LIMIT - 2) begin
+        mismatch($sformatf("%s link took a beat with its newest slice %0d, %0d after the last ended slice %0d of the %s link, with %s and ENABLE %0d, ready must be 0 above %0d",
+                           view_name(view), newest_slice[view], lead, last_ended[from], view_name(from),
+                           closed_slots(), ctrl_shadow[0], LEAD_LIMIT - 2));
+        lead_reported[view] = 1;
+      end
     end
     for (int half = 0; half < 2; half++) begin
       logic [31:0] word;
@@ -654,13 +684,13 @@ module spf_former_tb;
       if (!rst_n && !presetn)
         position_state[view] = POSITION_CLEARED;
       if (link_valid(view) && link_ready(view)) begin
-        model.push_beat(view, link_data(view));
         transfers[view]++;
         if (!placed[view]) begin
           first_place[view] = link_place(view);
           placed[view] = 1;
         end
         track_position(view, link_data(view), beat_slices[view].pop());
+        model.push_beat(view, link_data(view));
         void'(beats[view].pop());
         moved = 1;
       end else if (position_state[view] == POSITION_CLEARED && (rst_n || presetn) && link_valid(view)
@@ -1919,6 +1949,78 @@ module spf_former_tb;
     judge_reset(what, last);
   endtask
 
+  // after both resets with ENABLE at 0, u and x present slice 1 of 7 clusters and v slice 7, the 6 slices that
+  // the clear of the positions allows. u and x fill their queues and stop on slice 18 while the lead limit holds v
+  // at 22. every view then holds closed slots, so the full queues of u and x must not release v. a rst_n then
+  // keeps the positions, and the slices after it are judged as after the other cases.
+  task automatic full_queues_while_disabled(string what, int v_clusters);
+    int last;
+    int count[VIEWS];
+    int from;
+    int place[VIEWS];
+    longint moved;
+    longint released;
+
+    wait_links_empty();
+    last = 40;
+    #(3.3);
+    fork
+      pulse_both(reset_length(), 0.0, 0);
+      begin
+        #(reset_length() / 2.0);
+        foreach (link_hold[v])
+          link_hold[v] = 0;
+        for (int n = 1; n <= last; n++) begin
+          send_labelled(VIEW_U, n, 7);
+          send_labelled(VIEW_X, n, 7);
+        end
+        for (int n = 7; n <= last; n++)
+          send_labelled(VIEW_V, n, v_clusters);
+        align_links();
+      end
+    join
+    foreach (lead_reported[v])
+      lead_reported[v] = 0;
+    limit_watch = 1;
+    repeat (8) @(posedge pclk);
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 2, 500));
+
+    // until no link has taken a beat for 200 cycles
+    released = cycle;
+    count = transfers;
+    moved = cycle;
+    while (cycle - moved < 200) begin
+      if (cycle - released >= 10000) begin
+        mismatch($sformatf("%s: links still taking beats 10000 cycles after the release with ENABLE 0", what));
+        break;
+      end
+      @(posedge clk);
+      #(DRIVE_DELAY / 2.0);
+      if (transfers != count) begin
+        count = transfers;
+        moved = cycle;
+      end
+    end
+    foreach (place[v])
+      place[v] = link_place(v);
+    $display("%s: links stopped with the newest slices u %0d, v %0d, x %0d, last ended u %0d, v %0d, x %0d, %s, places u %0d, v %0d, x %0d",
+             what, newest_slice[VIEW_U], newest_slice[VIEW_V], newest_slice[VIEW_X], last_ended[VIEW_U],
+             last_ended[VIEW_V], last_ended[VIEW_X], closed_slots(), place[VIEW_U], place[VIEW_V], place[VIEW_X]);
+    if (model.ingress[VIEW_U].closed.size() != QUEUE_SLOTS || model.ingress[VIEW_X].closed.size() != QUEUE_SLOTS)
+      mismatch($sformatf("%s: u and x stopped with %s, expected %0d on each", what, closed_slots(), QUEUE_SLOTS));
+    if (free_lead(VIEW_V, from) < LEAD_LIMIT - 1)
+      mismatch($sformatf("%s: v link stopped %0d slices after the last ended slice of the %s link, ready must stay 1 up to %0d",
+                         what, free_lead(VIEW_V, from), view_name(from), LEAD_LIMIT - 2));
+
+    // rst_n keeps the positions
+    #(3.3);
+    pulse_core_reset(reset_length());
+    restart_after_reset();
+    source_checks = 1;
+    judge_reset(what, last);
+    limit_watch = 0;
+  endtask
+
   task automatic test_queue();
     slice_plan plan;
     int tag;
@@ -1994,6 +2096,10 @@ module spf_former_tb;
     reset_after_clusters("rst_n after slots closed by a cluster of a new tag");
     reset_while_source_waits("rst_n while the source waits on a slow x link");
     both_resets_while_ahead("both resets with u ahead and its beats taken back");
+    full_queues_while_disabled("full u and x queues with ENABLE 0, v of one cluster", 1);
+    full_queues_while_disabled("full u and x queues with ENABLE 0, v of empty slices", 0);
+    full_queues_while_disabled("full u and x queues with ENABLE 0, v of two clusters", 2);
+    full_queues_while_disabled("full u and x queues with ENABLE 0, v of three clusters", 3);
   endtask
 
   // slices of one cluster and an end marker, one a beat. v stops after two beats while u and x run on to the lead
@@ -3268,6 +3374,7 @@ module spf_former_tb;
     position_checks = 0;
     position_reported = 0;
     lead_watch = 0;
+    limit_watch = 0;
     source_checks = 0;
     started_slices = 0;
     core_resets = 0;
