@@ -70,8 +70,18 @@ module spf_former
   );
 
   // a reset of both domains together, as at power-up, clears the link positions
+  // Both pins get samplers of their own, because config_rst_n is a reset tree over the register
+  // file and its branch to the ingresses missed setup by 1.2 ns (t81).
+  logic rst_n_clocked_n;
   logic presetn_clocked_n;
   logic clear_positions;
+
+  spf_reset_sync #(.CLOCKED_ASSERTION(1'b1)) u_power_up_core_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n_clocked_n)
+  );
 
   spf_reset_sync #(.CLOCKED_ASSERTION(1'b1)) u_power_up_sync (
     .clk       (clk),
@@ -80,7 +90,7 @@ module spf_former
     .rst_n_out (presetn_clocked_n)
   );
 
-  assign clear_positions = !config_rst_n && !presetn_clocked_n;
+  assign clear_positions = !rst_n_clocked_n && !presetn_clocked_n;
 
   // one more reset stage beside each unit, so that the release reaches its flops within a cycle
   logic ingress_u_rst_n;
