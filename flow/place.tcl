@@ -42,15 +42,6 @@ foreach channel [row_channels $south_row] {
   create_blockage -region $channel -max_density $south_channel_density
 }
 
-# The strip under the south row carries the store's write wires. Left at the full density it took
-# about 2,000 cells east of the tables, lane 2's among them, and global routing failed on the nets
-# into it (t80).
-set south_ys [lmap pattern $south_row {um [[[lindex [find_insts $pattern $sram_masters] 0] getBBox] yMin]}]
-set south_bottom [expr {[tcl::mathfunc::min {*}$south_ys] - $macro_halo}]
-set core_box [$block getCoreArea]
-create_blockage -region [list [um [$core_box xMin]] [um [$core_box yMin]] [um [$core_box xMax]] $south_bottom] \
-  -max_density $south_channel_density
-
 # the west margin and east strip sit where the pair generator and arbiter pull
 # their cells, and full margins left more nets across them than tracks
 set west_queue [lindex [find_insts "*u_queue_u.u_sram_a.*" $sram_masters] 0]
