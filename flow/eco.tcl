@@ -268,7 +268,11 @@ proc remove_delay_cell {inst} {
   }
   odb::dbInst_destroy $inst
   foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm connect $input_net
+    $load setDoNotTouch $held
   }
   odb::dbNet_destroy $output_net
   dict set ::rerouted_nets [$input_net getName] 1
@@ -757,6 +761,33 @@ foreach inst $moved_clock_cells {
   move_to_midpoint $inst
 }
 detailed_placement
+
+# A delay cell that the legalizer moved far from its loads drives a long clock wire. On t85 one of
+# the second round's went 290 um east of its leaf in the crowded strip under the south row, its group
+# came 0.7 ns after the rest, and the third round added 14,361 delay cells to follow it. Such a cell
+# is taken out again, and its group stays early.
+set displaced 0
+foreach inst [$block getInsts] {
+  if {![string match "${delay_cell_prefix}*" [$inst getName]] && ![string match "clk_delay_capture_r${eco_round}_*" [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] cell_x cell_y
+  set distance 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {max($distance, abs($x - $cell_x) + abs($y - $cell_y))}]
+    }
+  }
+  if {[um $distance] > $eco_delay_displacement} {
+    puts [format "eco: %s taken out, %.0f um from its loads after legalization" [$inst getName] [um $distance]]
+    $inst setDoNotTouch 0
+    remove_delay_cell $inst
+    incr displaced
+  }
+}
+puts "eco: $displaced displaced delay cells taken out"
+
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

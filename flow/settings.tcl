@@ -215,6 +215,8 @@ set eco_balance_guard 0.05
 # A capture group delayed for setup stays no later than the latest sink, or within this of the earliest
 # one, short of the 0.6 ns skew limit.
 set eco_capture_skew 0.55
+# A delay cell that the legalizer put further than this from its loads is taken out (um).
+set eco_delay_displacement 50
 # and the taps ahead of groups within this of the latest sink are sized up first
 set eco_latest_tap_window 0.06
 set eco_latest_tap_passes 3
