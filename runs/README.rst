@@ -148,6 +148,15 @@ t75    2026-12-27  dd72641      route       not read  not read  not read   9,744
 t76    2026-12-27  cd41fb4      eco         -0.203    -0.308    +0.109     9,732     0    not read
 e6     2026-12-27  cd41fb4+     eco         -0.102    not read  +0.109     9,732     0    not read
 e7     2026-12-27  cd41fb4+     eco         -0.100    not read  +0.109     9,732     0    not read
+e8     2026-12-27  4c08cb9+     eco         not read  not read  not read   9,732     0    not read
+t77    2026-12-27  4347788      groute      not read  not read  not read   failed    --   not read
+t78    2026-12-27  39aa65f      eco         -1.290    -45.917   +0.084     8,017     0    not read
+t79    2026-12-27  39aa65f+     place       not run   not run   not run    not run   --   not read
+t80    2026-12-27  a268ac8+     groute      not read  not read  not read   failed    --   not read
+t81    2026-12-27  41aca24      eco         -1.233    -58.361   not read   not read  0    not read
+t84    2026-12-27  6e7b76d      route       -1.219    -64.102   not read   not read  --   not read
+t85    2026-12-27  6e7b76d+     eco         -0.243    -0.638    +0.073     17,668    0    not read
+e9     2026-12-27  6e7b76d+     eco         -0.316    -0.316    +0.097     17,668    0    not read
 s16    2026-12-27  d391b27      eco, gds    -0.100    not read  +0.109     9,732     0    4.38 / 83.1%
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
@@ -311,6 +320,7 @@ Records
 - ``s14.rst``: the whole sign-off run s14 from a clean checkout of ``ec2a794`` (layout e4), which failed ``electrical`` on one net, and the fourth ECO round that mends it (e5)
 - ``s15.rst``: the whole sign-off run s15 from a clean checkout of ``ad1b3b6`` (layout e5), which gave ``SIGNOFF PASS``
 - ``s16.rst``: the whole sign-off run s16 from a clean checkout of ``d391b27`` (layout t76 with the ECO of e7's scripts), which gave ``SIGNOFF PASS``
+- ``t77.rst``: the layouts of the kept link positions (t77 to t85), the placer's timing aims (t79, t80), the strip under the south row (t81, t84), the late-only setup repair (e8) and the displaced delay cells of the ECO (e9)
 - ``t75.rst``: the layouts of the lead limit from tags (t75, stopped in detailed routing, and t76), and the ECO's shorter delay cell, later balance, capture delays and gate split (e6, e7)
 - ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), taps held at size (t62), and the review's fixes (t63, t64)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
