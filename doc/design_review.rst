@@ -538,17 +538,17 @@ Two faults of the lead limit from tags came from the cases below (K1, K2). Their
      - A source hands each slice to all three senders while each holds fewer than 60 words. x presents a beat in one cycle of seven, v runs ahead within the limit and has sent every word that it holds. A ``rst_n`` cleared every position, and ready waited for a beat on each link, so u and x waited for v, whose sender waited for x, for good.
      - serious
      - ``rst_n`` alone keeps the positions, since it moves no sender, and only a reset of both domains clears them (commit ``b2e942a``). The interface specification (Resets) gives the edge at which ready rises.
-     - BENCH_K1
+     - ``test=queue``: ``rst_n`` while one source for all three links waits on a slow x link, and both resets while u is ahead, which must clear the positions (the first fails on ``4c08cb9``)
    * - K2
      - v sends 16 lone slots of slice P and then slice P+1, while u and x send nothing, and then u and x send slices P+7 onwards. u and x stop at P+7, held by v's position, and v is stopped by its full queue, since the tag check has no closed slot on u or x. No link took a beat again.
      - moderate
      - a link stopped by its full queue counts in the release of stopped links (commit ``b2e942a``, narrowed by K3)
-     - BENCH_K2
+     - ``test=tags``: a full v queue behind held u and x links (fails on ``4c08cb9``)
    * - K3
      - With ENABLE at 0, u and x fill their 16 slots while v is held by the lead limit 6 slices ahead. All three then counted as stopped, so v took beats until its skid buffer was full, 8 or 9 slices ahead. After a later ``rst_n`` every view was behind at every check, or slices 16 apart started with one tag, and with smaller v slices 7 slices were dropped.
      - serious
      - a full queue counts as stopped only while some view has no closed slot, since the tag check frees one otherwise, or ENABLE is 0 and nothing should move (commit ``39aa65f``). Consecutive tags then never give three stopped links.
-     - BENCH_K3
+     - ``test=queue``: full u and x queues with ENABLE at 0, with v slices of 0 to 3 clusters (fails on ``b2e942a``)
    * - K4
      - ``rst_n`` falls just before a rising edge at which a beat crosses. Link ready falls asynchronously, so the sender may count the beat while the position flops miss it, or the other way. The kept position is then one beat off, up to 2 slices, and the places can lie 8 apart.
      - moderate
