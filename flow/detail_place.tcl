@@ -78,10 +78,6 @@ set apb_cells [find_insts "u_apb_slave.*"]
 foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
   lappend apb_cells [$iterm getInst]
 }
-# The clk domain's sampler of presetn, which clears the link positions, goes there too. Left beside
-# the ingresses, 1.3 mm from the pin, it drew the presetn net out, and the last ECO round's buffers on
-# that net left the bridge's synchronizer 0.316 ns short of its one-period bound (e9).
-lappend apb_cells {*}[find_insts "u_power_up_sync.*"]
 set apb_cells [lsort -unique $apb_cells]
 set apb_columns [expr {int(ceil(sqrt([llength $apb_cells] * $apb_region_width / ([lindex $apb_ys end] - [lindex $apb_ys 0]))))}]
 set apb_rows [expr {int(ceil(double([llength $apb_cells]) / $apb_columns))}]

@@ -750,9 +750,9 @@ if {$eco_round >= 2} {
 } else {
   repair_limits
 }
-if {$eco_round <= 3} {
-  repair_timing -setup -setup_margin $setup_margin
-}
+# The fourth round's slew repairs can cost setup: on e9 they buffered the presetn net and left the
+# bridge's synchronizer 0.316 ns short of its one-period bound, so that round repairs setup as well.
+repair_timing -setup -setup_margin $setup_margin
 if {$eco_round == 2 || $eco_round == 3} {
   size_up_short_paths
 }
