@@ -3,7 +3,7 @@ Space-point former integration
 
 The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 94,526 synthesized cells and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
 
-The delivered layout is that of the whole sign-off run s16, ``make signoff`` from a clean checkout of commit ``d391b27``, which gave ``SIGNOFF PASS``. It carries the lead limit that reads each link's position from its tags, and it is not signed off, since the project's trunk, late-only ageing and typical clock-pin checks fail on it and global routing leaves overflow, as listed under Open items. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold. The views were built again from s16's layout and passed ``make accept-views`` (mean ``clk`` arrival 2.767, 1.476 and 0.998 ns at the slow, typical and fast corners, budget slack +0.945 ns at ``v_data[49]`` and +1.816 ns at ``sp_data[24]``, output gap 0.117 ns, early arc up to 0.141 ns below the late one). The tables of view timing and IR below still give the figures of s15's views and layout, which were not read again for s16, except where a row names s16. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
+The delivered layout is that of sign-off run s18: ``signoff run`` on the layout that commit ``e85e35b`` builds, t85's route with that commit's ECO (``runs/t77.rst``). It carries the lead limit that keeps each link's position over ``rst_n`` alone. It is not signed off: sign-off misses recovery by 0.059 ns on one path from ``presetn`` and a slew limit by 0.035 ns at one pin, the project's trunk, skew and late-only ageing checks fail on it, and global routing leaves overflow, as listed under Open items. The whole sign-off run of a clean checkout was made only of the commit before (s17, ``5d6f294``), and it stopped in the ECO. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold. The views were not built again from s18: the tables of view timing and IR below give the figures of s15's views and layout, except where a row names another run. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
 
 Views
 -----
@@ -206,7 +206,7 @@ The chip's clock tree is balanced to the mean clock arrival at the block's regis
 
 These arrivals count from an ideal edge at the pin. Sign-off run s4 gives a mean ``clk`` arrival of 3.871 ns (``pclk`` 1.504 ns) at the slow corner on r27, where its constraints drive the clock pin from a ``buf_4``, which the views leave out.
 
-At the slow corner the ``clk`` tree of s16 has an insertion delay of 3.779 ns and a skew of 0.596 ns, counting the SRAM clock pins, and the ``pclk`` tree 1.353 ns and 0.109 ns. The worst tree slew is 0.352 ns at the slow corner, and the worst slew on a register clock pin 150.0 ps at the typical corner by the flow's extraction and 138.51 ps by sign-off's. These figures come from the clock-tree check and sign-off's ``clocks`` check of s16, and include the clock pin's drive, which the views leave out.
+At the slow corner the ``clk`` tree of s18 has an insertion delay of 3.887 ns and a skew of 0.686 ns, counting the SRAM clock pins, over the 0.6 ns limit, and the ``pclk`` tree 1.444 ns and 0.117 ns. The worst tree slew is 0.376 ns at the slow corner, and the worst slew on a register clock pin 141 ps at the typical corner by the flow's extraction. These figures come from the project's clock-tree check of s18, and include the clock pin's drive, which the views leave out.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset. A ``rst_n`` alone keeps the lead limit's link positions, so link ready rises at the fourth ``clk`` edge after the release on every link that the limit allows. A reset of both domains together clears them, and link ready then stays 0 on every link until all three links present a beat, so the cluster finders must assert valid without waiting for ready, as the interface specification (Ports, Ingress) requires. Both resets together should therefore be given only at power-up or with the cluster finders reset as well, because a finder that is ahead and has nothing to send holds the other two links until it sends.
 
@@ -364,8 +364,9 @@ Open items
 
 These are the open items, each with its figure and run.
 
-- The clock trunk has 493 exceptions to its layer and width rule on 880 trunk nets, the nets into the clock gates included (s16; 508 on 857 on s15, 90 on 555 on s11, release 1.6). The ECO's 399 delay cells add as many trunk nets.
-- Global routing ends 9,732 tracks over the adjusted capacity, though detailed routing is clean (s16; 9,543 on s15, 11,625 on s11).
-- Shift mode times ``presetn`` against ``pclk`` with no input delay, and removal at the ``pclk`` reset synchronizer holds by 0.106 ns at the fast corner (s16), so the chip's tester timing should keep ``presetn`` away from the ``pclk`` edge.
-- With the ageing on late delays alone, setup in func mode misses by 0.031 ns, on ``u_ranker.pick_score[1]`` to the head sets' ``write_next[5]``, a register placed 550 um south of its logic (s16). Sign-off's aged corner reads +0.026 ns on that path.
-- Two register clock pins of lane 2's x array read 150.0 ps at typical by the flow's extraction, just over the limit of 150 ps, and 138.51 ps by sign-off's (s16).
+- Sign-off misses recovery in func mode by 0.059 ns from ``presetn`` to the bridge's ``u_ack_sync.stage1``, against the one-period bound of the reset pins, on a net that runs through the bridge's reset gate and a chain of 20 slew buffers (s18). The late-only ageing check reads -0.040 ns on the same path, and +0.002 ns on the ``clk`` paths.
+- One pin reads 0.785 ns of slew against 0.75 ns, on a chain of repair buffers (s18).
+- The ``clk`` tree's skew is 0.686 ns at the slow corner by the project's clock-tree check, against 0.6 ns (s18; 0.596 ns on s16).
+- The clock trunk has 1,127 exceptions to its layer and width rule on 1,584 trunk nets, the nets into the clock gates included (s18; 493 on 880 on s16, 90 on 555 on s11, release 1.6). The ECO's delay cells add as many trunk nets.
+- Global routing ends 17,668 tracks over the adjusted capacity with no gcell edge short, and detailed routing is clean (t85, whose route s18 carries; 9,732 on s16, 11,625 on s11).
+- Shift mode times ``presetn`` against ``pclk`` with no input delay, and removal at the ``pclk`` reset synchronizer held by 0.106 ns at the fast corner on s16, so the chip's tester timing should keep ``presetn`` away from the ``pclk`` edge.

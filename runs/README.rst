@@ -157,6 +157,8 @@ t81    2026-12-27  41aca24      eco         -1.233    -58.361   not read   not r
 t84    2026-12-27  6e7b76d      route       -1.219    -64.102   not read   not read  --   not read
 t85    2026-12-27  6e7b76d+     eco         -0.243    -0.638    +0.073     17,668    0    not read
 e9     2026-12-27  6e7b76d+     eco         -0.316    -0.316    +0.097     17,668    0    not read
+s17    2026-12-27  5d6f294      eco         -0.213    not read  +0.084     11,944     26   not read
+e10    2026-12-27  e85e35b      eco         -0.195    not read  +0.097     17,668    0    5.70 / 83.2%
 s16    2026-12-27  d391b27      eco, gds    -0.100    not read  +0.109     9,732     0    4.38 / 83.1%
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
@@ -272,6 +274,7 @@ t76    3.75 ns    0.75 ns  0.352 ns    160 ps           339
 e6     3.76 ns    0.58 ns  0.352 ns    160 ps           not run
 e7     3.78 ns    0.60 ns  0.352 ns    150 ps           493
 s16    3.78 ns    0.60 ns  0.352 ns    150 ps           493
+s18    3.89 ns    0.69 ns  0.376 ns    141 ps           1,127
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -320,7 +323,7 @@ Records
 - ``s14.rst``: the whole sign-off run s14 from a clean checkout of ``ec2a794`` (layout e4), which failed ``electrical`` on one net, and the fourth ECO round that mends it (e5)
 - ``s15.rst``: the whole sign-off run s15 from a clean checkout of ``ad1b3b6`` (layout e5), which gave ``SIGNOFF PASS``
 - ``s16.rst``: the whole sign-off run s16 from a clean checkout of ``d391b27`` (layout t76 with the ECO of e7's scripts), which gave ``SIGNOFF PASS``
-- ``t77.rst``: the layouts of the kept link positions (t77 to t85), the placer's timing aims (t79, t80), the strip under the south row (t81, t84), the late-only setup repair (e8) and the displaced delay cells of the ECO (e9)
+- ``t77.rst``: the layouts of the kept link positions (t77 to t85), the whole sign-off run s17 (stopped in the ECO), the sign-off run s18 on e10, the placer's timing aims (t79, t80), the strip under the south row (t81, t84), the late-only setup repair (e8) and the displaced delay cells of the ECO (e9)
 - ``t75.rst``: the layouts of the lead limit from tags (t75, stopped in detailed routing, and t76), and the ECO's shorter delay cell, later balance, capture delays and gate split (e6, e7)
 - ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), taps held at size (t62), and the review's fixes (t63, t64)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)

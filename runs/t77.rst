@@ -1,5 +1,5 @@
-t77 to t85 and e8: the layouts of the kept link positions
-==========================================================
+t77 to t85, e8 to e10, s17 and s18: the layouts of the kept link positions
+==========================================================================
 
 The kept link positions (commits ``b2e942a``, ``39aa65f`` and ``6e7b76d``) change the ingress and the resets in ``spf_former``, so every run starts from a new netlist. Each ran ``make build/spf_former/eco.done LAYOUT_THREADS=7 SYNTH_THREADS=7`` from synthesis on, in main's build folder or in a worktree of its own, with HOME empty. Two flow changes came with them: each register that drives an SRAM input moves to the driver of its data input before the port buffers and repairs (commit ``4347788``), and for t81 and t84 only, the strip under the south row at the channel density (commit ``41aca24``, taken back in ``65ef347``). e8 is an ECO trial on a copy of s16's build folder.
 
@@ -91,4 +91,82 @@ e9 ran the ECO again on a copy of t85's build folder from its finished layout, w
      - t85's
      - +0.056 ns after round 3, -0.316 ns after round 4
 
-Setup figures are on the flow's extraction at the aged corner. No run here was read by sign-off.
+Setup figures are on the flow's extraction at the aged corner.
+
+s17: the whole sign-off run of ``5d6f294``
+------------------------------------------
+
+s17 is ``make signoff SIGNOFF_ARGS=--record LAYOUT_THREADS=7 SYNTH_THREADS=7`` in a clean clone of commit ``5d6f294`` (the ECO of e9 and the presetn sampler beside the APB pins), with HOME empty. Its route was clean with 11,944 tracks of overflow and one edge short, and the finished layout read -0.213 ns. The ECO's first round added 285 delay cells and took out 6, but the second round's routing left 26 violations at the corner of the west margin below the u queue, and extraction stopped:
+
+.. code-block:: text
+
+   Violations left: 10 Short on met2, 10 Short on met3, 3 Short on met1, 2 Metal Spacing on met1, 1 Metal Spacing on met2.
+     12 at ( 177.64 984.40 ) - ( 183.00 988.28 ): more nets than tracks
+   [ERROR RCX-0577] 37 faults of the layout; no parasitics are kept.
+
+CI's checks passed in a clean clone of the same commit in 2,131 s (route check 5 passed with -0.213 ns listed in pending, ``EQUIVALENT`` in 42 s). The sampler went back where the placer puts it, so that the layout is t85's, and the fourth round repairs setup as well (commit ``e85e35b``).
+
+e10 and s18: the ECO of ``e85e35b`` on t85's layout
+---------------------------------------------------
+
+e10 ran the four rounds and the late-only round of commit ``e85e35b`` on a copy of t85's build folder from its finished layout. The first three rounds repeat e9's exactly. The fourth round's setup repair took the ``presetn`` path from -0.316 to -0.195 ns on the flow's extraction. The GDS was streamed by hand after the rounds, since the ECO stage of ``make`` streams it and the trial did not. s18 is ``signoff run signoff/spf_former.toml --record`` on that build folder from a worktree of ``e85e35b``, and ``signoff run --only drc,lvs`` once the GDS was there (the first run found no GDS and failed both).
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 565 s
+           fail slew/func/ss_100C_1v60_aged: 1 pins over; worst load_slew54031/A 0.785 ns (at most 0.75)
+   FAIL  slack        47 of 48 items passed, 573 s
+           fail recovery/func/ss_100C_1v60_aged: -0.059076 ns (at least 0), presetn to u_bridge.u_ack_sync.stage1$_DFF_PP0_/RESET_B
+   PASS  clocks       16 of 16 items passed, 1114 s
+   PASS  ir           2 of 2 items passed, 1146 s
+
+The ``presetn`` path leaves the pin at (40, 1417) um, runs to the bridge's reset gate, and comes back to the synchronizer beside the pin through 20 slew buffers and about 5.5 ns. The net also reaches the clk domain's new sampler of ``presetn`` 1.3 mm away, which draws it out. On the ``clk`` paths setup read +0.096 ns at sign-off (``x_data[37]`` to ``u_ingress_x.newest_tag[0]``), and the head sets' ``write_next`` stands beside its logic.
+
+The project's checks on s18's layout:
+
+.. code-block:: text
+
+   clock tree   slow: FAIL skew 0.686 ns (insertion 3.887 ns, worst slew 0.376 ns); typical: PASS 141 ps; fast: PASS
+   trunk        FAIL 1584 trunk nets, 1127 exceptions
+   aged timing  func setup -0.040 ns (presetn path; clk paths +0.002 ns), hold and removal 0.323 ns
+                shift setup 3.855 ns, hold and removal 0.205 ns
+   scan         8 passed, 0 failed
+
+The layout checks were run by their commands on the build folder, since ``make`` would have rebuilt every stage there, and the scan check's bad copy was not run. ``make bench-sim`` (12 of 12 runs) and ``make reset-xcheck`` passed on the RTL of ``e85e35b``, and sign-off's bench in Verilator passed 16 of 16 items in s18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s16
+     - s18
+   * - sign-off verdict
+     - PASS, 29 checks
+     - FAIL (slack, electrical)
+   * - setup at the aged corner, ``clk`` paths
+     - +0.026 ns
+     - +0.096 ns
+   * - recovery from the reset pins
+     - met
+     - -0.059 ns
+   * - late-only ageing, func setup
+     - -0.031 ns
+     - -0.040 ns (+0.002 ns on ``clk`` paths)
+   * - insertion / skew, own check
+     - 3.779 / 0.596 ns
+     - 3.887 / 0.686 ns
+   * - typical clock pins, sign-off
+     - 138.51 ps
+     - 135.9 ps
+   * - trunk exceptions
+     - 493 on 880
+     - 1,127 on 1,584
+   * - overflow
+     - 9,732 tracks
+     - 17,668 tracks
+   * - IR drop, VDD / VSS
+     - 1.84% / 1.66%
+     - 1.86% / 1.68%
+   * - power
+     - 272.0 mW
+     - 275.8 mW
