@@ -3,7 +3,7 @@ Space-point former integration
 
 The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 94,526 synthesized cells and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
 
-The delivered layout is that of sign-off run s18: ``signoff run`` on the layout that commit ``e85e35b`` builds, t85's route with that commit's ECO (``runs/t77.rst``). It carries the lead limit that keeps each link's position over ``rst_n`` alone. It is not signed off: sign-off misses recovery by 0.059 ns on one path from ``presetn`` and a slew limit by 0.035 ns at one pin, the project's trunk, skew and late-only ageing checks fail on it, and global routing leaves overflow, as listed under Open items. The whole sign-off run of a clean checkout was made only of the commit before (s17, ``5d6f294``), and it stopped in the ECO. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold. The views were not built again from s18: the tables of view timing and IR below give the figures of s15's views and layout, except where a row names another run. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
+The delivered layout is that of sign-off run s18: ``signoff run`` on the layout that commit ``e85e35b`` builds, t85's route with that commit's ECO (``runs/t77.rst``). It carries the lead limit that keeps each link's position over ``rst_n`` alone. It is not signed off: DRC and LVS pass, but sign-off misses recovery by 0.059 ns on one path from ``presetn`` and a slew limit by 0.035 ns at one pin, the project's trunk, skew and late-only ageing checks fail on it, and global routing leaves overflow, as listed under Open items. The whole sign-off run of a clean checkout was made only of the commit before (s17, ``5d6f294``), and it stopped in the ECO. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold. The views were not built again from s18: the tables of view timing and IR below give the figures of s15's views and layout, except where a row names another run. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
 
 Views
 -----

@@ -119,6 +119,8 @@ e10 ran the four rounds and the late-only round of commit ``e85e35b`` on a copy 
            fail recovery/func/ss_100C_1v60_aged: -0.059076 ns (at least 0), presetn to u_bridge.u_ack_sync.stage1$_DFF_PP0_/RESET_B
    PASS  clocks       16 of 16 items passed, 1114 s
    PASS  ir           2 of 2 items passed, 1146 s
+   PASS  lvs          11 of 11 items passed, 1488 s     (signoff run --only drc,lvs)
+   PASS  drc          3 of 3 items passed, 2844 s
 
 The ``presetn`` path leaves the pin at (40, 1417) um, runs to the bridge's reset gate, and comes back to the synchronizer beside the pin through 20 slew buffers and about 5.5 ns. The net also reaches the clk domain's new sampler of ``presetn`` 1.3 mm away, which draws it out. On the ``clk`` paths setup read +0.096 ns at sign-off (``x_data[37]`` to ``u_ingress_x.newest_tag[0]``), and the head sets' ``write_next`` stands beside its logic.
 
@@ -142,7 +144,7 @@ The layout checks were run by their commands on the build folder, since ``make``
      - s18
    * - sign-off verdict
      - PASS, 29 checks
-     - FAIL (slack, electrical)
+     - FAIL (slack, electrical), DRC and LVS pass
    * - setup at the aged corner, ``clk`` paths
      - +0.026 ns
      - +0.096 ns
