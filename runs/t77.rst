@@ -11,12 +11,7 @@ s16's late-only check read -0.031 ns on sign-off's extraction, and -0.112 ns on 
 t77 (commit ``4347788``)
 ------------------------
 
-Synthesis gave 94,081 cells and 26,481 registers. Detailed placement moved 127 registers to their logic, the head sets' ``write_next`` among them (590 to 663 um each). The placement itself had changed: lane 0's cells spread over x = 75 to 1,458 um (10th to 90th percentile), against 738 to 1,533 um on s16, and the tree stage read -5.046 ns inside lane 0 (``key5[48][3]`` to ``key6[6][0]``). Global routing stopped with an error:
-
-.. code-block:: text
-
-   18% of the die asks for more than detailed routing can fill, up to 344% near (1131.6, 427.8) um
-   1787 nets must cross the edge of the area from (0.0, 0.0) to (3300.0, 462.3) um, ... 937 tracks across it
+Synthesis gave 94,081 cells and 26,481 registers. Detailed placement moved 127 registers to their logic, the head sets' ``write_next`` among them (590 to 663 um each). The placement itself had changed: lane 0's cells spread over x = 75 to 1,458 um (10th to 90th percentile), against 738 to 1,533 um on s16, and the tree stage read -5.046 ns inside lane 0 (``key5[48][3]`` to ``key6[6][0]``). Global routing stopped with an error. By the router's report 18% of the die asked for more than detailed routing can fill, up to 344% near (1131.6, 427.8) um, and 1,787 nets had to cross into the south row from above, where it counted 937 tracks.
 
 The south row held 8,707 cells against 5,888 on s16, most of them logic of no unit name and repair buffers.
 
@@ -96,13 +91,7 @@ Setup figures are on the flow's extraction at the aged corner.
 s17: the whole sign-off run of ``5d6f294``
 ------------------------------------------
 
-s17 is ``make signoff SIGNOFF_ARGS=--record LAYOUT_THREADS=7 SYNTH_THREADS=7`` in a clean clone of commit ``5d6f294`` (the ECO of e9 and the presetn sampler beside the APB pins), with HOME empty. Its route was clean with 11,944 tracks of overflow and one edge short, and the finished layout read -0.213 ns. The ECO's first round added 285 delay cells and took out 6, but the second round's routing left 26 violations at the corner of the west margin below the u queue, and extraction stopped:
-
-.. code-block:: text
-
-   Violations left: 10 Short on met2, 10 Short on met3, 3 Short on met1, 2 Metal Spacing on met1, 1 Metal Spacing on met2.
-     12 at ( 177.64 984.40 ) - ( 183.00 988.28 ): more nets than tracks
-   [ERROR RCX-0577] 37 faults of the layout; no parasitics are kept.
+s17 is ``make signoff SIGNOFF_ARGS=--record LAYOUT_THREADS=7 SYNTH_THREADS=7`` in a clean clone of commit ``5d6f294`` (the ECO of e9 and the presetn sampler beside the APB pins), with HOME empty. Its route was clean with 11,944 tracks of overflow and one edge short, and the finished layout read -0.213 ns. The ECO's first round added 285 delay cells and took out 6, but the second round's routing left 26 violations, 23 of them shorts on met1 to met3, most at the corner of the west margin below the u queue around (180, 986) um, where the router found more nets than tracks. Extraction then refused the layout with 37 faults, and the run stopped.
 
 CI's checks passed in a clean clone of the same commit in 2,131 s (route check 5 passed with -0.213 ns listed in pending, ``EQUIVALENT`` in 42 s). The sampler went back where the placer puts it, so that the layout is t85's, and the fourth round repairs setup as well (commit ``e85e35b``).
 
