@@ -424,7 +424,11 @@ proc delay_late_captures {} {
     }
     lassign [dict get $group_of $cell] early late chain driver pins
     dict unset group_of $cell
+    # a delay cell earlier in this pass may have met it already
     set slack [get_property $endpoint slack_max]
+    if {$slack >= 0} {
+      continue
+    }
     set input [leaf_input $driver]
     lassign [[$driver findITerm $input] getAvgXY] found x y
     set held [$driver isDoNotTouch]
@@ -658,6 +662,181 @@ if {$eco_round == 1} {
   }
   set_dont_touch $tree_cells
   puts "eco: [llength $tree_cells] tree cells held"
+}
+
+# The placer sets the gate that resets the bridge's pclk half among the clk half's logic in the
+# middle band, 0.9 mm from the three bridge flops that it resets, and presetn ran there and back
+# through 35 buffers, 9.95 ns against its one-period bound (s18). In the first round the gate moves
+# beside those flops and takes presetn from the port's input buffer, and the buffers of its branch
+# to them are taken out, so that the repairs below buffer the new nets.
+proc tree_fanout {net} {
+  set sinks {}
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![tree_cell $inst]} {
+      lappend sinks $inst
+      continue
+    }
+    lappend cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [tree_fanout [$output getNet]] more_sinks more_cells
+        lappend sinks {*}$more_sinks
+        lappend cells {*}$more_cells
+      }
+    }
+  }
+  return [list $sinks $cells]
+}
+
+proc tree_root {iterm} {
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![tree_cell $driver]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc move_bridge_reset_gate {} {
+  set block [ord::get_db_block]
+  set anchor [lindex [find_insts "u_bridge.u_ack_sync.stage1*"] 0]
+  if {$anchor eq ""} {
+    error "eco: no bridge acknowledge synchronizer found"
+  }
+  set gate [tree_root [$anchor findITerm RESET_B]]
+  if {$gate eq ""} {
+    error "eco: no gate drives the bridge's pclk half reset"
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+
+  # branches of the gate's fanout that reach bridge flops only
+  set branches {}
+  set flops {}
+  foreach iterm [[$output getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![tree_cell $inst]} {
+      continue
+    }
+    set queue [list $inst]
+    while {[llength $queue]} {
+      set cell [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set cell_net [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      lassign [tree_fanout $cell_net] sinks cells
+      set bridge [lsearch -all -inline -not -glob [lmap sink $sinks {$sink getName}] "u_bridge.*"]
+      if {![llength $bridge]} {
+        lappend branches [list $cell {*}$cells]
+        lappend flops {*}$sinks
+        continue
+      }
+      foreach next [$cell_net getITerms] {
+        if {[$next isInputSignal] && [tree_cell [$next getInst]]} {
+          lappend queue [$next getInst]
+        }
+      }
+    }
+  }
+  if {![llength $flops]} {
+    puts "eco: no branch of [$gate getName] reaches bridge flops alone, left in place"
+    return
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  lassign [$gate getLocation] old_x old_y
+
+  # presetn from the port's input buffer
+  set port_net [[$block findBTerm presetn] getNet]
+  set input_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [tree_cell [$iterm getInst]]} {
+      set input_buffer [$iterm getInst]
+    }
+  }
+  if {$input_buffer eq ""} {
+    error "eco: presetn has no input buffer"
+  }
+  set presetn_net [[$input_buffer findITerm X] getNet]
+  set held [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain_from_port 0
+    set cell [net_driver [$iterm getNet]]
+    while {$cell ne "" && [tree_cell $cell]} {
+      if {$cell eq $input_buffer} {
+        set chain_from_port 1
+        break
+      }
+      set cell [net_driver [[$cell findITerm A] getNet]]
+    }
+    if {$chain_from_port && [[$iterm getNet] getName] ne [$presetn_net getName]} {
+      dict set ::rerouted_nets [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect $presetn_net
+      puts "eco: [$gate getName]/[[$iterm getMTerm] getName] takes presetn from [$input_buffer getName]"
+    }
+  }
+  $gate setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setDoNotTouch $held
+  dict set ::rerouted_nets [$presetn_net getName] 1
+  dict set ::rerouted_nets [[$output getNet] getName] 1
+
+  # the branches hang from the gate itself, their buffers go, and their inverters move with the gate
+  set buffers {}
+  foreach branch $branches {
+    set root_input [[lindex $branch 0] findITerm A]
+    if {[[$root_input getNet] getName] ne [[$output getNet] getName]} {
+      dict set ::rerouted_nets [[$root_input getNet] getName] 1
+      $root_input disconnect
+      $root_input connect [$output getNet]
+    }
+    foreach cell $branch {
+      if {[$cell findITerm X] ne "NULL"} {
+        lappend buffers [get_cells [$cell getName]]
+      } else {
+        $cell setPlacementStatus PLACED
+        $cell setLocation $x $y
+      }
+      foreach iterm [$cell getITerms] {
+        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+          dict set ::rerouted_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  unset_dont_touch $buffers
+  set removed [dict create]
+  foreach buffer $buffers {
+    dict set removed [$block findInst [get_full_name $buffer]] 1
+  }
+  set ::held [lmap inst $::held {expr {[dict exists $removed $inst] ? [continue] : $inst}}]
+  remove_buffers $buffers
+  puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f beside %d bridge flops, %d buffers taken out" \
+    [$gate getName] [um $old_x] [um $old_y] [um $x] [um $y] [llength $flops] [llength $buffers]]
+}
+
+if {$eco_round == 1} {
+  move_bridge_reset_gate
 }
 
 # In shift mode presetn is timed against pclk with no input delay, so it reaches the pclk reset

@@ -213,8 +213,9 @@ set eco_delay_setup_margin 0.05
 # groups up to 0.039 ns later than their estimates (s13).
 set eco_balance_guard 0.05
 # A capture group delayed for setup stays no later than the latest sink, or within this of the earliest
-# one, short of the 0.6 ns skew limit.
-set eco_capture_skew 0.55
+# one, short of the 0.6 ns skew limit. The later rounds' routes and sign-off's extraction took the group
+# of the u ingress's position flops 0.136 ns past 0.55 ns (s18, 0.686 ns).
+set eco_capture_skew 0.45
 # A delay cell that the legalizer put further than this from its loads is taken out (um).
 set eco_delay_displacement 50
 # and the taps ahead of groups within this of the latest sink are sized up first
