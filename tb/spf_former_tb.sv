@@ -3112,6 +3112,95 @@ module spf_former_tb;
     check_quiescent("after presetn in traffic");
   endtask
 
+  // a beat of two idle words on a link with its position cleared crosses two clk edges after the first edge that
+  // sees it. ready stays 0 at every other edge on every link, since some position is still unknown. the link is
+  // held for hold_edges edges, and the watch ends last_edge edges after the first edge that sees the beat.
+  task automatic idle_beat_take(string what, int view, int hold_edges, int last_edge);
+    int presented;
+    int crossed;
+    bit reported;
+
+    presented = -1;
+    crossed = -1;
+    reported = 0;
+    for (int edge_count = 0; presented < 0 ? edge_count < hold_edges + 20 : edge_count <= presented + last_edge;
+         edge_count++) begin
+      if (edge_count == hold_edges)
+        link_hold[view] = 0;
+      @(posedge clk);
+      if (presented < 0 && link_valid(view))
+        presented = edge_count;
+      if (crossed < 0 && link_valid(view) && link_ready(view))
+        crossed = edge_count;
+      foreach (transfers[v])
+        if (!reported && link_ready(v) && !(v == view && presented >= 0 && edge_count == presented + 2)) begin
+          reported = 1;
+          mismatch($sformatf("%s: %s_ready 1 at clk edge %0d from the first edge that sees the idle beat on %s, expected 0 while a position is unknown, except on %s at edge 2",
+                             what, view_name(v), edge_count - presented, view_name(view), view_name(view)));
+        end
+    end
+    if (presented < 0) begin
+      mismatch($sformatf("%s: the %s sender did not present its idle beat", what, view_name(view)));
+      return;
+    end
+
+    // a late take is waited for, so that the error gives its edge
+    for (int edge_count = presented + last_edge + 1; crossed < 0 && edge_count <= presented + 200; edge_count++) begin
+      @(posedge clk);
+      if (link_valid(view) && link_ready(view))
+        crossed = edge_count;
+    end
+    if (crossed < 0) begin
+      mismatch($sformatf("%s: idle beat on %s not taken within 200 clk edges of the first edge that sees it, expected at edge 2",
+                         what, view_name(view)));
+      #(DRIVE_DELAY + 0.5);
+      take_back(view);
+    end else if (crossed != presented + 2) begin
+      mismatch($sformatf("%s: idle beat on %s taken at clk edge %0d from the first edge that sees it, expected at edge 2",
+                         what, view_name(view), crossed - presented));
+    end else begin
+      $display("%s: idle beat on %s taken at clk edge 2 from the first edge that sees it", what, view_name(view));
+    end
+  endtask
+
+  // after both resets one link presents a beat of two idle words alone, and then another while the other links
+  // present their first slices, which wait on its position. four slices then follow on every link.
+  task automatic idle_beats_after_both_resets(int view);
+    string what;
+
+    what = $sformatf("idle beats on %s after both resets", view_name(view));
+    foreach (link_gap_percent[v])
+      link_gap_percent[v] = 0;
+    wait_links_empty();
+    #(3.3);
+    pulse_both(reset_length(), 0.0, 0);
+    repeat (8) @(posedge pclk);
+    reconfigure(window_value(FULL_WINDOW_LO, FULL_WINDOW_HI), weights_value(16, 8, 700));
+    set_enable(1);
+
+    // every position unknown
+    link_hold[view] = 1;
+    send_word(view, idle_word(int'(rng.next())));
+    send_word(view, idle_word(int'(rng.next())));
+    idle_beat_take({what, ", alone"}, view, 0, 12);
+
+    // the other positions read from their presented beats
+    link_hold[view] = 1;
+    send_word(view, idle_word(int'(rng.next())));
+    send_word(view, idle_word(int'(rng.next())));
+    send_flush_markers(15);
+    for (int tag = 0; tag < 4; tag++)
+      send_plan(typical_random(tag, 4, 16));
+    align_links();
+    idle_beat_take({what, ", other links waiting"}, view, 8, 2);
+
+    settle_links(what, 5000);
+    drain();
+    if (eos_count != 4)
+      mismatch($sformatf("%s: %0d of 4 slices out", what, eos_count));
+    check_quiescent(what);
+  endtask
+
   task automatic test_reset_both();
     int tag;
     logic [31:0] value;
@@ -3160,6 +3249,9 @@ module spf_former_tb;
     align_links();
     drain();
     check_quiescent("after both resets");
+
+    for (int v = 0; v < VIEWS; v++)
+      idle_beats_after_both_resets(v);
   endtask
 
   localparam int SWEEP_CORE = 0;
