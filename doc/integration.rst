@@ -1,9 +1,9 @@
 Space-point former integration
 ==============================
 
-The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 94,526 synthesized cells and 12 SRAM macros, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
+The space-point former (``spf_former``) is delivered to the chip as a hard block on sky130hd. It is one flat level of 94,195 synthesized cells, the 12 SRAM macros among them, with signals on met1 to met4 and its power grid on met4 and met5. This manual gives what the top level needs to place, power, clock, connect and time the block. The function behind the ports is given in the interface specification, and the architecture in the design specification.
 
-The delivered layout is that of sign-off run s18: ``signoff run`` on the layout that commit ``e85e35b`` builds, t85's route with that commit's ECO (``runs/t77.rst``). It carries the lead limit that keeps each link's position over ``rst_n`` alone. It is not signed off: DRC and LVS pass, but sign-off misses recovery by 0.059 ns on one path from ``presetn`` and a slew limit by 0.035 ns at one pin, the project's trunk, skew and late-only ageing checks fail on it, and global routing leaves overflow, as listed under Open items. The whole sign-off run of a clean checkout was made only of the commit before (s17, ``5d6f294``), and it stopped in the ECO. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold. The views were not built again from s18: the tables of view timing and IR below give the figures of s15's views and layout, except where a row names another run. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
+The delivered layout is that of s19, the whole sign-off run from a clean checkout of commit ``30c4012`` (``runs/e12.rst``), which gave ``SIGNOFF PASS``. It carries the lead limit that keeps each link's position over ``rst_n`` alone. It is not signed off, since the project's skew and trunk checks fail on it and global routing leaves overflow, as listed under Open items. Its clock tree is placed by script (see the design specification), and its floorplan, pins and scan chains are those of release 1.3. Figures that the layout cannot change (outline, pins, chains) come from release 1.1's run rel11 and still hold. The views were built from s19's layout and passed ``make accept-views``. Every figure names the run or views that it comes from, and the runs are listed in Layout runs.
 
 Views
 -----
@@ -130,24 +130,24 @@ The block takes VDD and VSS only from the chip grid, at the ends of its own stra
      - y = 1,723.28
      - x = 39.76, 94.16, 148.56, 638.16, 1,127.76, 1,617.36, 2,106.96, 2,161.36, 2,596.56, 2,650.96, 3,086.16, 3,140.56, 3,194.96, 3,249.36, and the ring at x = 9.36 and 3,290.68
 
-The chip grid must join every feed point. The whole sign-off run s15 analysed the static IR drop of its layout at the slow corner with all 49 VDD and 51 VSS feed points held ideal, and gave the drops below.
+The chip grid must join every feed point. The whole sign-off run s19 analysed the static IR drop of its layout at the slow corner with all 49 VDD and 51 VSS feed points held ideal, and gave the drops below.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 26 30 32
 
    * - Rail
-     - Block's own drop (s15)
+     - Block's own drop (s19)
      - Worst place
      - Left for the chip grid
    * - VDD
-     - 29.4 mV (1.84%)
+     - 29.6 mV (1.85%)
      - ``u_store.u_sram_hi``, south-east
-     - 10.6 mV (0.66%)
+     - 10.4 mV (0.65%)
    * - VSS
-     - 26.6 mV (1.66%)
+     - 26.7 mV (1.67%)
      - ``u_store.u_sram_hi``, south-east
-     - 13.4 mV (0.84%)
+     - 13.3 mV (0.83%)
 
 The specification's limit is 2.5% of the 1.60 V supply (40 mV) on each rail. The drops of the chip grid and of the block add, so the limit covers both together. The block's share is 2.0% (32 mV) on each rail, which leaves the chip grid 0.5% (8 mV) between the pads and the feed points with the block's load. The block's measured drop leaves the amounts in the last column.
 
@@ -183,30 +183,30 @@ The chip's clock tree is balanced to the mean clock arrival at the block's regis
    :header-rows: 1
    :widths: 22 17 17 22 22
 
-   * - Corner (views of s15)
+   * - Corner (views of s19)
      - ``clk`` mean arrival
      - ``pclk`` mean arrival
      - ``clk`` tree path, rising, min to max
      - Pin capacitance ``clk`` / ``pclk``
    * - ``ss_100C_1v60_aged``
-     - 2.793 ns
-     - 0.905 ns
-     - 2.533 to 3.022 ns
-     - 67.0 / 48.7 fF
+     - 2.807 ns
+     - 0.936 ns
+     - 2.461 to 3.057 ns
+     - 67.8 / 59.0 fF
    * - ``tt_025C_1v80``
-     - 1.487 ns
-     - 0.475 ns
-     - 1.335 to 1.625 ns
-     - 65.8 / 46.6 fF
+     - 1.496 ns
+     - 0.490 ns
+     - 1.306 to 1.649 ns
+     - 66.5 / 55.4 fF
    * - ``ff_n40C_1v95``
-     - 1.005 ns
-     - 0.321 ns
-     - 0.899 to 1.101 ns
-     - 64.9 / 44.9 fF
+     - 1.010 ns
+     - 0.330 ns
+     - 0.880 to 1.115 ns
+     - 65.6 / 52.5 fF
 
 These arrivals count from an ideal edge at the pin. Sign-off run s4 gives a mean ``clk`` arrival of 3.871 ns (``pclk`` 1.504 ns) at the slow corner on r27, where its constraints drive the clock pin from a ``buf_4``, which the views leave out.
 
-At the slow corner the ``clk`` tree of s18 has an insertion delay of 3.887 ns and a skew of 0.686 ns, counting the SRAM clock pins, over the 0.6 ns limit, and the ``pclk`` tree 1.444 ns and 0.117 ns. The worst tree slew is 0.376 ns at the slow corner, and the worst slew on a register clock pin 141 ps at the typical corner by the flow's extraction. These figures come from the project's clock-tree check of s18, and include the clock pin's drive, which the views leave out.
+At the slow corner the ``clk`` tree of s19 has an insertion delay of 3.808 ns and a skew of 0.654 ns, counting the SRAM clock pins, over the 0.6 ns limit, and the ``pclk`` tree 1.443 ns and 0.116 ns. The worst tree slew is 0.363 ns at the slow corner, and the worst slew on a register clock pin 142 ps at the typical corner by the flow's extraction. These figures come from the project's clock-tree check of s19, and include the clock pin's drive, which the views leave out.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. Each must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``pclk``, which is 160 ns at the nominal clocks, and either may be released first. The pins are timed to settle within one ``clk`` period (9.523 ns) and have no hold requirement. In shift mode ``test_mode`` bypasses the synchronizers, and the tester holds both resets inactive while it shifts. The interface specification gives the edges on which each unit leaves reset. A ``rst_n`` alone keeps the lead limit's link positions, so link ready rises at the fourth ``clk`` edge after the release on every link that the limit allows. A reset of both domains together clears them, and link ready then stays 0 on every link until all three links present a beat, so the cluster finders must assert valid without waiting for ready, as the interface specification (Ports, Ingress) requires. Both resets together should therefore be given only at power-up or with the cluster finders reset as well, because a finder that is ahead and has nothing to send holds the other two links until it sends.
 
@@ -256,7 +256,7 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Each lies within one cl
      - 93
      - ``u_bridge.held_address[14]``
 
-The chains hold all 26,479 scan flops of the final netlist. A shift simulation of the routed netlist of s16 after the ECO passed on all eight chains. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
+The chains hold all 26,483 scan flops of the final netlist, 3,770 on each ``clk`` chain and 93 on the ``pclk`` chain. A shift simulation of the routed netlist of s19 after the ECO passed on all eight chains. A chain shifts rising-edge flops only and has no inversion, so a pattern leaves ``scan_out[n]`` as it entered ``scan_in[n]``, one shift per flop later. In shift mode every scan port has 20 ns of the 40 ns period on the chip's side, in and out, counted from the mean clock arrival of its chain's clock. The timing views are written in func mode and hold no scan arcs, so the shift constraints are the reference for the scan ports.
 
 Timing views and port budgets
 -----------------------------
@@ -302,33 +302,33 @@ Setup is checked with 0.30 ns of uncertainty and hold with 0.05 ns. The constrai
 
 Each Liberty view is written in a session of its own, from the routed layout with the parasitics extracted at that corner (the kit's max, nominal and min rules), in func mode and from the constraints without driving cells. The arcs are setup and hold at every link and APB input against its clock, clock to output at every link and APB output as a table over the output load, and the clock tree paths of ``clk`` and ``pclk``. The reset pins carry a setup arc against their own clock, and the scan ports, which are constant or unused in func mode, carry none. Port delays, port loads, derates and uncertainty are left out of the arcs, so the chip applies its own.
 
-The clock-to-output arcs hold the late delay alone. The layout's own early clock-to-output is up to 0.173 ns shorter at the slow corner (at ``sp_data[62]``, views of s15), so hold at the chip's registers after the block's outputs must be checked with that much less delay, or with flat timing.
+The clock-to-output arcs hold the late delay alone. The layout's own early clock-to-output is up to 0.278 ns shorter at the slow corner (at ``u_ready``, views of s19), so hold at the chip's registers after the block's outputs must be checked with that much less delay, or with flat timing.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Slow corner, link ports (views of s15)
+   * - Slow corner, link ports (views of s19)
      - Worst budget slack
      - View against the routed block's flat timing
    * - input setup against ``clk`` at the pin
-     - +0.724 ns (``x_data[41]``)
-     - equal (largest gap 0.000 ns, ``v_data[57]``)
+     - +0.852 ns (``v_data[45]``)
+     - equal (largest gap 0.000 ns, ``x_data[30]``)
    * - input hold against ``clk`` at the pin
      - no budget
-     - equal (``u_data[58]``)
+     - equal (``u_data[59]``)
    * - clock to output at the ports' 20 fF
-     - +2.035 ns (``sp_data[50]``)
-     - within 0.118 ns (``sp_data[39]``)
+     - +1.906 ns (``sp_data[13]``)
+     - within 0.117 ns (``sp_data[56]``)
 
-The budget slack is the period less the uncertainty, the budget, the mean arrival and the arc. On the block's own sign-off timing (s15, with OCV and the slow clock driver), setup slack at the slow corner was +0.071 ns, the worst hold slack in func mode +0.084 ns, and the worst removal in shift mode +0.081 ns at the fast corner, at the ``pclk`` reset synchronizer.
+The budget slack is the period less the uncertainty, the budget, the mean arrival and the arc. On the block's own sign-off timing (s19, with OCV and the slow clock driver), setup slack at the slow corner was +0.178 ns, the worst hold slack in func mode +0.093 ns at the fast corner, and the worst removal in shift mode +0.165 ns at the fast corner, at the ``pclk`` reset synchronizer.
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
 
 ``make accept-views`` reads the LEF and the slow Liberty view as the chip would, with a wrapper that places the block in a die (``tests/cases/views_wrapper.v``). It fails unless every port is in the LEF on its stated edge and layer and in the stated order, the pin file agrees with the LEF, both supplies have feeds on both edges, the LEF size equals the GDS box, every link and APB port has its arcs, and the link ports meet their budgets. It also compares the view's setup and hold at the link inputs and clock to output at the link outputs with flat timing of the routed block at the slow corner, on the layout's own extraction, and allows 2% of the period (0.190 ns). A copy of the LEF with ``u_valid`` moved to the west edge must fail it.
 
-On the views of s15 every check passed, and the moved-pin copy failed as it should. The reference timing reads the slow SPEF of the views, which comes from the same extraction as sign-off's. Setup and hold at the link inputs agree with the routed block's flat timing exactly, and clock to output within 0.118 ns (``sp_data[39]``), against the allowed 0.190 ns. The LEF is 3,300 x 1,728 um, equal to the GDS box, with 371 signal pins and both supplies.
+On the views of s19 every check passed, and the moved-pin copy failed as it should. The reference timing reads the slow SPEF of the views, which comes from the same extraction as sign-off's. Setup and hold at the link inputs agree with the routed block's flat timing exactly, and clock to output within 0.117 ns (``sp_data[56]``), against the allowed 0.190 ns. The LEF is 3,300 x 1,728 um, equal to the GDS box, with 371 signal pins and both supplies.
 
 Corners
 -------
@@ -364,9 +364,7 @@ Open items
 
 These are the open items, each with its figure and run.
 
-- Sign-off misses recovery in func mode by 0.059 ns from ``presetn`` to the bridge's ``u_ack_sync.stage1``, against the one-period bound of the reset pins, on a net that runs through the bridge's reset gate and a chain of 20 slew buffers (s18). The late-only ageing check reads -0.040 ns on the same path, and +0.002 ns on the ``clk`` paths.
-- One pin reads 0.785 ns of slew against 0.75 ns, on a chain of repair buffers (s18).
-- The ``clk`` tree's skew is 0.686 ns at the slow corner by the project's clock-tree check, against 0.6 ns (s18; 0.596 ns on s16).
-- The clock trunk has 1,127 exceptions to its layer and width rule on 1,584 trunk nets, the nets into the clock gates included (s18; 493 on 880 on s16, 90 on 555 on s11, release 1.6). The ECO's delay cells add as many trunk nets.
-- Global routing ends 17,668 tracks over the adjusted capacity with no gcell edge short, and detailed routing is clean (t85, whose route s18 carries; 9,732 on s16, 11,625 on s11).
-- Shift mode times ``presetn`` against ``pclk`` with no input delay, and removal at the ``pclk`` reset synchronizer held by 0.106 ns at the fast corner on s16, so the chip's tester timing should keep ``presetn`` away from the ``pclk`` edge.
+- The ``clk`` tree's skew is 0.654 ns at the slow corner by the project's clock-tree check, against 0.6 ns (s19; 0.686 ns on s18, 0.596 ns on s16). The earliest groups sit in the lanes, where the ECO finds no room for their delay cells near the leaves, and the latest in the east strip.
+- The clock trunk has 691 exceptions to its layer and width rule on 1,132 trunk nets, the nets into the clock gates included (s19; 1,127 on 1,584 on s18, 90 on 555 on s11, release 1.6). The ECO's delay cells add as many trunk nets.
+- Global routing ends 17,668 tracks over the adjusted capacity with no gcell edge short, and detailed routing is clean (s19, whose route equals t85's; 9,732 on s16, 11,625 on s11).
+- Shift mode times ``presetn`` against ``pclk`` with no input delay, and removal at the ``pclk`` reset synchronizer holds by 0.165 ns at the fast corner on s19, so the chip's tester timing should keep ``presetn`` away from the ``pclk`` edge.

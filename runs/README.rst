@@ -160,6 +160,11 @@ e9     2026-12-27  6e7b76d+     eco         -0.316    -0.316    +0.097     17,66
 s17    2026-12-27  5d6f294      eco         -0.213    not read  +0.084     11,944     26   not read
 e10    2026-12-27  e85e35b      eco         -0.195    not read  +0.097     17,668    0    5.70 / 83.2%
 s16    2026-12-27  d391b27      eco, gds    -0.100    not read  +0.109     9,732     0    4.38 / 83.1%
+e12    2026-12-27  bf56f87      eco         +0.053    0.000     +0.097     17,668    0    not read
+e13    2026-12-27  bf56f87+     eco, r2     +0.024    not read  not read   17,668    0    not read
+e14    2026-12-27  bf56f87+     eco, r2     +0.084    not read  not read   17,668    0    not read
+e15    2026-12-27  30c4012+     eco         -0.192    -0.192    +0.100     17,668    0    not read
+s19    2026-12-27  30c4012      eco, gds    +0.053    0.000     +0.097     17,668    0    not read
 =====  ==========  ===========  ==========  ========  ========  =========  ========  ===  ====================
 
 The clock and trunk checks ran on the extracted layout from r4 on. Insertion delay and skew are at the slow corner, worst slew over every pin of the tree at any corner, and the clock-pin slew at typical.
@@ -275,6 +280,9 @@ e6     3.76 ns    0.58 ns  0.352 ns    160 ps           not run
 e7     3.78 ns    0.60 ns  0.352 ns    150 ps           493
 s16    3.78 ns    0.60 ns  0.352 ns    150 ps           493
 s18    3.89 ns    0.69 ns  0.376 ns    141 ps           1,127
+e12    3.81 ns    0.65 ns  0.363 ns    not run          not run
+e15    3.81 ns    0.60 ns  0.365 ns    not run          not run
+s19    3.81 ns    0.65 ns  0.363 ns    142 ps           691
 =====  =========  =======  ==========  ===============  ================
 
 r11 is the layout in ``build/spf_former``. r12 took the same routed database through a different ECO, and r13 placed the north and south branch drivers 40 um from their macro rows to spread the trunk's start. Both were discarded (see ``r11.rst``).
@@ -324,6 +332,7 @@ Records
 - ``s15.rst``: the whole sign-off run s15 from a clean checkout of ``ad1b3b6`` (layout e5), which gave ``SIGNOFF PASS``
 - ``s16.rst``: the whole sign-off run s16 from a clean checkout of ``d391b27`` (layout t76 with the ECO of e7's scripts), which gave ``SIGNOFF PASS``
 - ``t77.rst``: the layouts of the kept link positions (t77 to t85), the whole sign-off run s17 (stopped in the ECO), the sign-off run s18 on e10, the placer's timing aims (t79, t80), the strip under the south row (t81, t84), the late-only setup repair (e8) and the displaced delay cells of the ECO (e9)
+- ``e12.rst``: the bridge's reset gate moved beside its flops in the ECO, and the capture delay pass (e12), displaced delay cells kept (e13) or placed in the nearest gap (e14, e15), and the whole sign-off run s19 of ``30c4012``, which gave ``SIGNOFF PASS``
 - ``t75.rst``: the layouts of the lead limit from tags (t75, stopped in detailed routing, and t76), and the ECO's shorter delay cell, later balance, capture delays and gate split (e6, e7)
 - ``t53.rst``: setup margin in the ECO for t52's tree, with no delay cell that leaves a launched path short and sizing in place on the extracted wires, and the inner tree nets held to 0.36 ns (t53 to t58), in the flow from t57, t49's reset trees again (t59), the west zone again (t60, t61), taps held at size (t62), and the review's fixes (t63, t64)
 - ``t1.rst``: the clock trunk rule, sorted by kind and level, and five attempts (t1 to t5, r21 to r23)
