@@ -211,6 +211,8 @@ Global placement runs twice. Partial blockages cap the density of the queue chan
 
 Before the repairs, each unit's reset stage (``spf_reset_stage``) and its test bypass are moved to the centre of the flops that they reset, and the ``clk`` reset synchronizer to the centre of the band. A stage left where the placer put it sat 1.5 mm from the arbiter, and its reset net became a chain of 30 buffers that missed recovery by 0.32 ns. A unit reset net of 200 loads or more, the arbiter's (926) and the ranker's (1,179), also gets a buf_16 at the centre of mass of the loads in each 200 um square. The repairs buffer the net from the stage to those buffers, and fill in below them. Without them the arbiter's net became a chain of 35 buffers, 9 ns long after routing, which missed recovery at the free map by 0.67 ns (t44).
 
+Synthesis builds the reset of the bridge's ``pclk`` half, which ``test_mode`` takes from ``presetn`` and func mode from the ``clk_running`` synchronizer, as one gate with a consensus term, so timing sees a path from ``presetn`` through it. In the ECO's first round that gate moves to the centre of the bridge flops that it alone resets and takes ``presetn`` from the port's input buffer, and the buffers of its branch to those flops are taken out before the repairs. The placer sets it among the ``clk`` half's logic, 0.9 mm from those flops, where ``presetn`` would run there and back through some 35 buffers and miss the one-period bound of the reset pins.
+
 Power grid
 ^^^^^^^^^^
 
@@ -229,7 +231,7 @@ Leaf cells above the band, in the five channels of the north row, the west margi
 
 The leaf cells drive the clock pins themselves. Each clock gate is copied once for every leaf group of its own flops, and the copies take the gate's enable and test enable nets and their clock from their own taps. Of the 324 gates, 320 gate an x or v array entry of 25 flops, and the four lane-pipeline gates hold 1,447 to 1,455 flops each, so they take about half of the copies and each of their enable nets reaches about 250 copies, which the repairs buffer like any data net (review case C22). The equivalence job pairs every copy with its gate in the RTL. Ungated clock pins, the SRAM clock pins among them, get clkbuf_4 leaf buffers. A leaf group holds at most 9 weight units (a flop 1, an SRAM clock pin 4, since the pin takes 6.9 fF) within a half perimeter of 70 um, cut at medians, and a group under half that joins the nearest group that stays within the limit and 1.25 times the span. The counts follow from the typical corner's 150 ps at the register clock pins, about 0.6 of the slow corner's slew there. Tree cells that fall on a macro or its halo move beside it, and tree cells are padded by two sites. On t58 the tree has 4,581 cells placed by script, 2,145 of them gate copies and 337 taps, and 555 trunk nets after the ECO.
 
-The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.31 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.36 ns, or 0.23 ns on nets into clock pins, and takes delay cells away from any group that ends later than every group without one. The taps ahead of the groups within 0.06 ns of the latest clock pin then take the next size, up to three times on the new arrivals, since the latest groups set the line for every delay cell. Last, it puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would bring its group within 0.05 ns of the latest clock pin, or leave a path that the group launches with less than 0.05 ns of setup slack, is taken out again, and a clkbuf_2, the shorter delay ahead of one leaf input, is tried in its place. On t76 one group of table read registers sat 0.75 ns ahead of the latest pin, where clkbuf_4 added 0.223 ns and left 0.044 ns on a launched path, and clkbuf_2 added 0.174 ns. The second and third rounds take the same balance on the extracted wires of the round before. In those rounds a register that still misses setup also takes one delay cell ahead of its leaf cell, where the paths that its group launches keep the margin and the group ends no later than the latest clock pin, or within 0.55 ns of the earliest (a wire-bound path into the head sets on t76, -0.203 ns before). A gate copy already at the largest size whose clock pins pass 0.23 ns is split in two, the new copy taking the half of its flops east of their median on the same clock, enable and test enable nets. Routing the delay cells' nets had made their groups up to 0.039 ns later than timed (s13). On s13's layout the latest groups hung from the east strip's north region, whose column inverter on the band's centre line drives about 730 um of wire up the strip. Without the tap sizing the ECO put delay cells ahead of 1,013 groups and the skew read 0.656 ns, and with it 399 and 0.517 ns (e4, s15). Delay cells that left two paths short on t52 were mended by the ECO's repairs on estimated wires, and once routed a lane path missed setup by 0.366 ns (t52, t56). The ECO's later rounds then size up, in place, the cells on paths with less than 0.15 ns of setup slack, on the extracted wires, for the margin that sign-off and the late-only ageing check need (t57). A change stands only where the larger cell fits beside its neighbours, the nets into it keep 15% of the data slew limit in hand, and no other path under the margin loses slack (review C33, C34). A fourth round runs only for slews and loads that the third round's own routes left over their limits, and mends them without setup repair or sizing (one net at 0.80 ns on s14). The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t58 the ECO adds 81.
+The tree stage balances on estimated wires. Taps and then leaf cells whose output rises more than 0.06 ns ahead of their level's latest take the next smaller size of their family while their slew at the slow corner stays within 0.31 ns (taps) or 0.22 ns (leaf cells). The ECO balances again on the extracted arrivals. It sizes up tree cells whose slew passes 0.36 ns, or 0.23 ns on nets into clock pins, and takes delay cells away from any group that ends later than every group without one. The taps ahead of the groups within 0.06 ns of the latest clock pin then take the next size, up to three times on the new arrivals, since the latest groups set the line for every delay cell. Last, it puts clkbuf_4 delay cells ahead of the leaf cell, a leaf buffer or a gate copy, of each group that starts more than 0.45 ns ahead of the latest clock pin. Each new cell is timed where it stands, and one that would bring its group within 0.05 ns of the latest clock pin, or leave a path that the group launches with less than 0.05 ns of setup slack, is taken out again, and a clkbuf_2, the shorter delay ahead of one leaf input, is tried in its place. On t76 one group of table read registers sat 0.75 ns ahead of the latest pin, where clkbuf_4 added 0.223 ns and left 0.044 ns on a launched path, and clkbuf_2 added 0.174 ns. The second and third rounds take the same balance on the extracted wires of the round before. In those rounds a register that still misses setup when its turn comes also takes one delay cell ahead of its leaf cell, where the paths that its group launches keep the margin and the group ends no later than the latest clock pin, or within 0.45 ns of the earliest (a wire-bound path into the head sets on t76, -0.203 ns before). Routing and sign-off's extraction can make such a group up to 0.14 ns later than timed. A gate copy already at the largest size whose clock pins pass 0.23 ns is split in two, the new copy taking the half of its flops east of their median on the same clock, enable and test enable nets. Routing the delay cells' nets had made their groups up to 0.039 ns later than timed (s13). On s13's layout the latest groups hung from the east strip's north region, whose column inverter on the band's centre line drives about 730 um of wire up the strip. Without the tap sizing the ECO put delay cells ahead of 1,013 groups and the skew read 0.656 ns, and with it 399 and 0.517 ns (e4, s15). Delay cells that left two paths short on t52 were mended by the ECO's repairs on estimated wires, and once routed a lane path missed setup by 0.366 ns (t52, t56). The ECO's later rounds then size up, in place, the cells on paths with less than 0.15 ns of setup slack, on the extracted wires, for the margin that sign-off and the late-only ageing check need (t57). A change stands only where the larger cell fits beside its neighbours, the nets into it keep 15% of the data slew limit in hand, and no other path under the margin loses slack (review C33, C34). A fourth round runs only for slews and loads that the third round's own routes left over their limits, and mends them without setup repair or sizing (one net at 0.80 ns on s14). The earliest groups are copies of gates that drive one to three flops, and with delay cells ahead of them as well the skew fell from 0.629 to 0.454 ns (t34, t37). Every delay cell adds a trunk net, and on t58 the ECO adds 81.
 
 Hold is repaired to 0.05 ns at ff and at the aged corner. The aged corner scales every cell delay by 1.06, so its hold checks carry 1.007 on the launch side, where the ageing on late delays alone leaves 0.95. A derate applies to every corner of a session, so the ECO's last round times the finished layout by itself on the unscaled slow views with the ageing on late delays alone, once in each mode, and repairs hold and removal to the same margin there. In shift mode the reset pins reach the flops through the test mode bypass with no input delay, and on s13 ``presetn`` missed removal at the ``pclk`` reset synchronizer by 0.140 ns at sign-off. ``make signoff`` reads setup, hold and removal on those derates, in both modes, on sign-off's parasitics.
 
