@@ -146,3 +146,5 @@ The views were built in s19's checkout with ``make views`` and checked with ``ma
    * - power at the workload
      - 275.8 mW
      - 273.3 mW
+
+CI's checks (``.ci/run`` in a clean clone of ``c2962b2`` with HOME empty) passed in 1,472 s: the model tests, sign-off's design, bench, coverage and mutants groups, the layout through detailed routing, the floorplan check, the early run on the placed design (4 groups), the route check (5 passed) and equivalence (``EQUIVALENT`` in 43 s).
